@@ -1,0 +1,30 @@
+# Queue-manager partition: limits from the specification
+kind = "block"
+kit = "asap7"
+cells = 44000
+
+[limits]
+ir_drop_pct = 1.5
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.01, 0.03]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.01, 0.03]
+
+[power]
+macro_mw.fakeregfile_32x46 = 0.4
+
+[[goal]]
+figure = "macro_area_um2"
+min = 408.5
