@@ -1,0 +1,652 @@
+// Bank unit testbench
+
+module mmu_bank_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import mmu_pkg::*;
+
+  localparam int RANDOM_CYCLES = 6000;
+  localparam int LINK_SLOTS = 24;
+
+  typedef struct {
+    logic [DATA_W-1:0] data;
+    logic [1:0]        inject;
+  } cell_t;
+
+  typedef struct {
+    logic [BANK_CELL_W-1:0] address;
+    logic [DATA_W-1:0]      data;
+    logic [1:0]             inject;
+  } read_t;
+
+  typedef struct {
+    logic [DATA_W-1:0] data;
+    logic [1:0]        inject;
+    logic              half;
+  } write_t;
+
+  logic                   clk;
+  logic                   rst_n;
+  logic [3:0]             scan_out;
+  logic                   wr_valid;
+  logic                   wr_port;
+  logic [1:0]             wr_inject;
+  logic [DATA_W-1:0]      wr_data0;
+  logic [DATA_W-1:0]      wr_data1;
+  logic                   alloc_valid;
+  logic [BANK_CELL_W-1:0] alloc_cell;
+  logic                   rc_valid;
+  logic [BANK_CELL_W-1:0] rc_cell;
+  logic                   rc_data;
+  logic                   rc_link;
+  logic                   rd_valid;
+  logic [DATA_W-1:0]      rd_data;
+  logic                   rd_error;
+  logic                   rd_corrected;
+  logic                   lr_valid;
+  logic [LINK_W-1:0]      lr_value;
+  logic                   lw0_valid;
+  logic [BANK_CELL_W-1:0] lw0_slot;
+  logic [LINK_W-1:0]      lw0_value;
+  logic                   lw1_valid;
+  logic [BANK_CELL_W-1:0] lw1_slot;
+  logic [LINK_W-1:0]      lw1_value;
+  logic [3:0]             free_valid;
+  logic [BANK_CELL_W-1:0] free_cell [4];
+  logic [8:0]             free_a;
+  logic [8:0]             free_b;
+  logic                   init_done;
+  logic                   lwq_hold;
+
+  int passed = 0;
+  int failed = 0;
+  int cycle = 0;
+  bit checking = 1'b0;
+
+  // Reference state
+  cell_t                  stored [int];
+  logic [LINK_W-1:0]      link_model [512];
+  bit                     link_known [512];
+  int                     in_use [2];
+  int                     released [2];
+  int                     last_free_cycle = -100;
+  int                     lwq_count = 0;
+  int                     lowest_free = 256;
+  int                     blocked_writes = 0;
+  logic [1:0]             lwq_lanes = 2'b00;
+  write_t                 expected_alloc [int];
+  read_t                  expected_read [int];
+  logic [LINK_W-1:0]      expected_link [int];
+  bit                     link_checked [int];
+  int                     writes_in_cycle [int];
+  logic [BANK_CELL_W-1:0] busy_cells [$];
+  logic [BANK_CELL_W-1:0] ready_cells [$];
+
+  always begin
+    clk = 1'b0;
+    #0.5;
+    clk = 1'b1;
+    #0.5;
+  end
+
+  mmu_bank u_bank (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (1'b0),
+    .test_mode    (1'b0),
+    .scan_in      (4'b0000),
+    .scan_out     (scan_out),
+    .wr_valid     (wr_valid),
+    .wr_port      (wr_port),
+    .wr_inject    (wr_inject),
+    .wr_data0     (wr_data0),
+    .wr_data1     (wr_data1),
+    .alloc_valid  (alloc_valid),
+    .alloc_cell   (alloc_cell),
+    .rc_valid     (rc_valid),
+    .rc_cell      (rc_cell),
+    .rc_data      (rc_data),
+    .rc_link      (rc_link),
+    .rd_valid     (rd_valid),
+    .rd_data      (rd_data),
+    .rd_error     (rd_error),
+    .rd_corrected (rd_corrected),
+    .lr_valid     (lr_valid),
+    .lr_value     (lr_value),
+    .lw0_valid    (lw0_valid),
+    .lw0_slot     (lw0_slot),
+    .lw0_value    (lw0_value),
+    .lw1_valid    (lw1_valid),
+    .lw1_slot     (lw1_slot),
+    .lw1_value    (lw1_value),
+    .ft0_valid    (free_valid[0]),
+    .ft0_cell     (free_cell[0]),
+    .ft1_valid    (free_valid[1]),
+    .ft1_cell     (free_cell[1]),
+    .fq0_valid    (free_valid[2]),
+    .fq0_cell     (free_cell[2]),
+    .fq1_valid    (free_valid[3]),
+    .fq1_cell     (free_cell[3]),
+    .free_a       (free_a),
+    .free_b       (free_b),
+    .init_done    (init_done),
+    .lwq_hold     (lwq_hold)
+  );
+
+  // Codec under direct test
+  logic [DATA_W-1:0]  codec_data;
+  logic [CHECK_W-1:0] codec_check;
+  logic [DATA_W-1:0]  codec_bad_data;
+  logic [CHECK_W-1:0] codec_bad_check;
+  logic [DATA_W-1:0]  codec_out;
+  logic               codec_corrected;
+  logic               codec_uncorrectable;
+
+  bank_ecc_encode u_encode (
+    .data  (codec_data),
+    .check (codec_check)
+  );
+
+  bank_ecc_decode u_decode (
+    .data           (codec_bad_data),
+    .check          (codec_bad_check),
+    .corrected_data (codec_out),
+    .corrected      (codec_corrected),
+    .uncorrectable  (codec_uncorrectable)
+  );
+
+  function automatic void check(bit condition, string what);
+    if (condition) begin
+      passed++;
+    end else begin
+      failed++;
+      if (failed <= 20) begin
+        $display("  FAIL cycle %0d: %s", cycle, what);
+      end
+    end
+  endfunction
+
+  function automatic logic [DATA_W-1:0] random_data();
+    logic [DATA_W-1:0] value;
+    for (int word = 0; word < DATA_W / 32; word++) begin
+      value[32*word +: 32] = $urandom;
+    end
+    return value;
+  endfunction
+
+  // Clear the inputs for the next cycle
+  task automatic idle_inputs();
+    wr_valid = 1'b0;
+    wr_port = 1'b0;
+    wr_inject = 2'b00;
+    rc_valid = 1'b0;
+    rc_cell = '0;
+    rc_data = 1'b0;
+    rc_link = 1'b0;
+    lw0_valid = 1'b0;
+    lw0_slot = '0;
+    lw0_value = '0;
+    lw1_valid = 1'b0;
+    lw1_slot = '0;
+    lw1_value = '0;
+    free_valid = '0;
+    for (int lane = 0; lane < 4; lane++) begin
+      free_cell[lane] = '0;
+    end
+  endtask
+
+  // Present a write on a random bus
+  task automatic drive_write(logic [1:0] inject);
+    write_t request;
+    request.data = random_data();
+    request.inject = inject;
+    request.half = 1'bx;
+    wr_valid = 1'b1;
+    wr_port = 1'($urandom_range(1));
+    wr_inject = inject;
+    wr_data0 = wr_port ? random_data() : request.data;
+    wr_data1 = wr_port ? request.data : random_data();
+    expected_alloc[cycle + 2] = request;
+    writes_in_cycle[cycle] = 1;
+  endtask
+
+  // Present a read command
+  task automatic drive_read(logic [BANK_CELL_W-1:0] address, bit data, bit link);
+    rc_valid = 1'b1;
+    rc_cell = address;
+    rc_data = data;
+    rc_link = link;
+    if (data) begin
+      read_t request;
+      request.address = address;
+      request.data = stored[int'(address)].data;
+      request.inject = stored[int'(address)].inject;
+      expected_read[cycle + 4] = request;
+    end
+  endtask
+
+  // Present link writes and update the model, lane 1 after lane 0
+  task automatic drive_link_write(int lane, logic [BANK_CELL_W-1:0] slot, logic [LINK_W-1:0] value);
+    if (lane == 0) begin
+      lw0_valid = 1'b1;
+      lw0_slot = slot;
+      lw0_value = value;
+    end else begin
+      lw1_valid = 1'b1;
+      lw1_slot = slot;
+      lw1_value = value;
+    end
+    link_model[slot] = value;
+    link_known[slot] = 1'b1;
+  endtask
+
+  // Present a free on one lane
+  task automatic drive_free(logic [1:0] lane, logic [BANK_CELL_W-1:0] address);
+    free_valid[lane] = 1'b1;
+    free_cell[lane] = address;
+    stored.delete(int'(address));
+    in_use[address[8]]--;
+    released[address[8]]++;
+    last_free_cycle = cycle;
+  endtask
+
+  // Finish the cycle and check every output
+  task automatic step();
+    logic [1:0] lanes;
+    bit         data_read;
+    bit         read_half;
+    lanes = {lw1_valid, lw0_valid};
+    data_read = rc_valid && rc_data;
+    read_half = rc_cell[8];
+
+    // Resolve a link read against every write of its own cycle
+    if (rc_valid && rc_link) begin
+      expected_link[cycle + 3] = link_model[rc_cell];
+      link_checked[cycle + 3] = link_known[rc_cell];
+    end
+
+    @(posedge clk);
+    #0.1;
+    cycle++;
+
+    // Skip the cycles before the registered reset reaches the outputs
+    if (!checking) begin
+      idle_inputs();
+      return;
+    end
+
+    // Choose the expected half from the read and the counts shown in the write's macro cycle
+    if (expected_alloc.exists(cycle + 1)) begin
+      expected_alloc[cycle + 1].half = data_read ? !read_half : (free_b > free_a);
+    end
+
+    // Allocation
+    check(alloc_valid == expected_alloc.exists(cycle), "alloc_valid timing");
+    if (alloc_valid && expected_alloc.exists(cycle)) begin
+      write_t request;
+      request = expected_alloc[cycle];
+      check(!$isunknown(alloc_cell), "alloc_cell known");
+      check(!stored.exists(int'(alloc_cell)), $sformatf("address %0h allocated while in use", alloc_cell));
+      check(alloc_cell[8] == request.half, $sformatf("write takes half %0d", request.half));
+      stored[int'(alloc_cell)] = '{data: request.data, inject: request.inject};
+      in_use[alloc_cell[8]]++;
+      ready_cells.push_back(alloc_cell);
+      expected_alloc.delete(cycle);
+    end
+
+    // Cell read
+    check(rd_valid == expected_read.exists(cycle), "rd_valid timing");
+    if (rd_valid && expected_read.exists(cycle)) begin
+      read_t request;
+      request = expected_read[cycle];
+      if (request.inject == 2'b00) begin
+        check(rd_data == request.data && !rd_error && !rd_corrected, "clean read");
+      end else if (request.inject == 2'b01) begin
+        check(rd_data == request.data && !rd_error && rd_corrected, "single error corrected");
+      end else begin
+        check(rd_error && !rd_corrected, "double error flagged");
+      end
+      expected_read.delete(cycle);
+    end
+
+    // Link return
+    check(lr_valid == expected_link.exists(cycle), "lr_valid timing");
+    if (lr_valid && expected_link.exists(cycle)) begin
+      if (link_checked[cycle]) begin
+        check(lr_value == expected_link[cycle],
+              $sformatf("link return %0h expected %0h", lr_value, expected_link[cycle]));
+      end
+      expected_link.delete(cycle);
+      link_checked.delete(cycle);
+    end
+
+    // Link-write queue hold, counted from the lanes one cycle behind the pins
+    lwq_count = lwq_count - (lwq_count > 0 ? 1 : 0) + int'(lwq_lanes[0]) + int'(lwq_lanes[1]);
+    lwq_lanes = lanes;
+    check(lwq_hold == (lwq_count >= 4), $sformatf("lwq_hold %0d with %0d entries", lwq_hold, lwq_count));
+    check(lwq_count <= LWQ_DEPTH, "link-write queue within depth");
+
+    // Free counts never above the truth, and exact once frees have settled
+    if (init_done) begin
+      int truth_a;
+      int truth_b;
+      truth_a = 256 - in_use[0];
+      truth_b = 256 - in_use[1];
+      check(int'(free_a) <= truth_a && int'(free_b) <= truth_b,
+            $sformatf("free %0d/%0d above truth %0d/%0d", free_a, free_b, truth_a, truth_b));
+      if (cycle - last_free_cycle > 16) begin
+        check(int'(free_a) == truth_a && int'(free_b) == truth_b,
+              $sformatf("free %0d/%0d settled at truth %0d/%0d", free_a, free_b, truth_a, truth_b));
+      end
+    end
+
+    check(scan_out == 4'b0000, "scan_out tied low");
+    idle_inputs();
+  endtask
+
+  // Allow a write only when both halves keep a free address for it
+  function automatic bit write_allowed();
+    int estimate;
+    estimate = (free_a < free_b ? int'(free_a) : int'(free_b));
+    if (writes_in_cycle.exists(cycle - 1)) begin
+      estimate--;
+    end
+    return estimate >= 1;
+  endfunction
+
+  task automatic drain(int cycles);
+    repeat (cycles) begin
+      step();
+    end
+  endtask
+
+  // Take a address out of the readable pool
+  function automatic logic [BANK_CELL_W-1:0] take_cell(int index);
+    logic [BANK_CELL_W-1:0] address;
+    address = ready_cells[index];
+    ready_cells.delete(index);
+    return address;
+  endfunction
+
+  initial begin
+    int start;
+    int failed_before;
+    logic [BANK_CELL_W-1:0] address;
+    logic [BANK_CELL_W-1:0] cell_a;
+    logic [BANK_CELL_W-1:0] cell_b;
+    bit found_a;
+    bit found_b;
+
+    in_use[0] = 0;
+    in_use[1] = 0;
+    for (int slot = 0; slot < 512; slot++) begin
+      link_known[slot] = 1'b0;
+    end
+    released[0] = 0;
+    released[1] = 0;
+    wr_data0 = '0;
+    wr_data1 = '0;
+    idle_inputs();
+
+    // Reset and initialization, with the bank's own checks off until its state is reset
+    $display("reset and free-list initialization");
+    $assertoff(0, u_bank);
+    #0.1;
+    rst_n = 1'b0;
+    drain(3);
+    checking = 1'b1;
+    $asserton(0, u_bank);
+    drain(7);
+    rst_n = 1'b1;
+    start = cycle;
+    while (!init_done && cycle - start < 300) begin
+      check(free_a <= 9'd256 && free_b <= 9'd256, "free count in range during initialization");
+      step();
+    end
+    check(init_done, "init_done rises");
+    check(cycle - start >= 128 && cycle - start <= 134, $sformatf("init_done after %0d cycles", cycle - start));
+    $display("  init_done %0d cycles after reset", cycle - start);
+    drain(4);
+    check(free_a == 9'd256 && free_b == 9'd256, $sformatf("free counts %0d/%0d after initialization", free_a, free_b));
+
+    // Write cells, alternating the half by reading the other one
+    $display("writes, half choice and read back");
+    failed_before = failed;
+    for (int index = 0; index < 8; index++) begin
+      drive_write(2'b00);
+      step();
+    end
+    drain(4);
+    check(ready_cells.size() == 8, "eight cells allocated");
+    found_a = 1'b0;
+    found_b = 1'b0;
+    cell_a = '0;
+    cell_b = '0;
+    foreach (ready_cells[index]) begin
+      if (ready_cells[index][8]) begin
+        cell_b = ready_cells[index];
+        found_b = 1'b1;
+      end else begin
+        cell_a = ready_cells[index];
+        found_a = 1'b1;
+      end
+    end
+    check(found_a && found_b, "writes use both halves");
+    for (int index = 0; index < 8; index++) begin
+      bit read_half;
+      read_half = index[0];
+      drive_read(read_half ? cell_b : cell_a, 1'b1, 1'b0);
+      drive_write(2'b00);
+      step();
+    end
+    drain(8);
+    foreach (ready_cells[index]) begin
+      drive_read(ready_cells[index], 1'b1, 1'b0);
+      step();
+    end
+    drain(8);
+    $display("  %0s", failed == failed_before ? "ok" : "errors");
+
+    // Injected errors
+    $display("ECC single and double errors through the bank");
+    failed_before = failed;
+    for (int inject = 1; inject < 4; inject++) begin
+      drive_write(2'(inject));
+      step();
+      drain(3);
+      address = ready_cells[ready_cells.size() - 1];
+      drive_read(address, 1'b1, 1'b0);
+      step();
+      drain(5);
+    end
+    $display("  %0s", failed == failed_before ? "ok" : "errors");
+
+    // Every single-bit error and a sample of double errors in the codec
+    $display("ECC codec sweep");
+    failed_before = failed;
+    for (int trial = 0; trial < 4; trial++) begin
+      codec_data = random_data();
+      #0.01;
+      codec_bad_data = codec_data;
+      codec_bad_check = codec_check;
+      #0.01;
+      check(codec_out == codec_data && !codec_corrected && !codec_uncorrectable, "codec clean word");
+      for (int position = 0; position < DATA_W + CHECK_W; position++) begin
+        codec_bad_data = codec_data;
+        codec_bad_check = codec_check;
+        if (position < DATA_W) begin
+          codec_bad_data[position] = ~codec_data[position];
+        end else begin
+          codec_bad_check[position - DATA_W] = ~codec_check[position - DATA_W];
+        end
+        #0.01;
+        check(codec_out == codec_data && codec_corrected && !codec_uncorrectable,
+              $sformatf("codec single error at %0d", position));
+      end
+      for (int pair = 0; pair < 200; pair++) begin
+        int code;
+        int first;
+        int second;
+        code = $urandom_range(7);
+        first = $urandom_range(71);
+        second = (first + 1 + $urandom_range(70)) % 72;
+        codec_bad_data = codec_data;
+        codec_bad_check = codec_check;
+        if (first < 64) codec_bad_data[64*code + first] = ~codec_data[64*code + first];
+        else codec_bad_check[8*code + first - 64] = ~codec_check[8*code + first - 64];
+        if (second < 64) codec_bad_data[64*code + second] = ~codec_data[64*code + second];
+        else codec_bad_check[8*code + second - 64] = ~codec_check[8*code + second - 64];
+        #0.01;
+        check(!codec_corrected && codec_uncorrectable, $sformatf("codec double error %0d,%0d", first, second));
+      end
+    end
+    $display("  %0s", failed == failed_before ? "ok" : "errors");
+
+    // Link write, forwarding and read order
+    $display("link writes, forwarding and reads");
+    failed_before = failed;
+    drive_link_write(0, 9'h011, 12'h811);
+    drive_link_write(1, 9'h012, 12'h012);
+    step();
+    drain(6);
+    drive_read(9'h011, 1'b0, 1'b1);
+    step();
+    drive_read(9'h012, 1'b0, 1'b1);
+    step();
+    // Return the write presented with the read
+    drive_link_write(0, 9'h011, 12'h123);
+    drive_read(9'h011, 1'b0, 1'b1);
+    step();
+    // Ignore a write presented one cycle after the read
+    drive_read(9'h012, 1'b0, 1'b1);
+    step();
+    drive_link_write(0, 9'h012, 12'h456);
+    step();
+    drain(6);
+    drive_read(9'h012, 1'b0, 1'b1);
+    step();
+    // Prefer lane 1 over lane 0 in one cycle
+    drive_link_write(0, 9'h013, 12'h0AA);
+    drive_link_write(1, 9'h013, 12'h0BB);
+    drive_read(9'h013, 1'b0, 1'b1);
+    step();
+    drain(6);
+    drive_read(9'h013, 1'b0, 1'b1);
+    step();
+    // Forward the newest of several queued writes
+    for (int index = 0; index < 4; index++) begin
+      drive_link_write(0, 9'h020 + 9'(index), 12'h200 + 12'(index));
+      drive_link_write(1, 9'h021, 12'h300 + 12'(index));
+      step();
+    end
+    drive_read(9'h021, 1'b0, 1'b1);
+    step();
+    drive_read(9'h020, 1'b0, 1'b1);
+    step();
+    drive_read(9'h022, 1'b0, 1'b1);
+    step();
+    drain(12);
+    $display("  %0s", failed == failed_before ? "ok" : "errors");
+
+    // Fill the link-write queue and watch the hold
+    $display("link-write queue hold");
+    failed_before = failed;
+    begin
+      bit seen_hold;
+      seen_hold = 1'b0;
+      for (int index = 0; index < 10; index++) begin
+        drive_link_write(0, 9'(9'h040 + 2 * index), 12'(index));
+        drive_link_write(1, 9'(9'h041 + 2 * index), 12'(index + 16));
+        step();
+        seen_hold |= lwq_hold;
+      end
+      check(seen_hold, "lwq_hold asserted");
+      drain(24);
+      check(!lwq_hold, "lwq_hold released");
+      for (int index = 0; index < 20; index++) begin
+        drive_read(9'(9'h040 + index), 1'b0, 1'b1);
+        step();
+      end
+      drain(4);
+    end
+    $display("  %0s", failed == failed_before ? "ok" : "errors");
+
+    // Free pushes on all four lanes, both halves
+    $display("free-list pushes and counts");
+    failed_before = failed;
+    while (ready_cells.size() > 0) begin
+      for (int lane = 0; lane < 4 && ready_cells.size() > 0; lane++) begin
+        drive_free(2'(lane), take_cell($urandom_range(ready_cells.size() - 1)));
+      end
+      step();
+    end
+    drain(12);
+    check(free_a == 9'd256 && free_b == 9'd256, $sformatf("free counts %0d/%0d after freeing every address", free_a, free_b));
+    $display("  %0s", failed == failed_before ? "ok" : "errors");
+
+    // Random traffic at the highest rates the specification allows
+    $display("random traffic, %0d cycles", RANDOM_CYCLES);
+    failed_before = failed;
+    for (int index = 0; index < RANDOM_CYCLES; index++) begin
+      int phase;
+      phase = (index / 500) % 4;
+
+      // Writes as fast as the free counts allow, more in the filling phases
+      if (int'(free_a) < lowest_free) lowest_free = int'(free_a);
+      if (int'(free_b) < lowest_free) lowest_free = int'(free_b);
+      if (!write_allowed()) begin
+        blocked_writes++;
+      end else if ($urandom_range(99) < (phase == 3 ? 30 : 95)) begin
+        drive_write(2'b00);
+      end
+
+      // Reads of stored cells, each freed a little later
+      if (ready_cells.size() > 0 && $urandom_range(99) < (phase == 1 ? 90 : 40)) begin
+        address = take_cell($urandom_range(ready_cells.size() - 1));
+        drive_read(address, 1'b1, 1'($urandom_range(1)));
+        busy_cells.push_back(address);
+      end else if ($urandom_range(99) < 30) begin
+        drive_read(9'($urandom_range(LINK_SLOTS - 1)), 1'b0, 1'b1);
+      end
+
+      // Link writes to a few slots, stopped by the hold
+      if (!lwq_hold && $urandom_range(99) < 50) begin
+        drive_link_write(0, 9'($urandom_range(LINK_SLOTS - 1)), 12'($urandom));
+      end
+      if (!lwq_hold && $urandom_range(99) < 50) begin
+        drive_link_write(1, 9'($urandom_range(LINK_SLOTS - 1)), 12'($urandom));
+      end
+
+      // Bursts of frees in the draining phases
+      for (int lane = 0; lane < 4; lane++) begin
+        if (busy_cells.size() > 4 && $urandom_range(99) < (phase >= 2 ? 90 : 20)) begin
+          drive_free(2'(lane), busy_cells.pop_front());
+        end
+      end
+      step();
+    end
+    drain(8);
+    while (busy_cells.size() > 0 || ready_cells.size() > 0) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (busy_cells.size() > 0) begin
+          drive_free(2'(lane), busy_cells.pop_front());
+        end else if (ready_cells.size() > 0) begin
+          drive_free(2'(lane), take_cell(0));
+        end
+      end
+      step();
+    end
+    drain(12);
+    check(free_a == 9'd256 && free_b == 9'd256, $sformatf("free counts %0d/%0d after the drain", free_a, free_b));
+    $display("  %0s, %0d cells freed in half A and %0d in half B, lowest count %0d, %0d cycles without a write",
+             failed == failed_before ? "ok" : "errors", released[0], released[1], lowest_free, blocked_writes);
+
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0) begin
+      $fatal(1, "bank unit test failed");
+    end
+    $finish;
+  end
+
+endmodule
