@@ -1,0 +1,47 @@
+# mmu_bank layout settings
+
+export DESIGN_NAME = mmu_bank
+export DESIGN_NICKNAME = mmu_bank
+export PLATFORM = asap7
+PROJECT_DIR ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+LEVEL_DIR = $(PROJECT_DIR)/flow/mmu_bank
+COMMON_DIR = $(PROJECT_DIR)/flow
+
+# Libraries and macros
+# Setup is repaired at SS and hold at FF. The macros have one typical view,
+# which is read at both corners.
+export ASAP7_USE_VT = RVT LVT
+MACROS = fakeram_256x128 fakeram_256x64 fakeregfile_128x64
+MACRO_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export ADDITIONAL_LEFS += $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS += $(MACRO_LIBS)
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export SDC_FILE = $(PROJECT_DIR)/constraints/mmu_bank_func.sdc
+
+# Floorplan
+export FLOORPLAN_UTILIZATION = 0.46
+export FLOORPLAN_ASPECT = 1.027
+export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
+export IO_CONSTRAINTS = $(LEVEL_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+
+# Macro placement
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+# Taps and power grid
+export PDN_TCL = $(COMMON_DIR)/pdn.tcl
+
+# Placement
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
+export POST_RESIZE_TCL = $(COMMON_DIR)/place_repair.tcl

@@ -1,0 +1,108 @@
+# Bank macro placement
+
+global block
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {double([$core xMin]) / $dbu}]
+set core_right [expr {double([$core xMax]) / $dbu}]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set core_top [expr {double([$core yMax]) / $dbu}]
+
+# Find a macro by the wrapper instance that holds it
+proc find_macro {wrapper} {
+  global block
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [regexp "(^|\[./\])${wrapper}\[./\]u_macro\$" [$inst getName]]} {
+      return $inst
+    }
+  }
+  error "no macro inside $wrapper"
+}
+
+# Width rounded up to whole sites, so that abutting macros stay apart
+proc size_of {inst} {
+  set master [$inst getMaster]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set width [expr {0.054 * ceil(double([$master getWidth]) / $dbu / 0.054 - 1e-6)}]
+  list $width [expr {double([$master getHeight]) / $dbu}]
+}
+
+# Place a macro with its lower left corner on the site grid in x and on a
+# common multiple of the row and M4 pitches (2.16 um) in y, so that its M4
+# pins lie on tracks whichever way it is mirrored.
+proc place_on_grid {inst x y orientation} {
+  set x [expr {0.054 * ceil($x / 0.054 - 1e-6)}]
+  set y [expr {2.16 * round($y / 2.16)}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+}
+
+# Share the width left by the data macros
+# The west margin carries the write pins beside the macro row down into the
+# datapath band, the east margin the read pins, and each channel the
+# facing pins of one pair. Backs of neighbouring pairs abut.
+set data_a [lmap k {0 1 2 3} {find_macro u_data_a$k}]
+set data_b [lmap k {0 1 2 3} {find_macro u_data_b$k}]
+lassign [size_of [lindex $data_a 0]] data_width data_height
+set spare [expr {$core_right - $core_left - 8 * $data_width}]
+if {$spare < 40.0} {
+  error [format "the core leaves %.1f um beside the data macros, under the 40 um that margins and channels need" $spare]
+}
+set west_margin [expr {0.25 * $spare}]
+set east_margin [expr {0.15 * $spare}]
+set channel [expr {0.15 * $spare}]
+puts [format "Bank macros: west margin %.2f, channels %.2f, east margin %.2f um" $west_margin $channel $east_margin]
+
+# Data row along the outer (north) edge
+# A k is mirrored so that its pins face those of B k across channel k. The
+# two share the write word k and their read words meet there.
+set row_y [expr {2.16 * floor(($core_top - $data_height) / 2.16)}]
+set x [expr {$core_left + $west_margin}]
+foreach a $data_a b $data_b {
+  place_on_grid $a $x $row_y MY
+  set x [expr {$x + $data_width + $channel}]
+  place_on_grid $b $x $row_y R0
+  set x [expr {$x + $data_width}]
+}
+
+# Check bits and link and free memories at the control corner
+# The check macros of the two halves face each other like the data pairs,
+# and so do the two register files, west of the east margin.
+set check_a [find_macro u_check_a]
+set check_b [find_macro u_check_b]
+set link [find_macro u_link_ram]
+set free [find_macro u_free_ram]
+lassign [size_of $check_a] check_width check_height
+lassign [size_of $link] file_width file_height
+set corner_channel 5.022
+set x [expr {$core_right - $east_margin - 2 * $file_width - 2 * $check_width - 2 * $corner_channel}]
+set corner_y [expr {2.16 * ceil($core_bottom / 2.16)}]
+place_on_grid $check_a $x $corner_y MY
+set x [expr {$x + $check_width + $corner_channel}]
+place_on_grid $check_b $x $corner_y R0
+set x [expr {$x + $check_width}]
+place_on_grid $link $x $corner_y MY
+set x [expr {$x + $file_width + $corner_channel}]
+place_on_grid $free $x $corner_y R0
+
+# Keep cells off the macros and their edges
+set halo [expr {int(2.0 * $dbu)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    odb::dbBox_create $inst $halo $halo $halo $halo
+  }
+}
+
+# Keep the channels free at first placement
+# Left open, the placer packs them with the logic of both neighbours, and
+# the wires of the facing pins then have no room to leave. Repair may still
+# put buffers there.
+foreach a [concat $data_a [list $check_a $link]] {
+  set left [[$a getBBox] xMax]
+  set bottom [[$a getBBox] yMin]
+  set top [[$a getBBox] yMax]
+  set right [expr {$left + int(round(($a in $data_a ? $channel : $corner_channel) * $dbu))}]
+  set blockage [odb::dbBlockage_create $block $left $bottom $right $top]
+  $blockage setSoft
+}
