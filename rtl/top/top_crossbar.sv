@@ -1,0 +1,195 @@
+// Read crossbar and replay
+
+module top_crossbar
+  import mmu_pkg::*;
+(
+  input  logic                                clk,
+  input  logic                                rst_n,
+  input  logic                                scan_en,
+
+  // Bank outputs
+  input  logic [BANKS-1:0]                    rd_valid,
+  input  logic [BANKS-1:0][DATA_W-1:0]        rd_data,
+  input  logic [BANKS-1:0]                    rd_error,
+  input  logic [BANKS-1:0]                    rd_corrected,
+
+  // East cell outputs
+  input  logic [1:0]                          out_ready,
+  output logic [1:0]                          out_valid,
+  output logic [1:0][DATA_W-1:0]              out_data,
+  output logic [1:0]                          out_eop,
+  output logic [1:0]                          out_error,
+
+  // Reads issued by the arbiter in this cycle
+  input  logic [1:0]                          push,
+  input  logic [1:0][CELL_W-1:0]              push_cell,
+  input  logic [1:0]                          push_eop,
+  input  logic [1:0]                          reread,
+
+  // Replay state
+  output logic [1:0]                          replay_pending,
+  output logic [1:0]                          replay_ready,
+  output logic [1:0][CELL_W-1:0]              replay_cell,
+
+  // Free lanes, lane N for port N
+  output logic [1:0][BANKS-1:0]               free_valid,
+  output logic [1:0][BANK_CELL_W-1:0]         free_cell,
+
+  // Events
+  output logic [1:0]                          ecc_corrected,
+  output logic [1:0]                          ecc_uncorrectable
+);
+
+  localparam int ENTRIES = 8;
+  localparam int POINTER_W = 4;
+  localparam int READ_STAGES = 5;
+
+  for (genvar n = 0; n < 2; n++) begin : g_port
+    logic [ENTRIES-1:0][CELL_W-1:0]          entry_cell;
+    logic [ENTRIES-1:0]                      entry_eop;
+    logic [POINTER_W-1:0]                    head;
+    logic [POINTER_W-1:0]                    tail;
+    logic [POINTER_W-1:0]                    issue;
+    logic [POINTER_W-1:0]                    present;
+    logic                                    replaying;
+    logic [READ_STAGES-1:0]                  stage_valid;
+    logic [READ_STAGES-1:0][POINTER_W-1:0]   stage_pointer;
+    logic [READ_STAGES-1:0][1:0]             stage_bank;
+    logic [POINTER_W-1:0]                    arrival_pointer;
+    logic [1:0]                              bank;
+    logic                                    arrive;
+    logic                                    complete;
+    logic [CELL_W-1:0]                       head_cell;
+    logic                                    hold_clk;
+    logic [DATA_W-1:0]                       data;
+
+    // Follow the expected cell out of its bank
+    assign arrival_pointer = stage_pointer[READ_STAGES-1];
+    assign bank = stage_bank[READ_STAGES-1];
+    assign arrive = stage_valid[READ_STAGES-1] & (arrival_pointer == present);
+    assign complete = out_valid[n] & out_ready[n];
+    assign head_cell = entry_cell[head[2:0]];
+
+    // Re-read only once the held cell has gone, then keep going in order
+    assign replay_pending[n] = issue != tail;
+    assign replay_ready[n] = replay_pending[n] & (replaying | !out_valid[n]);
+    assign replay_cell[n] = entry_cell[issue[2:0]];
+
+    // Write each new grant into the replay queue
+    always_ff @(posedge clk) begin
+      if (push[n]) begin
+        entry_cell[tail[2:0]] <= push_cell[n];
+        entry_eop[tail[2:0]] <= push_eop[n];
+      end
+    end
+
+    // Move the queue pointers
+    // A cell that arrives while the output register holds is dropped, and the
+    // re-reads restart from it. Reads still in flight behind it carry other
+    // pointers and are ignored.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        head <= '0;
+        tail <= '0;
+        issue <= '0;
+        present <= '0;
+        replaying <= 1'b0;
+      end else begin
+        if (push[n]) begin
+          tail <= tail + POINTER_W'(1);
+        end
+        if (complete) begin
+          head <= head + POINTER_W'(1);
+        end
+        if (arrive && out_ready[n]) begin
+          present <= present + POINTER_W'(1);
+        end
+        if (arrive && !out_ready[n]) begin
+          issue <= present;
+          replaying <= 1'b0;
+        end else if (push[n] || reread[n]) begin
+          issue <= issue + POINTER_W'(1);
+          if (reread[n]) begin
+            replaying <= 1'b1;
+          end
+        end
+      end
+    end
+
+    // Track each read through the bank
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        stage_valid <= '0;
+      end else begin
+        stage_valid <= {stage_valid[READ_STAGES-2:0], push[n] | reread[n]};
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      stage_pointer <= {stage_pointer[READ_STAGES-2:0], push[n] ? tail : issue};
+      stage_bank <= {stage_bank[READ_STAGES-2:0],
+                     push[n] ? push_cell[n][CELL_W-1 -: 2] : replay_cell[n][CELL_W-1 -: 2]};
+    end
+
+    // Load the output register unless the cell is held
+    // outN_ready is the hold enable itself, with no register in between.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        out_valid[n] <= 1'b0;
+        out_eop[n] <= 1'b0;
+        out_error[n] <= 1'b0;
+      end else if (out_ready[n]) begin
+        out_valid[n] <= arrive;
+        out_eop[n] <= arrive & entry_eop[arrival_pointer[2:0]];
+        out_error[n] <= arrive & rd_error[bank];
+      end
+    end
+
+    mmu_clock_gate u_hold_gate (
+      .clk         (clk),
+      .enable      (out_ready[n]),
+      .test_enable (scan_en),
+      .gclk        (hold_clk)
+    );
+
+    always_ff @(posedge hold_clk) begin
+      data <= rd_data[bank];
+    end
+
+    assign out_data[n] = data;
+
+    // Count ECC events of presented cells
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        ecc_corrected[n] <= 1'b0;
+        ecc_uncorrectable[n] <= 1'b0;
+      end else begin
+        ecc_corrected[n] <= out_ready[n] & arrive & rd_corrected[bank];
+        ecc_uncorrectable[n] <= out_ready[n] & arrive & rd_error[bank];
+      end
+    end
+
+    // Free the cell once its transfer completes
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        free_valid[n] <= '0;
+      end else begin
+        for (int b = 0; b < BANKS; b++) begin
+          free_valid[n][b] <= complete & (head_cell[CELL_W-1 -: 2] == 2'(b));
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      free_cell[n] <= head_cell[BANK_CELL_W-1:0];
+    end
+
+    // Queue bounds and bank answers
+    assert property (@(posedge clk) disable iff (!rst_n)
+      push[n] |-> POINTER_W'(tail - head) < POINTER_W'(ENTRIES));
+    assert property (@(posedge clk) disable iff (!rst_n) !(push[n] && reread[n]));
+    assert property (@(posedge clk) disable iff (!rst_n)
+      stage_valid[READ_STAGES-1] |-> rd_valid[bank]);
+  end
+
+endmodule
