@@ -52,6 +52,7 @@ module bank_link_memory
   logic [1:0]             return_offset;
   logic                   return_hit;
   logic [LINK_W-1:0]      return_forward;
+  logic [LINK_W-1:0]      stored_value;
 
   // Register the lanes
   always_ff @(posedge clk) begin
@@ -75,9 +76,12 @@ module bank_link_memory
   assign ram_wr_addr = queue_slot[0][8:2];
   assign ram_wr_data = {4{4'b0000, queue_value[0]}};
 
+  // Decode the slot with constant selects. A variable part-select write is converted for
+  // gate-level and mutant simulation into a select with a negative offset, which reads as 0.
   always_comb begin
-    ram_wr_mask = '0;
-    ram_wr_mask[16*queue_slot[0][1:0] +: 16] = 16'hFFFF;
+    for (int slot = 0; slot < 4; slot++) begin
+      ram_wr_mask[16*slot +: 16] = {16{queue_slot[0][1:0] == 2'(slot)}};
+    end
   end
 
   // Shift the queue and append the lanes, lane 0 first
@@ -151,6 +155,16 @@ module bank_link_memory
     return_forward <= forward_value;
   end
 
+  // Select the slot of the stored word
+  always_comb begin
+    stored_value = '0;
+    for (int slot = 0; slot < 4; slot++) begin
+      if (return_offset == 2'(slot)) begin
+        stored_value = ram_rd_data[16*slot +: LINK_W];
+      end
+    end
+  end
+
   // Return the forwarded or stored value
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -162,7 +176,7 @@ module bank_link_memory
 
   always_ff @(posedge clk) begin
     if (return_pending) begin
-      lr_value <= return_hit ? return_forward : ram_rd_data[16*return_offset +: LINK_W];
+      lr_value <= return_hit ? return_forward : stored_value;
     end
   end
 
