@@ -1,0 +1,140 @@
+// Drop walker for pushout
+
+module qm_drop_walker
+  import mmu_pkg::*;
+(
+  input  logic                                          clk,
+  input  logic                                          reset_n,
+
+  // Reservation from the sampler
+  input  logic                                          reserve_valid,
+  input  logic [QUEUE_W-1:0]                            reserve_queue,
+
+  // Grant of the drop link read (input register)
+  input  logic                                          drop_grant,
+
+  input  logic [NUM_QUEUES-1:0][LISTS-1:0]              head_valid,
+  input  logic [NUM_QUEUES-1:0][LISTS-1:0][LINK_W-1:0]  head_link,
+  input  logic [NUM_QUEUES-1:0][2:0]                    head_index,
+
+  // Drop link read request register
+  output logic                                          dr_valid,
+  output logic [CELL_W-1:0]                             dr_cell,
+  output logic                                          dr_port,
+
+  // Reservation
+  output logic                                          active,
+  output logic [QUEUE_W-1:0]                            queue,
+  output logic                                          port,
+  output logic [POS_W-1:0]                              dropped,
+
+  // Pop of the dropped cell
+  output logic                                          pop_valid,
+  output logic [2:0]                                    pop_index,
+  output logic [LINK_W-1:0]                             pop_link,
+
+  // Free of the dropped cell
+  output logic                                          free_valid,
+  output logic [CELL_W-1:0]                             free_cell,
+  input  logic                                          free_taken
+);
+
+  localparam int QUEUE_INDEX_W = $clog2(NUM_QUEUES);
+
+  // Read the head entry of the reserved queue
+  logic [LISTS-1:0]             row_valid;
+  logic [LISTS-1:0][LINK_W-1:0] row_link;
+  logic [2:0]                   row_index;
+  logic                         head_ready;
+
+  assign row_valid = head_valid[queue[QUEUE_INDEX_W-1:0]];
+  assign row_link = head_link[queue[QUEUE_INDEX_W-1:0]];
+  assign row_index = head_index[queue[QUEUE_INDEX_W-1:0]];
+  assign head_ready = row_valid[row_index];
+
+  // Request one drop link read at a time and wait three cycles for its grant
+  logic              waiting;
+  logic [1:0]        wait_count;
+  logic              outcome;
+  logic              issue;
+  logic [2:0]        request_index;
+  logic [LINK_W-1:0] request_link;
+
+  assign outcome = waiting && (wait_count == 2'd1);
+  assign issue = active && !waiting && !free_valid && head_ready;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      dr_valid <= 1'b0;
+      waiting <= 1'b0;
+      wait_count <= '0;
+    end else begin
+      dr_valid <= issue;
+      if (issue) begin
+        waiting <= 1'b1;
+        wait_count <= 2'd3;
+      end else if (waiting) begin
+        waiting <= wait_count != 2'd1;
+        wait_count <= wait_count - 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      dr_cell <= row_link[row_index][CELL_W-1:0];
+      dr_port <= port;
+      request_index <= row_index;
+      request_link <= row_link[row_index];
+    end
+  end
+
+  // Pop the granted cell
+  assign pop_valid = outcome && drop_grant;
+  assign pop_index = request_index;
+  assign pop_link = request_link;
+
+  // Hold the reservation until the end-of-packet cell is dropped
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      active <= 1'b0;
+      dropped <= '0;
+    end else if (reserve_valid) begin
+      active <= 1'b1;
+      dropped <= '0;
+    end else if (pop_valid) begin
+      active <= !request_link[LINK_W-1];
+      dropped <= request_link[LINK_W-1] ? '0 : dropped + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reserve_valid) begin
+      queue <= reserve_queue;
+      port <= reserve_queue >= QUEUE_W'(NUM_QUEUES / 2);
+    end
+  end
+
+  // Free the dropped cell on a free lane
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      free_valid <= 1'b0;
+    end else if (pop_valid) begin
+      free_valid <= 1'b1;
+    end else if (free_taken) begin
+      free_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop_valid) begin
+      free_cell <= request_link[CELL_W-1:0];
+    end
+  end
+
+  a_reserve_when_idle: assert property (@(posedge clk) disable iff (!reset_n)
+    reserve_valid |-> !active);
+  a_grant_only_when_asked: assert property (@(posedge clk) disable iff (!reset_n)
+    drop_grant |-> outcome);
+
+endmodule

@@ -1,0 +1,241 @@
+// Link-write buffer of one write port
+
+module qm_link_write_buffer
+  import mmu_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              reset_n,
+  input  logic                              scan_en,
+
+  // Link writes from the enqueue unit
+  input  logic                              insert_internal,
+  input  logic [CELL_W-1:0]                 insert_internal_slot,
+  input  logic [LINK_W-1:0]                 insert_internal_link,
+  input  logic [2:0]                        insert_first,
+  input  logic [2:0]                        insert_last,
+  input  logic [QUEUE_W-1:0]                insert_queue,
+  input  logic [LISTS-1:0][CELL_W-1:0]      insert_parent,
+  input  logic [LISTS-1:0][LINK_W-1:0]      insert_child,
+  input  logic [LISTS-1:0][4:0]             insert_distance,
+
+  // Pops, one lane per read port
+  input  logic [1:0]                        pop_valid,
+  input  logic [1:0][QUEUE_W-1:0]           pop_queue,
+
+  // Forwarding to the expected link returns of both read ports
+  input  logic [1:0]                        query_valid,
+  input  logic [1:0][CELL_W-1:0]            query_slot,
+  output logic [1:0]                        forward_hit,
+  output logic [1:0][LINK_W-1:0]            forward_link,
+
+  // Lane register
+  output logic [BANKS-1:0]                  lw_valid,
+  output logic [BANK_CELL_W-1:0]            lw_slot,
+  output logic [LINK_W-1:0]                 lw_value,
+
+  output logic                              hold
+);
+
+  localparam int DEPTH = 16;
+  localparam int RETAIN = 6;
+
+  // Entries
+  logic [DEPTH-1:0]                 entry_live;
+  logic [DEPTH-1:0][CELL_W-1:0]     entry_slot;
+  logic [DEPTH-1:0][LINK_W-1:0]     entry_link;
+  logic [DEPTH-1:0]                 entry_junction;
+  logic [DEPTH-1:0][QUEUE_W-1:0]    entry_queue;
+  logic [DEPTH-1:0][4:0]            entry_distance;
+  logic [DEPTH-1:0]                 entry_just_popped;
+
+  // Pointers: write, next to send, oldest kept
+  logic [4:0]        write_pointer;
+  logic [4:0]        send_pointer;
+  logic [4:0]        free_pointer;
+  logic [RETAIN-1:0] sent_history;
+
+  // Count the new writes
+  logic [3:0] junction_count;
+  logic [3:0] insert_count;
+
+  assign junction_count = (insert_last > insert_first) ? 4'(insert_last - insert_first) : 4'd0;
+  assign insert_count = junction_count + 4'(insert_internal);
+
+  // Count one pop of a queue
+  function automatic logic popped(input logic [QUEUE_W-1:0] queue,
+                                  input logic [1:0] valid,
+                                  input logic [1:0][QUEUE_W-1:0] queues);
+    return (valid[0] && (queues[0] == queue)) || (valid[1] && (queues[1] == queue));
+  endfunction
+
+  logic insert_popped;
+
+  assign insert_popped = popped(insert_queue, pop_valid, pop_queue);
+
+  // Place the writes at the write pointer, the internal write first
+  logic [DEPTH-1:0]               place;
+  logic [DEPTH-1:0][3:0]          place_offset;
+  logic [DEPTH-1:0][2:0]          place_junction;
+
+  always_comb begin
+    for (int e = 0; e < DEPTH; e++) begin
+      place_offset[e] = 4'(e) - write_pointer[3:0];
+      place[e] = place_offset[e] < insert_count;
+      place_junction[e] = 3'(insert_first + place_offset[e][2:0] - 3'(insert_internal));
+    end
+  end
+
+  // Send the oldest unsent write, or drop a junction write whose parent has left the queue
+  logic                 send_any;
+  logic [3:0]           send_entry;
+  logic                 send_gone;
+
+  assign send_any = send_pointer != write_pointer;
+  assign send_entry = send_pointer[3:0];
+  assign send_gone = entry_junction[send_entry]
+    && ((entry_distance[send_entry] == 5'd0)
+        || ((entry_distance[send_entry] == 5'd1) && popped(entry_queue[send_entry], pop_valid, pop_queue)));
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      lw_valid <= '0;
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        lw_valid[b] <= send_any && !send_gone && (entry_slot[send_entry][CELL_W-1:BANK_CELL_W] == 2'(b));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lw_slot <= entry_slot[send_entry][BANK_CELL_W-1:0];
+    lw_value <= entry_link[send_entry];
+  end
+
+  // Move the pointers and keep each sent write for RETAIN cycles
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      write_pointer <= '0;
+      send_pointer <= '0;
+      free_pointer <= '0;
+      sent_history <= '0;
+    end else begin
+      write_pointer <= write_pointer + 5'(insert_count);
+      send_pointer <= send_pointer + 5'(send_any);
+      free_pointer <= free_pointer + 5'(sent_history[RETAIN-1]);
+      sent_history <= {sent_history[RETAIN-2:0], send_any};
+    end
+  end
+
+  // Write new entries and count the pops to each junction write's parent
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < DEPTH; e++) begin
+      if (!reset_n) begin
+        entry_live[e] <= 1'b0;
+      end else if (place[e]) begin
+        entry_live[e] <= 1'b1;
+      end else if (sent_history[RETAIN-1] && (free_pointer[3:0] == 4'(e))) begin
+        entry_live[e] <= 1'b0;
+      end
+    end
+  end
+
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic                internal;
+    logic [2:0]          junction;
+    logic [4:0]          distance;
+    logic                entry_clk;
+    logic [QUEUE_W-1:0]  stored_queue;
+    logic                stored_junction;
+    logic [CELL_W-1:0]   stored_slot;
+    logic [LINK_W-1:0]   stored_link;
+
+    assign internal = insert_internal && (place_offset[e] == 4'd0);
+    assign junction = place_junction[e];
+    assign distance = insert_distance[junction];
+
+    // Write the entry through its own clock gate
+    mmu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (place[e]),
+      .test_enable (scan_en),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored_queue <= insert_queue;
+      stored_junction <= !internal;
+      stored_slot <= internal ? insert_internal_slot : insert_parent[junction];
+      stored_link <= internal ? insert_internal_link : insert_child[junction];
+    end
+
+    assign entry_queue[e] = stored_queue;
+    assign entry_junction[e] = stored_junction;
+    assign entry_slot[e] = stored_slot;
+    assign entry_link[e] = stored_link;
+
+    // Count down the pops to a junction write's parent
+    always_ff @(posedge clk) begin
+      if (place[e]) begin
+        entry_distance[e] <= internal ? 5'd0 : distance - 5'(insert_popped);
+        entry_just_popped[e] <= !internal && insert_popped && (distance == 5'd1);
+      end else if (entry_junction[e] && (entry_distance[e] != 5'd0)
+                   && popped(entry_queue[e], pop_valid, pop_queue)) begin
+        entry_distance[e] <= entry_distance[e] - 5'd1;
+        entry_just_popped[e] <= entry_distance[e] == 5'd1;
+      end else begin
+        entry_just_popped[e] <= 1'b0;
+      end
+    end
+  end
+
+  // Forward the newest matching write. A junction write matches only the return of its own
+  // parent, so a write left over from a cell's earlier use is never forwarded.
+  logic [DEPTH-1:0] newer_half;
+
+  always_comb begin
+    for (int e = 0; e < DEPTH; e++) begin
+      newer_half[e] = 4'(e) < write_pointer[3:0];
+    end
+  end
+
+  always_comb begin
+    for (int n = 0; n < 2; n++) begin
+      logic [DEPTH-1:0] match;
+      logic [DEPTH-1:0] chosen;
+      logic [DEPTH-1:0] newest;
+      logic             later;
+      for (int e = 0; e < DEPTH; e++) begin
+        match[e] = query_valid[n] && entry_live[e] && (entry_slot[e] == query_slot[n])
+          && (!entry_junction[e] || entry_just_popped[e]);
+      end
+      chosen = ((match & newer_half) != '0) ? (match & newer_half) : (match & ~newer_half);
+      later = 1'b0;
+      for (int e = DEPTH - 1; e >= 0; e--) begin
+        newest[e] = chosen[e] && !later;
+        later = later || chosen[e];
+      end
+      forward_hit[n] = match != '0;
+      forward_link[n] = '0;
+      for (int e = 0; e < DEPTH; e++) begin
+        forward_link[n] = forward_link[n] | ({LINK_W{newest[e]}} & entry_link[e]);
+      end
+    end
+  end
+
+  // Hold credits while many writes wait
+  logic [4:0] unsent;
+
+  assign unsent = write_pointer - send_pointer;
+  assign hold = unsent > 5'd8;
+
+  // Check the depth and the lane
+  logic [4:0] occupancy;
+
+  assign occupancy = write_pointer - free_pointer;
+
+  a_no_overflow: assert property (@(posedge clk) disable iff (!reset_n)
+    occupancy - 5'(sent_history[RETAIN-1]) + 5'(insert_count) <= 5'(DEPTH));
+  a_one_write_per_lane: assert property (@(posedge clk) disable iff (!reset_n)
+    $onehot0(lw_valid));
+
+endmodule
