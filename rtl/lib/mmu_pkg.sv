@@ -3,7 +3,7 @@
 package mmu_pkg;
 
   // Queue sizing
-  localparam int NUM_QUEUES = 64;
+  localparam int NUM_QUEUES = 48;
   localparam int CLASSES = NUM_QUEUES / 8;
   localparam int QUEUE_W = 7;
   localparam int POS_W = 12;
