@@ -1,0 +1,75 @@
+==============
+Suir-MMU runs
+==============
+
+Each row is one run of the flow. Setup slack is at SS (0.63 V, 100 C) and
+hold slack at FF, both with 5% derates, 10% on the macros, 30 ps setup and
+10 ps hold uncertainty. Before the clock tree is built the clocks are ideal,
+so hold is only indicative. Overflow and DRC count are given once routing
+has run. Area is the placed standard-cell area without taps and fill; the
+cell count includes buffers added by repair but not taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - bank-place-1
+     - 9250516
+     - mmu_bank
+     - placement
+     - +13.5
+     - 0
+     - -8.3
+     -
+     -
+     - 17,219
+     - 2,381
+   * - qm64-place-1
+     - 655fdd8
+     - mmu_qm (64 queues)
+     - placement
+     - -15.3
+     - -15.3
+     - -10.0
+     -
+     -
+     - 74,889
+     - 12,515
+   * - qm48-place-1
+     - 90fbd71
+     - mmu_qm
+     - placement
+     - +51.1
+     - 0
+     - -10.1
+     -
+     -
+     - 59,942
+     - 10,092
+   * - bank-place-2
+     - 90fbd71
+     - mmu_bank
+     - placement
+     - +13.5
+     - 0
+     - -8.3
+     -
+     -
+     - 17,219
+     - 2,381
+
+Records of the runs that decided something:
+
+- ``records/queue-count.rst``: the queue count from the first synthesis
+- ``records/bank-placement.rst``: the bank's write-select pins and word channels
+- ``records/mutant-baseline.rst``: the bench failing on the converted RTL
