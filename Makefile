@@ -1,0 +1,43 @@
+# Suir-MMU build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+BUILD := build
+THREADS ?= 4
+export TMPDIR ?= /tmp
+
+.PHONY: all test unit bench model designs designs-check lint early ci-flow signoff clean
+
+all: test
+
+# Tool commands live in the tools folder
+include tools/sim.mk
+include tools/unit.mk
+include tools/flow.mk
+include model/model.mk
+
+# Regenerate the design descriptions
+designs:
+	python3 scripts/write_design_json.py
+
+designs-check:
+	python3 scripts/write_design_json.py --check
+
+# Lint the whole design
+LINT_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/suir_mmu.json"))["files"]))')
+
+lint: $(BENCH_CELLS)
+	@mkdir -p $(BUILD)/lint
+	@echo "lint: whole design"
+	@printf '`verilator_config\nlint_off -file "*/kit_cells.v"\n' > $(BUILD)/lint/cells.vlt
+	@verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-TIMESCALEMOD --top-module suir_mmu \
+	  $(BUILD)/lint/cells.vlt $(BENCH_CELLS) $(LINT_FILES) macros/*.v > $(BUILD)/lint/lint.log 2>&1 \
+	  || { grep -B2 -A6 -E '%(Error|Warning)' $(BUILD)/lint/lint.log | head -60; exit 1; }
+	@if grep -q '%Warning' $(BUILD)/lint/lint.log; then grep '%Warning' $(BUILD)/lint/lint.log; exit 1; fi
+	@echo "lint: clean"
+
+# Run every test that CI runs on the sources
+test: designs-check lint unit bench
+
+clean:
+	rm -rf $(BUILD)/bench $(BUILD)/unit $(BUILD)/lint
