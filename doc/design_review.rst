@@ -1,0 +1,188 @@
+=======================
+Suir-MMU design review
+=======================
+
+The plan of Suir-MMU was reviewed by working concrete cases through it step by
+step and recomputing its budgets. DR-1 to DR-10 were found before any design
+work. DR-11 to DR-15 were found in a second review of the corrected plan, and
+some of their fixes replace earlier ones. Each row gives the failing case, the
+fix that the design now carries and the test or run that covers it. The tests
+are runs of the top-level testbench (Suir-MMU specification, Verification), and
+the pipeline model is the cycle-by-cycle Murphi model of the queue protocol.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix in the design
+     - Test or run
+   * - DR-1
+     - serious
+     - A 20-cell queue is requested in every cycle. With one next pointer per
+       cell, each link read waits for the one before, and one pointer arrives
+       per link round trip. Once the window is used up the queue gives one cell
+       every five cycles, 0.4 reads per cycle with one such queue per port.
+     - Each queue is kept as interleaved lists, with the slot of cell n
+       pointing at cell n+7, and head and tail windows of seven pointers
+       (six in the first fix, seven since DR-11).
+     - ``+test=directed``, one 64-cell queue per port requested in every
+       cycle, 64 grants in a row at eight cycles, 2.000 reads and 2.000 writes
+       per cycle. Pipeline model.
+   * - DR-2
+     - serious
+     - A request loses a bank conflict in the arbiter. The younger requests of
+       its queue were looked up as if it had been granted and are refused too.
+       With back-to-back requests each conflict costs three slots, and one port
+       falls to 0.5 reads per cycle (1.5 in all).
+     - The QM sends several candidates per lookup and the arbiter picks one
+       from its own recent grants, so no refusal causes another (two
+       candidates in the first fix, three since DR-12).
+     - ``+test=conflict``. ``+test=workload``, 1.729 reads per cycle.
+   * - DR-3
+     - serious
+     - The head window's last entry is the tail cell T. A one-cell packet is
+       appended, and the write of T's slot waits in the bank's link-write
+       queue while a refill read of that slot returns the old pointer. The
+       appended cell is lost.
+     - The bank forwards queued link writes to link reads. A cell that joins
+       within seven places of the head goes straight into the head window.
+       DR-13 extends the forwarding to writes still in the QM.
+     - ``+test=conflict``, a queue held at the window depth while one-cell
+       packets are appended and dequeued. Pipeline model.
+   * - DR-4
+     - serious
+     - Steering ranks banks by the half with more free cells, from counts
+       four cycles old.
+       A bank with one full half gets a write while its other half is read,
+       and the cell is dropped although other banks have room. The QM is not
+       told, and the packet stays half linked.
+     - The ingress estimates each bank's smaller half (last report less the
+       cells steered since), steers only to a bank with room in it, and holds
+       credits back while fewer than two banks can take the cells in flight.
+       No cell is dropped for lack of a half.
+     - ``+test=pushout``, uneven halves until the credits stall, no cell
+       lost and the free count back to 2,048 after the drain.
+       ``+test=workload``.
+   * - DR-5
+     - serious
+     - At 64 queues deq0 names queue 40 (a port-1 queue) and deq1 names it a
+       cycle later. Both are granted, the cell is read and freed twice, and two
+       later writes share it. At 48 queues the codes 48 to 63 index past the
+       queue table.
+     - The QM refuses and counts a request for a queue of the other port or
+       out of range, and drops and counts a packet for an out-of-range queue.
+     - ``+test=admission``, wrong-port and out-of-range requests and writes
+       with the free count unchanged.
+   * - DR-6
+     - serious
+     - After a core reset no credit is returned. An ingress that cleared its
+       count never sends again, and one that kept it spends it during
+       initialization and then stops.
+     - The ingress clears its count with the core reset, and the block returns
+       four credits per port when initialization ends.
+     - ``+test=reset_core``, core reset alone in mid-traffic at the minimum
+       length, then a write in the first cycle with a credit.
+   * - DR-7
+     - serious
+     - Cell X is presented with ``outN_ready`` low. A registered ready cannot
+       stop the output register in time, and cell Y overwrites X. An
+       eight-cell stall buffer per port would cost about 8,200 flops, over two
+       thirds of the top's estimate.
+     - ``outN_ready`` drives the hold of the output register directly. Each
+       granted cell's address stays in an eight-entry replay queue until its
+       transfer completes, and a cell that arrives while ``outN_ready`` is low
+       is read again in order. A cell is freed only after its transfer.
+     - ``+test=ready``. The top's own logic synthesized to 11,470 cells at 64
+       queues (the run record Queue count from synthesis).
+   * - DR-8
+     - serious
+     - Bank 1's write pins and bank 0's read pins change to M6 in the same
+       12 um channel. Confined to the 101 um below the macro row they need
+       about 1,540 of about 1,280 free M6 tracks.
+     - The pins are spread over the full height of each bank edge (about 2,260
+       free M6 tracks on the 181 um edge), with an escape margin between each
+       edge and the first macro column.
+     - Global route of the top on the bank abstracts, with the M6 overflow of
+       the two vertical channels. Not run yet.
+   * - DR-9
+     - minor
+     - The QM at 70 x 95 um leaves 2,783 um2 for 22,000 cells, and the pointer
+       windows alone are over 5,000 flops (about 1,550 um2).
+     - The QM is sized from its synthesized netlist, 54,252 cells in a
+       112.54 x 168.75 um core.
+     - QM utilization 47.96% by the project's script (run qm48-place-1).
+   * - DR-10
+     - minor
+     - The configuration has been written an even number of times, so the
+       update toggle is 0. After a core reset the core's synchronizer also
+       reads 0, and the core runs on defaults while the ring reads back the
+       programmed values.
+     - The ring side sends the whole configuration again when the core becomes
+       ready and after its own reset.
+     - ``+test=reset_core`` (core side) and ``+test=reset_ring`` (ring side),
+       each after both parities of writes, then the values in use read back
+       through the ACTIVE registers.
+   * - DR-11
+     - serious
+     - The link read was issued at the lookup. With two candidates per port the
+       lookups of one cycle can want several link reads from one bank, which
+       has one read port, and the candidate that is granted may be one whose
+       read was not sent. The pointer of its successor is never fetched, and
+       the queue stops there.
+     - The link read is sent with the granted read command, at most one per
+       bank and cycle. It is issued in cycle 2 and back in the head window at
+       the end of cycle 7, so the queues are kept as seven interleaved lists
+       with seven-entry windows.
+     - ``+test=conflict``. Pipeline model.
+   * - DR-12
+     - serious
+     - The QM learns each grant three cycles after the lookup. At a lookup the
+       two previous lookups of the same queue are both still open, and two
+       candidates cannot cover the case in which both are granted. The request
+       then takes a cell that has already been granted, or must be refused.
+     - The QM sends three candidates, and the arbiter picks one from its own
+       decisions of the last two cycles.
+     - ``+test=conflict``, a queue requested in every cycle against random
+       reads of the other port, and bursts of three requests whose first loses
+       a conflict. ``+test=workload``.
+   * - DR-13
+     - serious
+     - A burst of link writes (the seven junction writes of an append on top
+       of the internal writes) waits in the QM for its lane. The bank forwards
+       only writes that have reached it, so a link read of a slot whose write
+       is still in the QM returns the old value and the cell is lost.
+     - Each write port has a link-write buffer in the QM that holds unsent and
+       recently sent writes and corrects every link return. A junction write
+       whose parent has been dequeued is discarded, because that cell may
+       already be free. Credits are held while a buffer is nearly full.
+     - ``+test=conflict``, bursts of one-cell packets from both write ports
+       on queues dequeued near the window depth. Pipeline model.
+   * - DR-14
+     - serious
+     - Reads keep one half of each bank busy, and writes fill the other. Fewer
+       than two banks then have room in their smaller half, and the ingress
+       stops with half of the buffer free. The free count stays above the
+       pushout threshold, so pushout never starts.
+     - Pushout also starts while credits are owed for lack of cells
+       (``credit_stall``). Steering still prefers the bank with the most free
+       cells in its smaller half. Pushout frees cells in whichever halves its
+       victims occupy, and recovery can take several packets.
+     - ``+test=pushout``, halves made uneven until the credits stall with a
+       pushout threshold of 0, then pushout drops packets, the ingress resumes
+       and no cell is lost.
+   * - DR-15
+     - serious
+     - Each reset was asserted asynchronously and released through a
+       synchronizer, while every flop uses a synchronous reset. The assertion
+       reached the flops' reset inputs as an unsynchronized data change, and
+       some flops could take it a cycle later than others.
+     - Both edges of each reset pass two plain flops in their own clock. The
+       two cycles are counted in the minimum reset length (8 clk cycles for
+       ``rst_n``, 4 ring_clk cycles for ``ring_rst_n``).
+     - ``+test=reset_ring``, ring reset alone and both resets together at the
+       minimum length in mid-traffic. ``+test=reset_crossing``, core reset in
+       each cycle of a configuration write and a snapshot. Every run from
+       random register contents. Four-state run of ``+test=directed``.

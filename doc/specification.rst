@@ -1,0 +1,1066 @@
+======================
+Suir-MMU specification
+======================
+
+Suir-MMU is the shared cell buffer of one egress slice. It stores 64-byte cells
+from two write ports in 2,048 cells of SRAM, keeps them in per-queue linked
+lists, and returns them to two read ports eight cycles after the egress
+scheduler requests them. With the reads on different banks it sustains two
+writes and two reads per cycle (1.02 Tb/s each way), and under uniform random
+traffic at least 1.7 reads per cycle. The block is built in ASAP7 for 1.0 GHz
+in three levels:
+
+- the bank partition ``mmu_bank``, placed four times, which holds 512 cells with
+  their check bits, a link memory and a free-cell FIFO
+- the queue-manager partition ``mmu_qm`` (the QM), which keeps the queues,
+  admits packets and runs pushout
+- the top ``suir_mmu``, which holds write steering, the read arbiter, the 4-to-2
+  read crossbar and the register ring.
+
+Cell data flows from the west edge to the east edge. A cell enters at a write
+port, the ingress steers it to a bank, and the bank writes it into a free cell
+and reports the cell's address to the QM. The QM links the cells of a packet as
+they arrive and appends the packet to its queue when its last cell has been
+written. A dequeue request enters at the east edge and goes straight to the QM,
+which looks up the queue and offers the next cells to the read arbiter. The
+arbiter resolves bank conflicts and sends the read command to the bank, and the
+crossbar brings the decoded cell to the port's output register.
+
+The ports, the ring registers and every rule that is visible at them are
+specified in the Suir-MMU interface specification.
+
+Queues
+======
+
+The number of queues ``NUM_QUEUES`` is the design's sizing parameter, accepted
+from 48 to 96 in steps of 8. It is 48 in this design. With six classes per
+egress port (NUM_QUEUES / 8), queue q belongs to egress port q / 6 and has
+class q mod 6. Classes 4 and 5 are the lossless classes, which admission and
+pushout treat like the others in this revision. Read port 0 serves egress ports
+0 to 3 (queues 0 to 23) and read port 1 serves ports 4 to 7 (queues 24 to 47).
+A queue is therefore dequeued on one port only. A queue holds fewer than 2,048
+cells, and the QM keeps each position in a queue as a 12-bit wrapping counter.
+
+The count was set from the first synthesis of each level (the run record Queue
+count from synthesis). The plan's 64 queues gave a QM three times its estimate.
+Most of the QM's registers are the seven-entry head and tail windows, 10,752
+flops at 64 queues and 8,064 at 48, which also bring a write multiplexer per
+bit and the wide reads of the lookup and the append. Seven entries follow from the link round trip
+(Dequeue path and latency), and no count in the accepted range brings the QM to
+its estimate. 48 queues give the QM and the total nearest to the estimates. The
+bank does not depend on the queue count.
+
+.. list-table:: Synthesized cells, macros included
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Level
+     - Plan's estimate
+     - 64 queues
+     - 48 queues
+   * - bank (each)
+     - 19,000
+     - 13,315
+     - 13,315
+   * - QM
+     - 22,000
+     - 66,952
+     - 54,252
+   * - top, own logic
+     - 12,000
+     - 11,470
+     - about 11,400
+   * - all levels
+     - about 110,000
+     - about 131,700
+     - about 119,000
+
+The top's own logic was synthesized with the partitions as black boxes at 64
+queues. Its figure at 48 queues is that result less the smaller queue status
+and counters, and it is an estimate until the top is synthesized whole.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 30 46
+
+   * - Clock
+     - Port
+     - Period
+     - Registers
+   * - core
+     - ``clk``
+     - 1.0 ns (func), 10 ns (shift)
+     - everything but the ring
+   * - ring
+     - ``ring_clk``
+     - 10 ns, asynchronous to ``clk``
+     - ring nodes and ring-side registers, all in the top
+
+The partitions have ``clk`` only. The ring-domain registers and all clock
+crossings are placed in the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 20 20 20
+
+   * - Mode
+     - Clocks
+     - ``scan_en``
+     - ``test_mode``
+     - Reset synchronizers
+   * - func
+     - 1.0 ns and 10 ns
+     - 0
+     - 0
+     - in use
+   * - shift
+     - both 10 ns
+     - 1
+     - 1
+     - bypassed
+
+Reset synchronizers
+-------------------
+
+Each clock domain has an active-low reset pin (``rst_n`` for the core,
+``ring_rst_n`` for the ring). The pin passes two plain flops in that clock
+before it reaches any logic. Both its assertion and its release are
+therefore synchronous and take effect two edges after the pin changes. All
+other flops use a synchronous reset, because no ASAP7 scan flop has an
+asynchronous one. In test mode the synchronizers are bypassed and the pin
+drives the reset directly.
+
+The top's synchronized core reset reaches each partition's ``rst_n`` pin from a
+top register, and the partition registers its pin once more before use. The
+partitions therefore enter and leave reset two cycles after the top.
+
+Both clocks must run while either reset is asserted.
+
+What each reset does
+--------------------
+
+A core reset alone empties all queues, clears the credit counts on both sides
+of each write port and starts the free-list initialization, which writes one
+free-list word per cycle for 128 cycles. When all four banks report that their
+free lists are ready, the top raises ``core_ready`` and returns four credit
+pulses to each write port, one per cycle. The ring-side registers keep their
+values. When the ring side sees ``core_ready`` rise, it sends the whole
+configuration to the core again. The core's copies then do not depend on the
+parity of the update toggle. The copy arrives within four ring_clk cycles of
+the rise of ``core_ready``, and until then the core runs on the default
+configuration.
+
+A ring reset alone returns the ring-side registers to their defaults and drops
+the ring transfers in flight. The ring side then sends the defaults to the
+core. After a ring reset the core therefore also runs on the default
+configuration until you write it again. The core keeps running and keeps its
+counters.
+
+No port accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Port
+     - During a core reset and initialization
+     - During a ring reset
+   * - ``wrN_credit``
+     - 0, then four pulses once ``core_ready`` rises
+     - unaffected
+   * - ``wrN_valid`` and the cell
+     - no credit is held, so a cell is discarded
+     - unaffected
+   * - ``deqN_grant``
+     - 0 (all requests are refused)
+     - unaffected
+   * - ``outN_valid``
+     - 0
+     - unaffected
+   * - ``qstat_nonempty``
+     - all 0
+     - unaffected
+   * - ``ring_in_*``, ``ring_out_*``
+     - transfers complete, STATUS reads ``core_ready`` = 0, configuration
+       writes are kept and sent once the core is ready
+     - transfers are dropped and ``ring_out_valid`` is 0
+
+Minimum reset length
+--------------------
+
+A reset pin must stay low until the assertion has reached every register of
+its domain and has held them all in reset together long enough to clear the
+handshakes between them. The release passes the same stages as the
+assertion and is delayed by the same amount.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Term
+     - ``rst_n`` (clk cycles)
+     - ``ring_rst_n`` (ring_clk cycles)
+   * - Pin edge is asynchronous, so one cycle can be lost in sampling
+     - 1
+     - 1
+   * - Two synchronizer stages
+     - 2
+     - 2
+   * - Top register that drives the partitions' reset pins
+     - 1
+     -
+   * - Partition reset register
+     - 1
+     -
+   * - Cycles with the whole domain in reset, to clear its handshakes
+     - 3
+     - 1
+   * - **Minimum low time at the pin**
+     - **8**
+     - **4**
+
+In the core the three cycles cover the handshakes between the partitions and
+the top. Once a partition is in reset, its output registers show their reset
+values (``init_done`` and all valid bits low) one cycle later, the top's input
+registers take them in the next cycle, and the top's control registers
+(``core_ready``, the grant and credit logic) in the third. Only then can no
+stale ``init_done`` or valid bit from before the reset reach the top after it
+leaves reset. The same three cycles cover the descriptor path, which passes
+three top registers between the ingress and the QM.
+
+The ring's registers all take the synchronized ring reset directly, and one
+cycle in reset clears the four nodes. The crossings to the core add nothing,
+because the core answers a toggle within four clk cycles, which is less than
+half a ring_clk cycle.
+
+The other clock sets no further term. During a core reset the ring side must
+see ``core_ready`` low, and it stays low through the reset and the 128-cycle
+initialization. That is at least 136 ns, well over the three ring_clk edges
+that its synchronizer needs.
+
+After the pin rises, the top leaves reset two or three edges later and the
+partitions two edges after the top. A ring transfer presented at ``ring_in_*``
+after the third rising edge of ``ring_clk`` that follows the release is
+carried. An earlier one may be dropped.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 46 14 14
+
+   * - Macro
+     - Use
+     - Per bank
+     - Total
+   * - ``fakeram_256x128``
+     - cell data, words 0 to 7 (single port)
+     - 8
+     - 32
+   * - ``fakeram_256x64``
+     - check bits, eight (72,64) codes per cell (single port)
+     - 2
+     - 8
+   * - ``fakeregfile_128x64``
+     - link memory, four 16-bit slots a word, write mask per slot (1R1W)
+     - 1
+     - 4
+   * - ``fakeregfile_128x64``
+     - free-cell FIFO of both halves (1R1W)
+     - 1
+     - 4
+   * - ``fakeregfile_32x46``
+     - occupancy and reserved counts for the pushout sampler (1R1W)
+     -
+     - 4 (QM)
+
+A bank has two halves (A and B) of 256 cells. Each half is four 256x128
+macros and one 256x64 macro on one address, so a half reads or writes one
+576-bit cell per cycle. The two halves work independently. Macro A\ *k*
+holds data bits [128k+127:128k] of the half-A cells, and likewise for half B.
+Code j of the eight Hsiao (72,64) SEC-DED codes covers data bits [64j+63:64j]
+and check bits [8j+7:8j]. The decoder corrects one bit and flags two in each
+code.
+
+A cell address has 11 bits, with the bank in bits 10 and 9, the half in bit 8
+and the index in bits 7 to 0. The free-cell FIFO keeps each half's free
+indexes packed four to a word, with a 16-entry push buffer and an 8-entry pop
+buffer in flops for each half. Each occupancy-copy word holds two queues of 23
+bits ({count[11:0], reserved[10:0]}). At 48 queues a copy takes 24 of the 32
+words of one macro, and each of the four macros holds a full copy.
+
+Every macro sits behind a project wrapper. The register files return the old
+word when the same word is written at the same edge, and the link memory's
+forwarding (see Link memory) covers that case too. The project writes
+its own simulation models, because the shipped register-file models do not
+match their LEF.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - Level
+     - Unit
+     - Function
+   * - top
+     - ingress
+     - two write ports, credit counters, write steering
+   * - top
+     - read arbiter
+     - candidate choice, bank conflicts, dequeue grants, drop link reads
+   * - top
+     - read crossbar
+     - 4-to-2 cell crossbar, output registers, replay of stalled cells
+   * - top
+     - ring
+     - four ring nodes, registers, configuration and counter crossings
+   * - bank
+     - write path
+     - 2:1 bus select, ECC encode, half choice, free-list pop
+   * - bank
+     - read path
+     - half select, ECC decode
+   * - bank
+     - link memory
+     - link-write queue with forwarding to link reads
+   * - bank
+     - free list
+     - initialization, up to four frees per cycle, pop on write
+   * - qm
+     - queue table
+     - count, head and tail index and head state of each queue, in flops
+   * - qm
+     - head and tail windows
+     - first seven and last seven cell pointers of each queue, link refill
+   * - qm
+     - enqueue
+     - packet assembly per write port, link-write buffers, append
+   * - qm
+     - admission
+     - dynamic threshold per class
+   * - qm
+     - pushout
+     - sampler, one drop walker, occupancy copy writer
+
+Write path
+==========
+
+A packet's cells arrive in order on one write port, and the port carries no
+other packet until the last cell. The ingress takes a cell only while it holds
+a credit for that port. The steering picks a different bank for each of the
+two cells of a cycle. Both 512-bit write buses run to all four banks, and the
+chosen bank registers the bus that carries its cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - Cycle
+     - Place
+     - Step
+   * - 0
+     - top ingress
+     - cell at the west pins, credit check, steering, input register loaded,
+       credit register loaded unless held
+   * - 1
+     - top to bank
+     - write buses to all banks, bank write register loaded
+   * - 2
+     - bank
+     - ECC encode, half choice, free-list pop, macro write at the end of the
+       cycle, allocation register loaded
+   * - 3
+     - bank to QM
+     - allocated address and the descriptor into the QM input register
+   * - 4
+     - QM
+     - enqueue
+
+The descriptor reaches the QM through three top registers (ingress input
+register, channel register, descriptor output register) so that it arrives in
+the same cycle as the bank's allocation.
+
+Steering
+--------
+
+For each bank the ingress keeps an estimate E of the free cells in the bank's
+smaller half. It is the smaller of the two counts that the bank last reported,
+less the cells steered to the bank whose pops the report does not show yet
+(those of the last three cycles). Frees only add cells, and a freed cell is
+reported only once it can be popped. E can therefore lag the truth but is not
+above it. The bank with the largest E goes to port 0 and the next to port 1,
+the lower bank number on a tie. The credit rule below keeps E at 1 or more for
+every bank that a cell is steered to.
+
+The bank writes the cell into the half that is not being read in that cycle.
+With no read, it takes the half with more free cells (A on a tie). Both halves
+of a chosen bank have a free cell, and a write neither waits nor is dropped.
+
+Credits
+-------
+
+Each write port starts with four credits. One pulse on ``wrN_credit`` returns
+one credit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Credit round trip
+   * - 0
+     - a cell is taken at the pins, its credit register is loaded at the end of
+       the cycle
+   * - 1
+     - ``wrN_credit`` is high and the sender registers it
+   * - 2
+     - the sender sends a cell on that credit
+
+A credit is back in use two cycles after the cell that spent it. Two credits
+therefore sustain one cell per cycle, and the other two give the sender two
+cycles for its pipeline between seeing a credit and sending.
+
+A port is owed a credit while the sender holds fewer than four on it, counting
+the cell taken in this cycle as spent. Let O be the credits that the sender
+holds on both ports before this cycle's arrivals (at most 8). Owed credits are
+returned only while ``core_ready`` is high, no bank reports a nearly full
+link-write queue (``lwq_hold``, four or more entries) and the QM does not
+report a nearly full link-write buffer (``qm_hold``). One credit is then
+returned when at least two banks have E of at least O + 1, and a credit to each
+port when at least two banks have E of at least O + 2. When both ports are owed
+a credit and only one fits, the two ports take turns.
+
+Each outstanding credit can bring a cell, and the two cells of one cycle need
+two banks. The room test keeps a place for all cells already allowed. While a
+credit is owed and the room test fails, the top raises ``credit_stall`` to the
+QM, which starts pushout.
+
+Enqueue and admission
+---------------------
+
+The packet framing and the admission rule are given in the Suir-MMU interface
+specification, Write ports. The QM decides admission at the packet's first
+cell, taking the free cells as the registered sum of the banks' free-cell
+reports plus the reserved count. A refused packet and a packet whose queue is
+out of range are written as usual, and the QM frees each of their cells as it
+arrives.
+
+Each queue is kept as seven interleaved lists (``LISTS`` = 7, derived under
+Dequeue path and latency). The link slot of the cell at queue position p holds
+the address and end-of-packet flag of the cell at position p+7. While a
+packet arrives, the QM writes the slot of packet cell i-7 when cell i is
+allocated. When the end-of-packet cell is allocated, the QM appends the packet:
+
+- it writes the slots of the queue's last seven cells (from the tail window) to
+  point at the packet's first seven cells, for each such parent still in the
+  queue (junction writes)
+- a packet cell whose parent has already been dequeued goes straight into the
+  head window, because it is then within seven places of the head
+- it updates the tail window, the count and ``qstat_nonempty``.
+
+Each write port's assembly registers keep its packet's first seven and last
+seven cells for the append. Two packets that end in one cycle on one queue are
+appended port 0 first.
+
+Dequeue path and latency
+========================
+
+A request names a queue of its port. It is granted or refused three cycles
+later on ``deqN_grant``, and a granted request's cell is presented eight cycles
+after the request.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 42 32
+
+   * - Cycle
+     - Place
+     - Cell data
+     - Link
+   * - 0
+     - QM input register
+     - request captured at the end of the cycle
+     -
+   * - 1
+     - QM
+     - lookup, in-flight pop applied, candidates into the lookup register
+     -
+   * - 2
+     - top arbiter
+     - candidate choice, conflict and refusal, grant and read-command
+       registers loaded
+     - link read issued with the granted read command
+   * - 3
+     - top to bank, top to QM
+     - ``deqN_grant`` shown, command into the bank input register, grant into
+       the QM input register
+     -
+   * - 4
+     - bank, QM
+     - macro read at the end of the cycle, QM pops the granted cell
+     - register-file read at the end of the cycle
+   * - 5
+     - bank
+     - half select into the read register
+     - forwarding into the link output register
+   * - 6
+     - bank to QM
+     - ECC decode into the bank output register
+     - link return into the QM input register
+   * - 7
+     - top, QM
+     - crossbar into the output register
+     - returned pointer into the head window
+   * - 8
+     - east pins
+     - ``outN_valid`` and the cell presented
+     -
+
+Link round trip and the seven lists
+-----------------------------------
+
+The link read of cell x travels with x's granted read command, issued in
+cycle 2, and its result is in the head window at the end of cycle 7. A lookup
+made in cycle 1 therefore yields a pointer that the lookup in cycle 8 can use,
+seven lookups later. A queue dequeued in each cycle needs the pointer of the
+cell seven places on. Each queue is therefore kept as seven interleaved lists,
+and the head and tail windows hold seven pointers each. Such a queue does not
+wait for a pointer.
+
+The read goes with the grant, not with the lookup. A refused candidate costs
+no link read, and each granted cell's link is read once. The arbiter grants at
+most one read per bank and cycle, which matches the single read port of a
+bank's link memory.
+
+Three candidates
+----------------
+
+A grant is in the QM input register in cycle 4 of its request, that is, in the
+lookup cycle of the request made three cycles later. At a lookup in cycle L the
+QM therefore knows the outcome of all older lookups of the same port except
+the two made in cycles L-1 and L-2. Those two can have taken none, one or two
+cells of the queue, and the QM sends three candidates, the cells at positions
+base, base+1 and base+2, where base is the head after the in-flight pop. It
+also sends two flags that tell whether the lookups in L-1 and L-2 named the
+same queue. The arbiter picks candidate n, where n counts those same-queue
+lookups that it granted itself in the previous two cycles. A refusal therefore
+causes no other refusal.
+
+A candidate is invalid when its position holds no cell of an appended packet,
+when its head-window entry is not yet filled, when the queue is reserved for
+eviction, when the queue is out of range or belongs to the other port, or while
+``core_ready`` is low.
+
+Refusals
+--------
+
+The causes of a refusal are listed in the Suir-MMU interface specification,
+Dequeue ports. Port 0 wins a same-bank conflict in this revision. Under uniform
+random traffic the two reads hit one bank in one cycle of four, which leaves
+1.75 reads per cycle, and all other causes together must stay well under 0.05
+reads per cycle to hold the required 1.7. The uniform random workload measured
+1.729 reads per cycle (``+test=workload``, see Verification).
+
+Output hold and replay
+----------------------
+
+``outN_ready`` is the one input that is not registered first. It drives the
+enable of the output register and its clock gate directly, and the replay
+pointers behind it, which makes it the tightest path of the top. Its fan-out
+cone is kept in a region beside its pin.
+
+Each port's replay queue holds the addresses of its granted cells, eight
+entries, until each transfer completes. A cell that reaches the output
+register while ``outN_ready`` is low is not loaded. The re-reads then restart
+from that cell, in order, once the output register holds no cell, and reads
+still in flight behind it are ignored. A replay read reads the cell data only,
+because the cell's link was read with its grant. Its priority against the
+other reads of a bank is given in the Suir-MMU interface specification,
+Requests that meet. A cell is freed into its bank's free list only when its
+transfer completes, which keeps the replayed cells intact.
+
+Link memory
+===========
+
+The link slot of cell c lies in c's bank, in register-file word c[8:2] and
+16-bit slot c[1:0]. The slot holds {eop, cell} of the cell seven places later
+in the same queue in bits 11 to 0, and bits 15 to 12 are written 0.
+
+A link write leaves the QM from a lane register, one lane per write port. The
+bank registers it in its link-write input register one cycle later and puts it
+into its link-write queue (16 entries), which drains one write per cycle into
+the register file. Both rules below keep a link read from overtaking a write
+to its slot.
+
+- **Bank forwarding.** A link read whose command is in the bank input register
+  in cycle X returns the newest value for its slot among the register file,
+  the link-write queue and the link-write input register in cycle X. Newest
+  means the latest arrival, and lane 1 is newer than lane 0 in one cycle.
+- **QM link-write buffer.** Each write port has a 16-entry buffer that holds
+  the link writes that the QM has made and not yet sent, and each sent write
+  for six cycles after it was sent. Each buffer sends its oldest unsent write,
+  one per cycle. Every link return is compared by slot with both buffers, and
+  the newest match replaces the returned value.
+
+A write sent at the end of cycle s is in the bank's input register from
+cycle s+2. A read that reached the bank in cycle s+1 or earlier misses it and
+is compared with the buffer no later than cycle s+4. Six cycles of retention
+leave two cycles of margin.
+
+A junction write carries its queue and the parent's position. It is discarded
+instead of sent when the parent has been dequeued by then, because the parent
+cell may already be free and in use again. A link return for position q is
+written into the head window only when q lies between the head and the tail and
+the entry is still empty.
+
+The bank raises ``lwq_hold`` when its link-write queue holds four or more
+entries, and the QM raises ``qm_hold`` when either buffer holds more than eight
+unsent writes. Both hold the credits back, which bounds the link writes still
+to come. A link-write queue overflow is a design error and is asserted against.
+
+Pushout
+=======
+
+Pushout runs while the core is ready and either the free cells are below the
+pushout threshold (default 256) or ``credit_stall`` is high. The second
+condition starts pushout when the halves are uneven. The ingress can then
+stall for lack of a bank whose smaller half has room while half of the buffer
+is still free.
+
+The QM has one drop walker, and one packet at a time is reserved. While the
+walker is idle and pushout runs, the sampler reads a random word of each of the
+four occupancy copies in every cycle and takes one of the word's two queues. A
+draw of an unused word (24 to 31 at 48 queues) gives no candidate. For each
+candidate it takes the unreserved occupancy (count less reserved count, 0 when
+that is negative) and picks the largest. It reserves the winner's head packet
+only when the head is the first cell of a packet, the queue has no lookup in
+the current cycle and had none in the last three cycles, and nothing else is
+reserved.
+The last three cycles cover the lookups whose grants the QM has not yet seen,
+and the current cycle the lookup that does not see the reservation yet. A
+reserved queue refuses every request, and packets can still be appended behind
+the reserved one.
+
+The drop walker then drops the reserved packet cell by cell through the head
+window. For each cell it sends a drop link read to the arbiter and waits three
+cycles for the outcome, and it sends the read again when it was not granted.
+The arbiter grants it only on a bank that no other read uses, in a cycle in
+which the queue's port gets no grant. The granted cell is popped on that port's
+pop lane and freed on a QM free lane, and its link comes back like a granted
+read's, four cycles after the grant. The walker stops after the cell whose
+end-of-packet flag is set and then releases the reservation. While a packet is
+reserved, the reserved count holds cells of the reserved packet.
+
+The copy writer sweeps the counts of the queue table, with the reserved count
+of the reserved queue, into all four copies, one word per cycle. At 48 queues a
+copy is at most 24 cycles stale, and the check against the table makes a stale
+value harmless. Above 64 queues one copy spans two macros, and the sampler
+reads four queues in two cycles from two copies.
+
+Pushout frees cells in whichever halves its victims occupy. When the halves of
+all banks are uneven, several packets may have to be dropped before two banks
+again have room in their smaller halves.
+
+Ring and clock crossings
+========================
+
+The ring is a chain of four register nodes clocked by ``ring_clk``. A transfer
+enters at ``ring_in_*``, passes the four nodes and leaves at ``ring_out_*`` four
+cycles later. Each node decodes the frame at its input and fills in the read
+data of the registers it serves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Node
+     - Registers
+   * - 0
+     - ID, STATUS and SNAPSHOT. It also sets the data field of every other
+       read to 0, which a later node replaces.
+   * - 1
+     - PUSHOUT_THRESHOLD, CLASS_FACTOR0, CLASS_FACTOR1 and ERROR_INJECT, read
+       and written here
+   * - 2
+     - snapshot registers 0x10 to 0x15
+   * - 3
+     - snapshot registers 0x16 to 0x1B
+
+The configuration (pushout threshold, class factors and error injection)
+crosses to ``clk`` as held data qualified by a toggle. The ring side flips the
+toggle on each write to a configuration register, when it sees ``core_ready``
+rise and after its own reset. The core synchronizes the toggle in two stages
+and copies the held data into its configuration registers when the toggle
+changes. It copies at most four clk cycles after the flip, and the held data
+can change again only one ring_clk cycle (10 ns) later. The copy is therefore
+stable.
+
+Counters and figures cross back as a held snapshot. A write to SNAPSHOT flips a
+request toggle, the core synchronizes it, copies its counters into held
+snapshot registers and flips an acknowledge toggle, which the ring side
+synchronizes. Nodes 2 and 3 read the held registers without a synchronizer.
+They answer only while the request and the synchronized acknowledge agree
+(``snapshot_busy`` low), because the held registers change only while a
+snapshot is pending. ``core_ready`` crosses to the ring through a two-stage
+synchronizer. The constraints bound every path between the two clocks to one
+core period.
+
+Floorplan
+=========
+
+::
+
+    north strip: ring nodes, clock, reset and scan pins
+   +--------+-----------+--+-----------+--+------------+
+   |  west  |  bank 0   |  |  bank 1   |  | crossbar,  |
+   | strip: |  (N)      |  |  (N)      |  | arbiter    |
+   | input  +-----------+  +-----------+  +------------+
+   | regs,  |  bank 2   |  |  bank 3   |  |    QM      |
+   | steer  |  (FS)     |  |  (FS)     |  +------------+
+   |        |           |  |           |  | crossbar   |
+   +--------+-----------+--+-----------+--+------------+
+
+The QM is placed in the east column at the height of the horizontal channel,
+next to the dequeue pins, the arbiter and the crossbar. Banks 2 and 3 are
+mirrored north to south. The control corner of each bank thus faces the
+horizontal channel and the QM. Channels between partitions are at most 12 um
+wide. Partitions route on M1 to M5. The top routes signals up to M7 and its
+power grid on M6 to M9.
+
+Partition sizes
+---------------
+
+Each partition is sized from its synthesized netlist. The core area is the
+area of all instances, macros included, divided by the starting utilization
+(46% for the bank, 48% for the QM), and rounded to whole sites and rows at the
+set aspect ratio (width to height 1.027 for the bank, 0.667 for the QM). The
+die adds four rows (1.08 um) on each side for the pin escapes. Utilization is
+measured on the floorplan before scan, taps, clock tree and repair, by the
+project's own script.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Quantity
+     - bank
+     - QM
+   * - Run
+     - bank-place-2
+     - qm48-place-1
+   * - Synthesized cells (plan's estimate)
+     - 13,315 (19,000)
+     - 54,252 (22,000)
+   * - Registers
+     - 2,580
+     - 12,628
+   * - Macro area (um2)
+     - 13,202.1
+     - 408.6
+   * - Standard-cell area (um2)
+     - 1,899.8
+     - 8,698.4
+   * - Utilization
+     - 45.94%
+     - 47.96%
+   * - Core (um)
+     - 183.65 x 179.01
+     - 112.54 x 168.75
+   * - Die (um)
+     - 185.81 x 181.17
+     - 114.70 x 170.91
+   * - Worst setup slack after placement, SS (ps)
+     - +13.5
+     - +51.1
+
+The plan's QM of about 80 x 120 um for 22,000 cells no longer holds. The
+seven-entry head and tail windows alone are 8,064 flops at 48 queues (see
+Queues). Hold is not closed in either run, because the clock tree has not been
+built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 14 16 18
+
+   * - Macro
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+     - Count
+   * - ``fakeram_256x128``
+     - 16.72
+     - 84.0
+     - 1,404.5
+     - 8 per bank
+   * - ``fakeram_256x64``
+     - 16.72
+     - 42.0
+     - 702.2
+     - 2 per bank
+   * - ``fakeregfile_128x64``
+     - 8.36
+     - 33.6
+     - 280.9
+     - 2 per bank
+   * - ``fakeregfile_32x46``
+     - 6.08
+     - 16.8
+     - 102.1
+     - 4 in the QM
+
+Bank
+----
+
+In a bank the eight 256x128 macros stand in one row along the outer edge,
+84 um high, as four mirrored pairs (A\ *k* flipped, B\ *k* upright). Each pair
+faces a shared channel that carries data word pair k, and each macro is fed
+from its pin edge on M4. The two 256x64 macros and the two register files stand
+in a second row at the control corner. The band between the rows carries the
+write data east from the west pins and the read data east to the east pins,
+because a horizontal wire cannot cross a macro (M1 to M4 are blocked and M5 is
+vertical).
+
+The data macros take 133.9 um of the 183.65 um core width, each rounded up to
+whole sites. The remaining 49.7 um is shared out as a west margin of 12.43 um
+for the write pins beside the macro row, four pair channels of 7.46 um and an
+east margin of 7.46 um. A trial with 9.74 um channels in a wider core crowded
+the band between the rows and placed at -140 ps. The planned 46% therefore
+stays (the run record Bank placement: write-select pins).
+
+``wr_port`` and ``wr_valid`` each reach 512 write multiplexers within the
+bank's 250 ps port budget. Their pins sit at mid-height of the west edge, where
+the write register's flops gather, which moved the placed slack from -30 ps to
++13.5 ps (same record). An estimate of global routing on the placed bank puts
+about 2% of the die over capacity, up to 142% at the foot of word channel 1.
+Routing has not been run.
+
+Queue manager
+-------------
+
+The four occupancy copies stand in one row along the QM's north edge, which
+faces the arbiter and the crossbar, as two mirrored pairs that each face a
+channel. The dequeue request and ``qstat_nonempty`` pins are on the east edge,
+the lookup, grant and drop-read pins on the north edge, the bank-facing pins on
+the west edge, and the clock, reset, scan, configuration and event pins on the
+south edge. The admission and victim-selection cells are padded by two sites on
+each side before detailed placement, which leaves free sites among them for the
+planned changes to that logic.
+
+Top outline
+-----------
+
+The outline in this section is the plan's estimate and will be replaced by the
+figure of the top placement.
+
+The height is two banks and the horizontal channel (185 + 12 + 185 = 382 um)
+plus a north strip of about 23 um, which gives about 405 um. The slice pitch
+sets the outline to about 1.3:1 west to east, which makes it about 530 um
+wide. Two bank columns and two channels take 404 um of it. The remaining 126 um
+are split into the east column (about 90 um, for the QM at 80 um and the
+crossbar) and the west strip (about 36 um). The top's cells fill only a small
+part of the strips. The partitions and the aspect ratio set the top's size.
+
+The measured partitions change these terms. The banks are 185.81 x 181.17 um
+and the QM is 114.70 um wide. The bank columns, their channels and the QM
+alone then take about 510 um of the width. The top floorplan keeps the 1.3:1
+ratio with a wider outline and a taller north strip.
+
+Pin edges and M6 tracks
+-----------------------
+
+The write pins are on each bank's west edge and the read-data pins on its east
+edge, on M4. The write buses to banks 1 and 3 cross banks 0 and 2 on M6, and
+the read buses of banks 0 and 2 cross banks 1 and 3 on M6. Both sets change
+layer in the same vertical channel, whose horizontal M6 tracks must take bank
+1's write pins and bank 0's read pins together. The table uses the measured
+bank edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Quantity
+     - Full edge
+     - Band below the macro row
+   * - Edge length (um)
+     - 181.2
+     - 95.0
+   * - M6 tracks at 0.064 um pitch
+     - 2,830
+     - 1,485
+   * - Left after the top's M6 power straps (about a fifth)
+     - about 2,260
+     - about 1,190
+   * - Wires needed (1,028 write and 515 read pins)
+     - 1,543
+     - 1,543
+   * - Use
+     - 68%
+     - 130%
+
+The pins are therefore spread over the whole height of each edge and not only
+along the band below the macro row, with the bits of the two write buses
+alternating. Each bank keeps an escape margin between its edges and its first
+macro column, so that pins beside the macro row are reached on M4 and then on
+M5 over the macros. The 1,028 write pins use 27% of the 3,774 M4 tracks of the
+edge.
+
+Partition port budgets
+======================
+
+Each partition input is registered at the first flop behind its pin, and each
+partition output comes from a flop. A crossing between two partitions therefore
+has the whole 1,000 ps cycle. The partition constraints set an input delay and
+an output delay of 750 ps against the mean clock arrival. Each partition
+therefore keeps 250 ps on its side of a pin, 220 ps after its own setup
+uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Share of a partition-to-partition crossing
+     - Time (ps)
+     - Constraint
+   * - Inside the source partition (clock to output pin)
+     - 250
+     - output delay 750 ps
+   * - Top wires and repeaters, clock skew between partitions
+     - 470
+     -
+   * - Inside the destination partition (input pin to setup)
+     - 250
+     - input delay 750 ps
+   * - Clock uncertainty
+     - 30
+     -
+   * - Total
+     - 1,000
+     -
+
+With minimum delays of 0, each side keeps its own hold margin at a
+crossing. The longest crossing is the descriptor from the west ingress to the
+QM, about 450 um. It takes a pipeline register in the channel, which leaves
+about 225 um for each half.
+
+The QM's dequeue request pins come straight from the top's pins with no
+register. The top's input delay of 550 ps then leaves 200 ps from the top pin
+to the QM pin, which is why the QM is placed next to the dequeue pins.
+``qstat_nonempty`` leaves the QM from a flop, and the 400 ps output delay at the
+top pin leaves 350 ps from the QM pin to the top pin. The pin budgets of the
+block are given in the Suir-MMU integration notes, Port budgets.
+
+In shift mode the partitions time their scan ports with 4 ns of the 10 ns
+period and their functional ports with 75% of it (7.5 ns), so that every port
+stays timed while the chains shift.
+
+Timing, power and test budgets
+==============================
+
+Setup is closed at SS (0.63 V, 100 C) and hold at FF (0.77 V, 0 C), both with
+5% OCV and an uncertainty of 30 ps for setup and 10 ps for hold. The macros
+have typical views only. They carry a 10% derate, and each figure that
+rests on them is an estimate.
+
+Inside a partition the slowest planned stage is the bank read (macro access,
+half select and register). The 256x128 macro's clock to output is 218 ps in its
+typical view, 240 ps with the derate, which leaves about 700 ps for the half
+select and the wires from the macro row after setup and uncertainty. A
+partition's slack must leave at least 5 ps of hold margin for the flat
+analysis. SLVT cells stay at or below 35% of each level's cells. The levels are
+built from RVT and LVT cells and use no SLVT cell.
+
+The static IR-drop limit of 3% per rail is shared between the levels, because
+their drops add. The top takes 1.5% (10.5 mV at 0.7 V) from its supply pins
+to the partition pins, and each partition takes 1.5% inside. Macro power at
+full rate is taken as 2.0 mW per 256x128, 1.2 mW per 256x64, 0.8 mW per
+128x64 and 0.4 mW per 32x46 macro. That is 20.0 mW for each bank and 1.6 mW
+for the QM.
+
+Scan chains are stitched by location inside each partition, four chains each.
+At the top, chain k runs on through chain k of every partition from west to
+east, and chains 0 to 3 leave at ``scan_out[3:0]``. The ring domain has chain 4
+to itself because it shifts on ``ring_clk``. In test mode the reset
+synchronizers are bypassed and ``scan_en`` enables the clock gates.
+
+Verification
+============
+
+The top-level testbench checks the block at its pins against a reference model
+of the queues, written from this specification and the interface
+specification. ``make bench`` builds it in the simulator and runs the ten runs
+below, each of which reports its progress and ends with ``BENCH PASS`` or the
+first error. The figures are from the runs at 48 queues.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 46 24
+
+   * - Run
+     - Content
+     - Figures
+   * - ``+test=workload +seed=1``
+     - uniform random workload, two writes per cycle to random queues and a
+       request on each read port in every cycle, also the activity for power
+     - 1.729 reads per cycle, latency 8 cycles for every cell
+   * - ``+test=directed +seed=1``
+     - two writes and two reads per cycle on different banks, queues requested
+       in every cycle
+     - 2.000 reads and 2.000 writes per cycle
+   * - ``+test=conflict +seed=2``
+     - bank conflicts on a queue requested in every cycle, three-request
+       bursts, packets that end in one cycle, queues held at the window depth
+       with one-cell packets
+     -
+   * - ``+test=ready +seed=3``
+     - ``outN_ready`` low at random and in long stalls, replay
+     -
+   * - ``+test=ecc_ring +seed=4``
+     - single and double errors, every ring register, unused addresses,
+       snapshots
+     -
+   * - ``+test=admission +seed=5``
+     - wrong-port and out-of-range requests and writes, class factors -4
+       and -3
+     -
+   * - ``+test=pushout +seed=6``
+     - pushout near full and on a credit stall with uneven halves, free count
+       back to 2,048 after the drain
+     -
+   * - ``+test=reset_core +seed=7``
+     - core reset alone in mid-traffic at the minimum length, a write on the
+       first credit after it
+     -
+   * - ``+test=reset_crossing +seed=9``
+     - core reset at every offset of a configuration write and a snapshot
+     -
+   * - ``+test=reset_ring +seed=8``
+     - ring reset alone, in each ring cycle of a crossing, and both resets
+       together
+     -
+
+The same testbench also runs every run from random register and memory
+contents (``make bench-random-start``), ``+test=admission`` at 96 queues on a
+copy of the package (``make bench-queues``), and ``+test=directed`` in a
+four-state simulation that fails on any unknown control output
+(``make bench-four-state``).
+
+The queue protocol is also checked in two Murphi models, which ``make model``
+runs outside CI. The message model (``model/queue_messages.m``) follows the
+messages of enqueue, dequeue, link refill, reservation and drop, and treats a
+message that a state does not expect as an error. The pipeline model
+(``model/dequeue_pipeline.m``) follows the dequeue pipeline cycle by cycle with
+the head and tail windows, the three candidates, the link-write buffer and
+queue with their forwarding, replay and the drop walker. It runs at the
+smallest size at which requests collide (two banks of three cells, two queues,
+three lists, packets of up to four cells) and checks that every cell has one
+owner, that the windows hold the true cells of their positions, that every
+empty head-window entry has a link return on its way, and that every cell
+returns to the free list once the inputs go quiet.
