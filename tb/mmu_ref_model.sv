@@ -188,11 +188,38 @@ package mmu_ref_model;
     endfunction
   endclass
 
+  // Packets of one queue, oldest first
+  class mmu_packet_list;
+    mmu_packet items[$];
+
+    function void clear();
+      items.delete();
+    endfunction
+
+    function int size();
+      return items.size();
+    endfunction
+
+    function mmu_packet at(int index);
+      return items[index];
+    endfunction
+
+    function void push(mmu_packet packet);
+      items.push_back(packet);
+    endfunction
+
+    function mmu_packet pop();
+      return items.pop_front();
+    endfunction
+  endclass
+
   // Queues, requests and deliveries
   class mmu_ref_model;
     mmu_packet open_packet[2];
     mmu_packet last_packet[2];
-    mmu_packet queue_packets[NUM_QUEUES][$];
+    // Keep each queue's packets in an object of its own. In an array of queues whose size is not a
+    // power of two, a push or pop through an indexed element loses the queue's contents in Verilator 5.046.
+    mmu_packet_list queue_packets[NUM_QUEUES];
     int complete_cells[NUM_QUEUES];
     int removed_cells[NUM_QUEUES];
     int dropped_cells[NUM_QUEUES];
@@ -218,6 +245,8 @@ package mmu_ref_model;
     function new();
       drops_allowed = 1'b0;
       next_packet_id = 0;
+      foreach (queue_packets[queue])
+        queue_packets[queue] = new();
       core_reset();
     endfunction
 
@@ -227,7 +256,7 @@ package mmu_ref_model;
         last_packet[port] = null;
       end
       for (int queue = 0; queue < NUM_QUEUES; queue++) begin
-        queue_packets[queue].delete();
+        queue_packets[queue].clear();
         complete_cells[queue] = 0;
         removed_cells[queue] = 0;
         dropped_cells[queue] = 0;
@@ -279,7 +308,7 @@ package mmu_ref_model;
         end else if (packet.admission_dropped) begin
           packets_admission_predicted++;
         end else begin
-          queue_packets[packet.queue].push_back(packet);
+          queue_packets[packet.queue].push(packet);
           complete_cells[packet.queue] += packet.length;
           last_eop_cycle[packet.queue] = cycle;
           packets_complete++;
@@ -290,10 +319,11 @@ package mmu_ref_model;
     // Cells of complete packets whose last cell was written at or before a cycle
     function int complete_by(int queue, int cycle);
       int cells = complete_cells[queue];
-      for (int index = queue_packets[queue].size() - 1; index >= 0; index--) begin
-        if (queue_packets[queue][index].eop_cycle <= cycle)
+      mmu_packet_list packets = queue_packets[queue];
+      for (int index = packets.size() - 1; index >= 0; index--) begin
+        if (packets.at(index).eop_cycle <= cycle)
           break;
-        cells -= queue_packets[queue][index].length;
+        cells -= packets.at(index).length;
       end
       return cells;
     endfunction
@@ -322,13 +352,14 @@ package mmu_ref_model;
     // Packet that holds the next cell to grant, and the cell's place in it (no drops)
     function mmu_packet next_granted_packet(int queue, output int cell_index);
       int offset = granted[queue] - removed_cells[queue];
+      mmu_packet_list packets = queue_packets[queue];
       cell_index = -1;
-      foreach (queue_packets[queue][index]) begin
-        if (offset < queue_packets[queue][index].length) begin
+      for (int index = 0; index < packets.size(); index++) begin
+        if (offset < packets.at(index).length) begin
           cell_index = offset;
-          return queue_packets[queue][index];
+          return packets.at(index);
         end
-        offset -= queue_packets[queue][index].length;
+        offset -= packets.at(index).length;
       end
       return null;
     endfunction
@@ -337,7 +368,7 @@ package mmu_ref_model;
     function bit head_started(int queue);
       int cell_index;
       mmu_packet packet;
-      if (queue_packets[queue].size() > 0 && queue_packets[queue][0].delivered > 0)
+      if (queue_packets[queue].size() > 0 && queue_packets[queue].at(0).delivered > 0)
         return 1'b1;
       packet = next_granted_packet(queue, cell_index);
       return packet != null && cell_index > 0;
@@ -408,17 +439,17 @@ package mmu_ref_model;
       int skip;
       int cell_index;
       string text;
+      mmu_packet_list packets = queue_packets[queue];
       inject = INJECT_NONE;
-      if (queue_packets[queue].size() == 0)
+      if (packets.size() == 0)
         return $sformatf("queue %0d presented a cell but holds no packet", queue);
 
       // Learn whole-packet drops from the first cell of a later packet
       skip = 0;
-      if (queue_packets[queue][0].delivered == 0 && drops_allowed) begin
+      if (packets.at(0).delivered == 0 && drops_allowed) begin
         skip = -1;
-        foreach (queue_packets[queue][index]) begin
-          if (queue_packets[queue][index].inject[0] != INJECT_DOUBLE &&
-              queue_packets[queue][index].data[0] === data) begin
+        for (int index = 0; index < packets.size(); index++) begin
+          if (packets.at(index).inject[0] != INJECT_DOUBLE && packets.at(index).data[0] === data) begin
             skip = index;
             break;
           end
@@ -427,13 +458,13 @@ package mmu_ref_model;
           skip = 0;
       end
       for (int index = 0; index < skip; index++) begin
-        packet = queue_packets[queue].pop_front();
+        packet = packets.pop();
         removed_cells[queue] += packet.length;
         dropped_cells[queue] += packet.length;
         packets_dropped++;
       end
 
-      packet = queue_packets[queue][0];
+      packet = packets.at(0);
       cell_index = packet.delivered;
       inject = packet.inject[cell_index];
       text = "";
@@ -454,7 +485,7 @@ package mmu_ref_model;
       if (inject == INJECT_DOUBLE)
         cells_uncorrectable++;
       if (packet.delivered == packet.length) begin
-        void'(queue_packets[queue].pop_front());
+        void'(packets.pop());
         removed_cells[queue] += packet.length;
         packets_delivered++;
       end
@@ -466,6 +497,8 @@ package mmu_ref_model;
       int bits = 0;
       int first = -1;
       string found = "unknown cell";
+      mmu_packet_list packets = queue_packets[queue];
+      mmu_packet candidate;
       for (int bit_index = 0; bit_index < DATA_W; bit_index++) begin
         if (data[bit_index] !== expected[bit_index]) begin
           bits++;
@@ -473,10 +506,12 @@ package mmu_ref_model;
             first = bit_index;
         end
       end
-      foreach (queue_packets[queue][index])
-        foreach (queue_packets[queue][index].data[position])
-          if (queue_packets[queue][index].data[position] === data)
-            found = $sformatf("cell %0d of packet %0d in this queue", position, queue_packets[queue][index].id);
+      for (int index = 0; index < packets.size(); index++) begin
+        candidate = packets.at(index);
+        foreach (candidate.data[position])
+          if (candidate.data[position] === data)
+            found = $sformatf("cell %0d of packet %0d in this queue", position, candidate.id);
+      end
       return $sformatf("data differs in %0d bits from bit %0d (serial %0d, expected %0d), it is the %s",
                        bits, first, data[31:0], expected[31:0], found);
     endfunction
@@ -486,7 +521,7 @@ package mmu_ref_model;
       mmu_packet packet;
       for (int queue = 0; queue < NUM_QUEUES; queue++) begin
         while (queue_packets[queue].size() > 0) begin
-          packet = queue_packets[queue].pop_front();
+          packet = queue_packets[queue].pop();
           if (packet.delivered > 0)
             return $sformatf("queue %0d: packet %0d stopped after %0d of %0d cells", queue, packet.id,
                              packet.delivered, packet.length);

@@ -15,6 +15,7 @@ module suir_mmu_tb;
   localparam int NONEMPTY_SETTLE = 20;
   localparam int CONFIG_SETTLE = 100;
   localparam int STALL_EPISODE = 20;
+  localparam int LINK_PAUSE = 30;
 
   // Clocks
   real period_ns = 1.0;
@@ -148,6 +149,12 @@ module suir_mmu_tb;
 
   function automatic int random_port_queue(int port);
     return port * PORT_QUEUES + random_below(PORT_QUEUES);
+  endfunction
+
+  // Another queue of the same read port
+  function automatic int port_partner(int queue);
+    int port = port_of_queue(queue);
+    return port * PORT_QUEUES + (queue - port * PORT_QUEUES + 1 + random_below(PORT_QUEUES - 1)) % PORT_QUEUES;
   endfunction
 
   // Run state
@@ -1698,7 +1705,49 @@ module suir_mmu_tb;
     $display("FIGURE directed_reads_per_cycle %0.3f", reads_per_cycle);
     $display("FIGURE directed_writes_per_cycle %0.3f", writes_per_cycle);
     drain(4000);
+    directed_link_bursts();
     check_counters_quiet(no_baseline, 0);
+  endtask
+
+  // Junction writes from both write ports into one bank, read back long after the link-write buffer let them go
+  task automatic directed_link_bursts();
+    int queue_a = random_port_queue(0);
+    int queue_b = random_port_queue(1);
+    int queue_c = port_partner(queue_a);
+    int queue_d = port_partner(queue_b);
+    note($sformatf("directed: link-write bursts into one bank on queues %0d and %0d, read after a pause", queue_a,
+                   queue_b));
+    read_mode[0] = READ_IDLE;
+    read_mode[1] = READ_IDLE;
+    for (int round = 0; round < 4; round++) begin
+      // Build both tails from write port 0 in lockstep, on the cells that the steering sends to one bank
+      for (int step = 0; step < 4 * LISTS; step++) begin
+        write_script[0].push_back('{queue: (step % 4 == 0) ? queue_a : (step % 4 == 2) ? queue_b : queue_c,
+                                     length: 1});
+        write_script[1].push_back('{queue: queue_d, length: 1});
+      end
+
+      // End both appended packets together, or the one on port 0 alone
+      if (round % 2 == 0) begin
+        write_script[0].push_back('{queue: queue_a, length: LISTS + 1});
+        write_script[1].push_back('{queue: queue_b, length: LISTS + 1});
+      end
+      write_mode[0] = WRITE_LOCKSTEP;
+      write_mode[1] = WRITE_LOCKSTEP;
+      wait_writes_done(2000);
+      if (round % 2 == 1) begin
+        write_mode[0] = WRITE_SCRIPT;
+        write_mode[1] = WRITE_IDLE;
+        write_packet(0, queue_a, LISTS + 1);
+        wait_writes_done(2000);
+      end
+      write_mode[0] = WRITE_IDLE;
+      write_mode[1] = WRITE_IDLE;
+
+      // Read only after the pause, so that every link comes from the bank
+      wait_cycles(LINK_PAUSE);
+      drain(4000);
+    end
   endtask
 
   // Conflicts, back-to-back requests and the window depth
