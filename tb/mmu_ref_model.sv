@@ -13,6 +13,8 @@ package mmu_ref_model;
   localparam int RING_RESET_CYCLES = 4;
   localparam int RING_RELEASE_EDGES = 3;
   localparam int PORT_QUEUES = NUM_QUEUES / 2;
+  localparam int EGRESS_PORTS = NUM_QUEUES / CLASSES;
+  localparam int QUEUE_CODES = 1 << QUEUE_W;
   localparam int CELLS_TOTAL = 2048;
 
   // Ring register map
@@ -53,8 +55,17 @@ package mmu_ref_model;
     INJECT_DOUBLE
   } inject_e;
 
+  // Queue q belongs to egress port q / CLASSES and class q % CLASSES
+  function automatic int queue_of(int egress, int class_number);
+    return egress * CLASSES + class_number;
+  endfunction
+
+  function automatic int egress_of_queue(int queue);
+    return queue / CLASSES;
+  endfunction
+
   function automatic int port_of_queue(int queue);
-    return (queue < PORT_QUEUES) ? 0 : 1;
+    return (egress_of_queue(queue) < EGRESS_PORTS / 2) ? 0 : 1;
   endfunction
 
   function automatic bit queue_serves(int port, int queue);
@@ -73,14 +84,15 @@ package mmu_ref_model;
     return INJECT_DOUBLE;
   endfunction
 
-  // Keep a packet while count < free * 2^k, with the product taken as a shift of free
-  function automatic bit admission_keeps(int count, int free, int factor);
-    longint threshold;
+  // Admission limit of a class, free * 2^k taken as a shift of free
+  function automatic int admission_limit(int free, int factor);
     if (factor >= 0)
-      threshold = longint'(free) << factor;
-    else
-      threshold = longint'(free) >> (-factor);
-    return longint'(count) < threshold;
+      return free << factor;
+    return free >> (-factor);
+  endfunction
+
+  function automatic bit admission_keeps(int count, int free, int factor);
+    return count < admission_limit(free, factor);
   endfunction
 
   function automatic int factor_of_class(logic [31:0] factor0, logic [31:0] factor1, int class_number);

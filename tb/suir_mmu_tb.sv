@@ -241,6 +241,7 @@ module suir_mmu_tb;
   int store_limit = 900;
   inject_e write_inject = INJECT_NONE;
   bit predict_admission = 1'b0;
+  int admission_decision [2] = '{-1, -1};
   logic [31:0] factor0_in_use = 32'd0;
   logic [31:0] factor1_in_use = 32'd0;
   bit first_write_pending = 1'b0;
@@ -790,8 +791,11 @@ module suir_mmu_tb;
     if (sop_noise)
       sop = first ? chance(70) : chance(15);
     if (queue_noise && !first)
-      code = random_below(128);
-    if (first && predict_admission && queue < NUM_QUEUES) begin
+      code = random_below(QUEUE_CODES);
+    if (first && admission_decision[port] >= 0) begin
+      refused = admission_decision[port] == 0;
+      admission_decision[port] = -1;
+    end else if (first && predict_admission && queue < NUM_QUEUES) begin
       factor = factor_of_class(factor0_in_use, factor1_in_use, class_of_queue(queue));
       refused = !admission_keeps(model.remaining(queue), CELLS_TOTAL - cells_in_buffer(), factor);
     end
@@ -911,7 +915,7 @@ module suir_mmu_tb;
     case (read_mode[port])
       READ_ANY: begin
         if (core_phase == CORE_READY)
-          return random_below(128);
+          return random_below(QUEUE_CODES);
         return random_port_queue(port);
       end
       READ_SCRIPT: begin
@@ -1422,10 +1426,15 @@ module suir_mmu_tb;
   // Check the counters after a quiet spell, drops counted from a baseline
   task automatic check_counters_quiet(logic [31:0] baseline [12], int baseline_model_drops);
     logic [31:0] values [12];
-    int counted;
-    int lost;
     wait_cycles(40);
     take_snapshot(values);
+    check_counters(values, baseline, baseline_model_drops);
+  endtask
+
+  function automatic void check_counters(logic [31:0] values [12], logic [31:0] baseline [12],
+                                         int baseline_model_drops);
+    int counted;
+    int lost;
     counted = (snapshot_value(values, ADDR_DROPPED_ADMISSION) - snapshot_value(baseline, ADDR_DROPPED_ADMISSION)) +
               (snapshot_value(values, ADDR_DROPPED_PUSHOUT) - snapshot_value(baseline, ADDR_DROPPED_PUSHOUT));
     lost = model.packets_dropped + model.packets_admission_predicted - baseline_model_drops;
@@ -1445,7 +1454,7 @@ module suir_mmu_tb;
     expect_value("RESERVED_CELLS", snapshot_value(values, ADDR_RESERVED_CELLS), 32'd0);
     expect_active(values);
     last_snapshot = values;
-  endtask
+  endfunction
 
   // Traffic set-ups
   task automatic set_random_writes(int port, int first_queue, int last_queue, int shortest, int longest, int gap);
@@ -2047,7 +2056,7 @@ module suir_mmu_tb;
     note("ring: snapshot registers hold between snapshots and ignore writes");
     held = last_snapshot;
     bad_before = refused_bad_expected;
-    read_script[0] = '{PORT_QUEUES, NUM_QUEUES, 127};
+    read_script[0] = '{PORT_QUEUES, NUM_QUEUES, QUEUE_CODES - 1};
     read_mode[0] = READ_SCRIPT;
     wait_reads_done(100);
     wait_cycles(40);
@@ -2123,40 +2132,44 @@ module suir_mmu_tb;
 
   // Admission, bad queues and requests for the wrong port
   task automatic run_admission();
+    int port0_queue = queue_of(0, CLASSES - 1);
+    int port1_queue = queue_of(EGRESS_PORTS / 2 + 1, 2);
+    int bad_middle = NUM_QUEUES + (QUEUE_CODES - NUM_QUEUES) / 2;
+    int ballast = queue_of(0, CLASSES - 1);
+    int factors [MAX_CLASSES];
+    int edge_queues [$];
     logic [31:0] values [12];
-    int queue_two;
-    int queue_five;
-    int queue_six;
-    int predicted_before;
 
-    note("bad queues: requests for the other port's queues and out of range");
-    read_script[0] = '{PORT_QUEUES, NUM_QUEUES - 1, NUM_QUEUES, 100, 127, PORT_QUEUES + 8, -1, NUM_QUEUES};
-    read_script[1] = '{0, PORT_QUEUES - 1, NUM_QUEUES, 127, -1, 5, NUM_QUEUES + 3, 0};
+    note($sformatf("bad queues: requests for the other port's queues and out of range (%0d queues, %0d classes)",
+                   NUM_QUEUES, CLASSES));
+    read_script[0] = '{PORT_QUEUES, NUM_QUEUES - 1, NUM_QUEUES, bad_middle, QUEUE_CODES - 1, port1_queue, -1,
+                       NUM_QUEUES};
+    read_script[1] = '{0, PORT_QUEUES - 1, NUM_QUEUES, QUEUE_CODES - 1, -1, port0_queue, NUM_QUEUES + 3, 0};
     read_mode[0] = READ_SCRIPT;
     read_mode[1] = READ_SCRIPT;
     wait_reads_done(200);
 
-    note("bad queues: a port-1 queue named on port 0 and then on port 1");
-    write_packet(0, PORT_QUEUES + 8, 1);
-    write_packet(1, PORT_QUEUES + 8, 3);
-    write_packet(1, 5, 2);
+    note($sformatf("bad queues: port-1 queue %0d named on port 0 and then on port 1", port1_queue));
+    write_packet(0, port1_queue, 1);
+    write_packet(1, port1_queue, 3);
+    write_packet(1, port0_queue, 2);
     wait_settled(500);
-    read_script[0] = '{PORT_QUEUES + 8, PORT_QUEUES + 8, -1, -1, 5, 5, 5};
-    read_script[1] = '{-1, PORT_QUEUES + 8, PORT_QUEUES + 8, PORT_QUEUES + 8, 5, PORT_QUEUES + 8, 5};
+    read_script[0] = '{port1_queue, port1_queue, -1, -1, port0_queue, port0_queue, port0_queue};
+    read_script[1] = '{-1, port1_queue, port1_queue, port1_queue, port0_queue, port1_queue, port0_queue};
     read_mode[0] = READ_SCRIPT;
     read_mode[1] = READ_SCRIPT;
     wait_reads_done(200);
-    focus(0, 5, 2);
-    focus(1, PORT_QUEUES + 8, 2);
+    focus(0, port0_queue, 2);
+    focus(1, port1_queue, 2);
     wait_focus_done(200);
 
     note("bad queues: packets to queues out of range");
     queue_noise = 1'b1;
     for (int index = 0; index < 5; index++) begin
-      write_packet(0, NUM_QUEUES + random_below(128 - NUM_QUEUES), 1 + random_below(10));
-      write_packet(1, NUM_QUEUES + random_below(128 - NUM_QUEUES), 1 + random_below(10));
+      write_packet(0, NUM_QUEUES + random_below(QUEUE_CODES - NUM_QUEUES), 1 + random_below(10));
+      write_packet(1, NUM_QUEUES + random_below(QUEUE_CODES - NUM_QUEUES), 1 + random_below(10));
     end
-    write_packet(0, 127, 3);
+    write_packet(0, QUEUE_CODES - 1, 3);
     write_packet(1, NUM_QUEUES, 2);
     wait_settled(1000);
     queue_noise = 1'b0;
@@ -2164,54 +2177,144 @@ module suir_mmu_tb;
     if (model.packets_bad_queue != 12)
       fail("bench lost count of its bad-queue packets");
 
-    // Class 2 at 2^-4, class 5 at 2^-3, class 6 at 2^3, the rest at 1
-    note("admission: class factors -4, -3 and +3 on three queues");
-    configure(ADDR_CLASS_FACTOR0, (32'h4 << 6) | (32'h5 << 15) | (32'h3 << 18));
+    // One class per factor under test, spread over both read ports, and +2 on every other class. The
+    // ballast queue shares the +3 class, so its few cells stay far below their limit.
+    for (int class_number = 0; class_number < MAX_CLASSES; class_number++)
+      factors[class_number] = 2;
+    factors[CLASSES - 1] = 3;
+    factors[1] = 1;
+    factors[0] = 0;
+    factors[CLASSES / 2] = -1;
+    factors[2] = -3;
+    factors[CLASSES - 2] = -4;
+    edge_queues = '{queue_of(EGRESS_PORTS - 1, CLASSES - 1), queue_of(3, CLASSES - 2), queue_of(6, 2),
+                    queue_of(1, CLASSES / 2), queue_of(5, 0), queue_of(2, 1)};
+    note("admission: pushout off, class factors +3, +1, 0, -1, -3 and -4, +2 on the other classes");
+    configure(ADDR_PUSHOUT_THRESHOLD, 32'd0);
+    configure_factors(factors);
     wait_cycles(CONFIG_SETTLE);
     take_snapshot(values);
     expect_active(values);
     predict_admission = 1'b1;
-    queue_two = 2;
-    queue_five = PORT_QUEUES + 5;
-    queue_six = 6;
-    predicted_before = model.packets_admission_predicted;
 
-    // Far below a threshold the decision does not depend on pipeline timing
-    note("admission: one-cell packets on queue 2 up to the edge of count < free / 16");
-    for (int index = 0; index < 100; index++)
-      write_packet(0, queue_two, 1);
-    wait_settled(1000);
-    for (int index = 0; index < 26; index++) begin
-      write_packet(0, queue_two, 1);
-      wait_settled(200);
-      wait_cycles(12);
-    end
-    note("admission: 16-cell packets on queue 37 up to count < free / 8");
-    for (int index = 0; index < 10; index++)
-      write_packet(1, queue_five, 16);
-    wait_settled(1000);
-    for (int index = 0; index < 6; index++) begin
-      write_packet(1, queue_five, 16);
-      wait_settled(200);
-      wait_cycles(12);
-    end
-    note("admission: 300 cells on queue 6 with count < free * 8");
-    for (int index = 0; index < 20; index++)
-      write_packet(0, queue_six, 15);
-    wait_settled(1000);
-    note($sformatf("admission: %0d packets refused by the model, %0d cells held",
-                   model.packets_admission_predicted - predicted_before, cells_in_buffer()));
-    if (model.remaining(queue_two) != 120 || model.remaining(queue_five) >= 16 * 16 ||
-        model.remaining(queue_six) != 300)
-      fail("admission run did not reach the thresholds of classes 2 and 5");
-    check_counters_quiet(no_baseline, 0);
-    expect_value("DROPPED_ADMISSION", snapshot_value(last_snapshot, ADDR_DROPPED_ADMISSION),
-                 model.packets_admission_predicted);
-    drain(5000);
+    // The +3 edge needs nearly the whole buffer in one queue, so drain after it. The other edges are
+    // stacked, each queue filled beside the cells the earlier ones left.
+    admission_edges(edge_queues[0], ballast);
+    drain(6000);
+    for (int index = 1; index < edge_queues.size(); index++)
+      admission_edges(edge_queues[index], ballast);
+    drain(6000);
+
     predict_admission = 1'b0;
-    configure(ADDR_CLASS_FACTOR0, 32'd0);
+    for (int class_number = 0; class_number < MAX_CLASSES; class_number++)
+      factors[class_number] = 0;
+    configure_factors(factors);
+    configure(ADDR_PUSHOUT_THRESHOLD, DEFAULT_PUSHOUT_THRESHOLD);
     wait_cycles(CONFIG_SETTLE);
     check_counters_quiet(no_baseline, 0);
+    note($sformatf("admission: %0d packets refused in all", snapshot_value(last_snapshot, ADDR_DROPPED_ADMISSION)));
+  endtask
+
+  // Pack one factor per class into CLASS_FACTOR0 and CLASS_FACTOR1
+  task automatic configure_factors(int factors [MAX_CLASSES]);
+    logic [31:0] low = 32'd0;
+    logic [31:0] high = 32'd0;
+    for (int class_number = 0; class_number < MAX_CLASSES; class_number++) begin
+      if (class_number < 8)
+        low[3*class_number +: 3] = 3'(factors[class_number]);
+      else
+        high[3*(class_number-8) +: 3] = 3'(factors[class_number]);
+    end
+    configure(ADDR_CLASS_FACTOR0, low);
+    configure(ADDR_CLASS_FACTOR1, high);
+  endtask
+
+  // Largest count at which a queue's keep edge fits in the buffer, and the ballast cells that put the free
+  // count there. With k < 0 the free count is chosen so that the kept cell leaves the limit as it was.
+  function automatic void plan_edge(int factor, int others, output int count, output int ballast_cells);
+    int free;
+    for (count = CELLS_TOTAL - others - 1; count > 0; count--) begin
+      if (factor >= 0 && (count + 1) % (1 << factor) != 0)
+        continue;
+      free = (factor >= 0) ? (count + 1) >> factor : ((count + 1) << (-factor)) + 1;
+      ballast_cells = CELLS_TOTAL - others - count - free;
+      if (ballast_cells >= 1)
+        return;
+    end
+    count = -1;
+    ballast_cells = 0;
+  endfunction
+
+  // Bring a queue to its keep edge, then check one cell on each side of its limit
+  task automatic admission_edges(int queue, int ballast);
+    logic [31:0] values [12];
+    int factor = factor_of_class(factor0_in_use, factor1_in_use, class_of_queue(queue));
+    int others = cells_in_buffer() - model.remaining(queue);
+    int count;
+    int ballast_cells;
+    int left;
+    int length;
+    int port = 0;
+
+    plan_edge(factor, others, count, ballast_cells);
+    if (count < 0)
+      fail($sformatf("admission: no edge for k %0d fits beside %0d cells", factor, others));
+    note($sformatf("admission: queue %0d (port %0d, class %0d, k %0d) filled to %0d cells, %0d ballast cells on %0d",
+                   queue, port_of_queue(queue), class_of_queue(queue), factor, count, ballast_cells, ballast));
+    for (int index = 0; index < ballast_cells; index++)
+      write_packet(1, ballast, 1);
+    for (left = count - model.remaining(queue); left > 0; left -= length) begin
+      length = (left < 16) ? left : 16;
+      write_packet(port, queue, length);
+      port = 1 - port;
+    end
+    wait_settled(4000);
+    wait_quiet(2000);
+    if (model.remaining(queue) != count)
+      fail($sformatf("admission: queue %0d holds %0d cells after its fill, planned %0d", queue,
+                     model.remaining(queue), count));
+    wait_cycles(40);
+    take_snapshot(values);
+    check_counters(values, no_baseline, 0);
+
+    // For k >= 0 the kept cell lowers the limit by 2^k; one ballast cell read out raises it again
+    admission_edge(queue, 1'b1, (factor >= 0) ? ballast : -1, values);
+    admission_edge(queue, 1'b0, -1, values);
+  endtask
+
+  // Send a one-cell packet to a queue at an edge of its limit, computed from the snapshot taken before
+  task automatic admission_edge(int queue, bit keep_side, int ballast, inout logic [31:0] values [12]);
+    logic [31:0] after [12];
+    int factor = factor_of_class(snapshot_value(values, ADDR_ACTIVE_CLASS_FACTOR0),
+                                 snapshot_value(values, ADDR_ACTIVE_CLASS_FACTOR1), class_of_queue(queue));
+    int free = int'(snapshot_value(values, ADDR_FREE_CELLS)) + int'(snapshot_value(values, ADDR_RESERVED_CELLS));
+    int count = model.remaining(queue);
+    int limit = admission_limit(free, factor);
+    bit keeps = admission_keeps(count, free, factor);
+    int refused;
+    string side = keep_side ? "keep" : "refuse";
+    string expected = keeps ? "kept" : "refused";
+    string where = $sformatf("queue %0d (class %0d, k %0d) at %0d cells with %0d free cells, limit %0d", queue,
+                             class_of_queue(queue), factor, count, free, limit);
+
+    note($sformatf("admission: %s edge, %s", side, where));
+    if (count != limit - (keep_side ? 1 : 0))
+      fail($sformatf("bench missed the %s edge: %s", side, where));
+    admission_decision[0] = keeps;
+    write_packet(0, queue, 1);
+    wait_settled(200);
+    if (ballast >= 0) begin
+      read_script[port_of_queue(ballast)] = '{ballast};
+      read_mode[port_of_queue(ballast)] = READ_SCRIPT;
+      wait_reads_done(200);
+    end
+    wait_cycles(40);
+    take_snapshot(after);
+    refused = int'(snapshot_value(after, ADDR_DROPPED_ADMISSION) - snapshot_value(values, ADDR_DROPPED_ADMISSION));
+    if (refused != (keeps ? 0 : 1))
+      fail($sformatf("admission: %0d packets refused, expected the packet %s: %s", refused, expected, where));
+    check_counters(after, no_baseline, 0);
+    values = after;
   endtask
 
   // Watch the reserved cells through snapshots while pushout runs below a threshold
@@ -2263,6 +2366,7 @@ module suir_mmu_tb;
     logic [31:0] baseline [12];
     int baseline_drops;
     int episodes_before;
+    int factors [MAX_CLASSES];
 
     model.drops_allowed = 1'b1;
     strict_grants = 1'b0;
@@ -2310,7 +2414,9 @@ module suir_mmu_tb;
 
     note("pushout: threshold 0, factors +3, buffer filled until credits stop");
     configure(ADDR_PUSHOUT_THRESHOLD, 32'd0);
-    configure(ADDR_CLASS_FACTOR0, 32'h006D_B6DB);
+    foreach (factors[class_number])
+      factors[class_number] = 3;
+    configure_factors(factors);
     episodes_before = stall_episodes;
     set_random_writes(0, 0, NUM_QUEUES - 1, 1, 16, 0);
     set_random_writes(1, 0, NUM_QUEUES - 1, 1, 1, 0);
@@ -2340,7 +2446,9 @@ module suir_mmu_tb;
     if (stall_episodes == episodes_before)
       fail("credits never stopped for lack of cells");
     configure(ADDR_PUSHOUT_THRESHOLD, DEFAULT_PUSHOUT_THRESHOLD);
-    configure(ADDR_CLASS_FACTOR0, 32'd0);
+    foreach (factors[class_number])
+      factors[class_number] = 0;
+    configure_factors(factors);
     drain(10000);
     note($sformatf("pushout: %0d packets dropped in all", model.packets_dropped));
     check_counters_quiet(baseline, baseline_drops);
