@@ -177,6 +177,30 @@ early-$(1): $$($(1)_RESULTS)/3_3_place_gp.odb
 	@echo "$(1): early sign-off"
 	signoff run signoff/$(1).toml --early $$($(1)_RESULTS)/3_3_place_gp.def
 
+# Partition views for the top: an abstract, and one timing view a corner,
+# each corner in a session of its own and from constraints without
+# set_driving_cell, since a driving cell would be counted into every arc
+VIEWS_DIR = $(FLOW_BUILD)/views
+$$(VIEWS_DIR)/$(1).lef: $$($(1)_RESULTS)/3_place.odb
+	@echo "$(1): views"
+	@mkdir -p $$(VIEWS_DIR)
+	@grep -v '^set_driving_cell' $$($(1)_SDC) > $$(VIEWS_DIR)/$(1)_views.sdc
+	@for corner in slow:SS typical:TT fast:FF; do \
+	  name=$$$${corner%%:*}; libs=$$$${corner#*:}; \
+	  if [ $$$$name = slow ]; then lef=$$(VIEWS_DIR)/$(1).lef.new; else lef=; fi; \
+	  case $$$$libs in SS) list='$(call corner_libs,SS) $$(call macro_libs,$(1))';; \
+	    TT) list='$(call corner_libs,TT) $$(call macro_libs,$(1))';; \
+	    *) list='$(call corner_libs,FF) $$(call macro_libs,$(1))';; esac; \
+	  LIBS="$$$$list" DATABASE=$$< SDC=$$(VIEWS_DIR)/$(1)_views.sdc RC_SETTINGS=$(ASAP7)/setRC.tcl \
+	  LEVEL=$(1) CORNER=$$$$name LIB_OUT=$$(VIEWS_DIR)/$(1)_$$$$name.lib LEF_OUT=$$$$lef \
+	    $(LAYOUT_TOOL) -no_init -threads $(THREADS) -exit $(PROJECT_DIR)/flow/write_partition_view.tcl \
+	    > $$(VIEWS_DIR)/$(1)_$$$$name.log 2>&1 || { tail -20 $$(VIEWS_DIR)/$(1)_$$$$name.log; exit 1; }; \
+	done
+	@mv $$@.new $$@
+
+.PHONY: views-$(1)
+views-$(1): $$(VIEWS_DIR)/$(1).lef
+
 .PHONY: synth-$(1) floorplan-$(1) global_place-$(1) place-$(1)
 .PHONY: check_global_place-$(1) check_floorplan-$(1) equivalence-$(1) early-$(1)
 synth-$(1): $$($(1)_NETLIST)

@@ -1,0 +1,92 @@
+# Top-level stages
+
+# Shared tools, libraries and stamps
+ifndef SYNTH_TOOL
+include $(dir $(lastword $(MAKEFILE_LIST)))flow.mk
+endif
+
+# Settings of the top
+TOP_CONFIG := $(PROJECT_DIR)/flow/suir_mmu/config.mk
+include $(TOP_CONFIG)
+
+TOP_SCRIPTS := $(PROJECT_DIR)/flow/suir_mmu
+top_path = $(foreach file,$(1),$(if $(filter /%,$(file)),$(file),$(PROJECT_DIR)/$(file)))
+TOP_BUILD := $(call top_path,$(TOP_OUT))
+TOP_SETTINGS = $(foreach name,DESIGN_NAME TOP_OUT TOP_THREADS TOP_SDC TECH_LEF SC_LEFS SLOW_LIBS \
+  DONT_USE_CELLS TAP_CELL PLACE_SITE PARTITION_LEFS PARTITION_SLOW_LIBS PARTITION_VIEWS PARTITION_CORNERS \
+  FLOORPLAN_ASPECT FLOORPLAN_ASPECT_RANGE FLOORPLAN_CHANNEL FLOORPLAN_NORTH_STRIP FLOORPLAN_EAST_GAP \
+  FLOORPLAN_WEST_MIN FLOORPLAN_MARGIN FLOORPLAN_HALO_X FLOORPLAN_HALO_Y TAP_DISTANCE FLOORPLAN_READY_REGION \
+  PIN_LAYER_SIDES \
+  PIN_LAYER_NORTH MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER PLACE_DENSITY \
+  PLACE_WIRE_LAYERS PLACE_HEADROOM_CELLS PLACE_HEADROOM_SITES,$(name)=$($(name)))
+
+# laypnr runs each layout stage from the project's root, on a pinned number of threads
+TOP_LAYOUT = cd $(PROJECT_DIR) && $(LAYOUT_TOOL) -no_init -no_splash -threads $(TOP_THREADS) -exit
+
+.PHONY: top-synth top-floorplan top-place top-picture top-early top-clean
+top-synth: $(TOP_BUILD)/synth.v
+top-floorplan: $(TOP_BUILD)/2_floorplan.odb
+top-place: $(TOP_BUILD)/3_place.odb
+top-picture: $(TOP_BUILD)/placed.png
+
+# Synthesis
+# The partitions are cells of their slow views here. Those come after the kit's libraries, because
+# the first library read sets the time unit.
+$(TOP_BUILD)/synth.stamp: FORCE
+	@for view in $(call top_path,$(PARTITION_LEFS) $(PARTITION_SLOW_LIBS)); do \
+	  test -f $$view || { echo "top: the partition view $$view is missing"; exit 1; }; done
+	$(call write_stamp,$@,$(call top_path,$(TOP_SOURCES) $(TOP_SDC) $(PARTITION_SLOW_LIBS) \
+	  $(PARTITION_LEFS)) $(PROJECT_DIR)/tools/synth.tcl $(SLOW_LIBS),$(SYNTH_TOOL) $(TOP_SETTINGS))
+
+$(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.stamp
+	@echo "top: synthesis"
+	@mkdir -p $(@D)/reports
+	rm -rf $(@D)/synth_stages && mkdir -p $(@D)/synth_stages
+	cd $(PROJECT_DIR) && SYNTH_TOP=$(DESIGN_NAME) SYNTH_THREADS=$(TOP_THREADS) SYNTH_SDC=$(TOP_SDC) \
+	SYNTH_SOURCES='$(TOP_SOURCES)' SYNTH_LIBS='$(SLOW_LIBS) $(PARTITION_SLOW_LIBS)' \
+	SYNTH_LEFS='$(TECH_LEF) $(SC_LEFS) $(PARTITION_LEFS)' \
+	SYNTH_STAGES=$(@D)/synth_stages SYNTH_REPORTS=$(@D)/reports SYNTH_NETLIST=$@.new \
+	  $(SYNTH_TOOL) tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	mv $@.new $@
+	@grep -h 'FLOW-040' $(@D)/synth.log || true
+
+# Floorplan, pins and power grid
+$(TOP_BUILD)/floorplan.stamp: $(TOP_BUILD)/synth.v FORCE
+	$(call write_stamp,$@,$(TOP_BUILD)/synth.v $(TOP_CONFIG) $(TOP_SCRIPTS)/floorplan.tcl $(TOP_SCRIPTS)/pins.tcl \
+	  $(TOP_SCRIPTS)/pdn.tcl $(PROJECT_DIR)/flow/scan_swap.tcl \
+	  $(call top_path,$(PARTITION_LEFS) $(PARTITION_SLOW_LIBS)),$(TOP_SETTINGS))
+
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/floorplan.stamp
+	@echo "top: floorplan"
+	$(TOP_LAYOUT) -log $(@D)/2_floorplan.log $(TOP_SCRIPTS)/floorplan.tcl > /dev/null \
+	  || { grep -E 'ERROR|Error' $(@D)/2_floorplan.log | tail -5; exit 1; }
+	@grep -h '^floorplan:\|^pins:\|^pdn:' $(@D)/2_floorplan.log
+
+# Placement
+$(TOP_BUILD)/place.stamp: $(TOP_BUILD)/2_floorplan.odb FORCE
+	$(call write_stamp,$@,$(TOP_BUILD)/2_floorplan.odb $(TOP_CONFIG) $(TOP_SCRIPTS)/place.tcl \
+	  $(call top_path,$(TOP_SDC) $(PARTITION_LEFS) $(PARTITION_SLOW_LIBS)),$(TOP_SETTINGS))
+
+$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/place.stamp
+	@echo "top: placement"
+	$(TOP_LAYOUT) -log $(@D)/3_place.log $(TOP_SCRIPTS)/place.tcl > /dev/null \
+	  || { grep -E 'ERROR|Error' $(@D)/3_place.log | tail -5; exit 1; }
+	@grep -h '^place:\|^Design area\|^worst slack\|^tns' $(@D)/3_place.log
+
+# Picture of the placement
+$(TOP_BUILD)/picture.stamp: $(TOP_BUILD)/3_place.odb FORCE
+	$(call write_stamp,$@,$(TOP_BUILD)/3_place.def $(PROJECT_DIR)/flow/layout_picture.tcl \
+	  $(call top_path,$(PARTITION_LEFS)),$(TOP_SETTINGS))
+
+$(TOP_BUILD)/placed.png: $(TOP_BUILD)/picture.stamp
+	QT_QPA_PLATFORM=offscreen DEF_IN=$(TOP_BUILD)/3_place.def PICTURE_OUT=$@ \
+	LEFS='$(TECH_LEF) $(SC_LEFS) $(call top_path,$(PARTITION_LEFS))' \
+	  $(PICTURE_TOOL) -no_init -threads $(TOP_THREADS) -exit $(PROJECT_DIR)/flow/layout_picture.tcl > $(basename $@).log 2>&1 \
+	  || { tail -20 $(basename $@).log; exit 1; }
+
+# Early sign-off of the placed DEF
+top-early: $(TOP_BUILD)/3_place.odb
+	cd $(PROJECT_DIR) && signoff run signoff/suir_mmu.toml --early $(TOP_OUT)/3_place.def
+
+top-clean:
+	rm -rf $(TOP_BUILD)
