@@ -14,7 +14,18 @@ all: test
 include tools/sim.mk
 include tools/unit.mk
 include tools/flow.mk
+include tools/top.mk
 include model/model.mk
+
+# Early sign-off of every level; the top is placed on views of the placed
+# partitions
+.PHONY: early early-suir_mmu partition-views
+partition-views: views-mmu_bank views-mmu_qm
+
+early-suir_mmu: partition-views
+	$(MAKE) --no-print-directory top-early
+
+early: early-mmu_bank early-mmu_qm early-suir_mmu
 
 # Regenerate the design descriptions
 designs:

@@ -6,13 +6,35 @@ synth = "build/flow/suir_mmu/synth.v"
 def = "build/flow/suir_mmu/final.def"
 gds = "build/flow/suir_mmu/final.gds"
 
+# Clock and reset pins get the same driver as the data pins, and the scan
+# ports are constrained in both modes.
+[[timing.port]]
+name = ["clk", "ring_clk", "rst_n", "ring_rst_n"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
 [[mode]]
 name = "func"
 sdc = ["constraints/suir_mmu_func.sdc"]
+vars = { PARTITION_CORNERS = "1" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/suir_mmu_shift.sdc"]
+vars = { PARTITION_CORNERS = "1" }
 
 [[macro]]
 name = "fakeram_256x128"
@@ -29,6 +51,19 @@ model = ["macros/fakeregfile_128x64.v"]
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["macros/fakeregfile_32x46.v"]
+
+# The partitions are hardened blocks, timed by their own views
+[[macro]]
+name = "mmu_bank"
+lef = "build/flow/views/mmu_bank.lef"
+gds = "build/flow/mmu_bank/final.gds"
+lib = { slow = "build/flow/views/mmu_bank_slow.lib", typical = "build/flow/views/mmu_bank_typical.lib", fast = "build/flow/views/mmu_bank_fast.lib" }
+
+[[macro]]
+name = "mmu_qm"
+lef = "build/flow/views/mmu_qm.lef"
+gds = "build/flow/mmu_qm/final.gds"
+lib = { slow = "build/flow/views/mmu_qm_slow.lib", typical = "build/flow/views/mmu_qm_typical.lib", fast = "build/flow/views/mmu_qm_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,0 +1,71 @@
+# Suir-MMU top settings
+
+export DESIGN_NAME = suir_mmu
+export PLATFORM = asap7
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export TOP_OUT ?= build/flow/suir_mmu
+export TOP_THREADS ?= 4
+
+# Sources and constraints
+# The macro wrappers belong to the partitions, which the top reads as views.
+export TOP_SOURCES ?= rtl/lib/mmu_pkg.sv \
+    $(filter-out rtl/lib/mmu_pkg.sv rtl/lib/mmu_ram_% rtl/lib/mmu_regfile_%,$(sort $(wildcard rtl/lib/*.sv))) \
+    $(sort $(wildcard rtl/top/*.sv))
+export TOP_SDC = constraints/suir_mmu_func.sdc
+
+# Kit views
+# Setup is closed at SS, so synthesis and placement read the slow libraries. RVT comes first, so that
+# flops and clock buffers are RVT, and LVT is free for late paths.
+export ASAP7_VT = RVT LVT
+export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEFS = $(foreach vt,$(ASAP7_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef)
+kit_libs = $(foreach vt,$(ASAP7_VT),$(foreach group,AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+    OA_$(vt)_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib, \
+    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)))
+export SLOW_LIBS = $(call kit_libs,SS)
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHLx* DLLx*
+export TAP_CELL = TAPCELL_ASAP7_75t_R
+export PLACE_SITE = asap7sc7p5t
+export SET_RC_TCL = $(PLATFORM_DIR)/setRC.tcl
+export MAKE_TRACKS = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# Partition views
+# The partition flows write an abstract and one Liberty view a corner from their placed databases.
+export PARTITION_VIEWS ?= build/flow/views
+export PARTITION_LEFS ?= $(PARTITION_VIEWS)/mmu_bank.lef $(PARTITION_VIEWS)/mmu_qm.lef
+export PARTITION_SLOW_LIBS ?= $(PARTITION_VIEWS)/mmu_bank_slow.lib $(PARTITION_VIEWS)/mmu_qm_slow.lib
+export PARTITION_CORNERS ?= 1
+
+# Floorplan
+# Dimensions follow the partitions' outlines. The west strip takes what the outline ratio leaves, or
+# the north strip grows where the columns are too wide for it.
+export FLOORPLAN_ASPECT = 1.30
+export FLOORPLAN_ASPECT_RANGE = 1.25 1.35
+export FLOORPLAN_CHANNEL = 12.0
+export FLOORPLAN_NORTH_STRIP = 20.0
+export FLOORPLAN_EAST_GAP = 16.0
+export FLOORPLAN_WEST_MIN = 24.0
+export FLOORPLAN_MARGIN = 2.16
+export FLOORPLAN_HALO_X = 1.08
+export FLOORPLAN_HALO_Y = 1.08
+export TAP_DISTANCE = 25
+export FLOORPLAN_READY_REGION = 20.0
+
+# Pins
+export PIN_LAYER_SIDES = M4
+export PIN_LAYER_NORTH = M5
+
+# Routing layers
+# Partitions keep to M1 to M5, and the top's signals may use M6 and M7 above them.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+export FASTROUTE_TCL = $(PLATFORM_DIR)/fastroute.tcl
+
+# Placement
+# Wire estimates take the RC of M6 and M7, on which the long wires over the partitions run. The
+# arbiter gets padding, so that the fairness change of the next stepping can be placed beside it.
+export PLACE_DENSITY = 0.30
+export PLACE_WIRE_LAYERS = M6 M7
+export PLACE_HEADROOM_CELLS = u_arbiter*
+export PLACE_HEADROOM_SITES = 4
