@@ -67,9 +67,32 @@ cell count includes buffers added by repair but not taps.
      -
      - 17,219
      - 2,381
+   * - qm48-place-2
+     - 3b78e4f
+     - mmu_qm
+     - placement
+     - +40.3
+     - 0
+     - -10.3
+     -
+     -
+     - 60,705
+     - 10,183
+   * - top-place-1
+     - 3b78e4f
+     - suir_mmu
+     - placement
+     - +47.9
+     - 0
+     -
+     -
+     -
+     - 29,073
+     - 158,867 (all instances, 68%)
 
 Records of the runs that decided something:
 
 - ``records/queue-count.rst``: the queue count from the first synthesis
 - ``records/bank-placement.rst``: the bank's write-select pins and word channels
 - ``records/mutant-baseline.rst``: the bench failing on the converted RTL
+- ``records/top-placement.rst``: rows in the vertical channels and repair on global routes
