@@ -201,7 +201,8 @@ module mmu_qm
 
   // Reservation
   logic                        walker_active;
-  logic [POS_W-1:0]            reserved_cells;
+  logic [2:0]                  reserved_now;
+  logic [2:0]                  reserved_cells;
   logic [QUEUE_W-1:0]          walker_queue;
   logic                        walker_port;
   logic                        reserve_valid;
@@ -490,7 +491,7 @@ module mmu_qm
     .reset_n        (reset_n),
     .free_a         (free_a_q),
     .free_b         (free_b_q),
-    .reserved_total (reserved_cells),
+    .reserved_total (POS_W'(reserved_cells)),
     .port_count     (admit_count),
     .port_factor    (admit_factor),
     .port_admit     (admit),
@@ -565,7 +566,7 @@ module mmu_qm
       reserved_total <= '0;
     end else begin
       free_total <= free_cells;
-      reserved_total <= reserved_cells;
+      reserved_total <= POS_W'(reserved_now);
     end
   end
 
@@ -582,7 +583,7 @@ module mmu_qm
     .count          (count),
     .reserve_active (walker_active),
     .reserve_queue  (walker_queue),
-    .reserve_cells  (reserved_cells[10:0]),
+    .reserve_cells  (11'(reserved_cells)),
     .write_word     (copy_word),
     .write_data     (copy_data)
   );
@@ -620,7 +621,8 @@ module mmu_qm
     .active        (walker_active),
     .queue         (walker_queue),
     .port          (walker_port),
-    .dropped       (reserved_cells),
+    .reserved_now  (reserved_now),
+    .reserved      (reserved_cells),
     .pop_valid     (drop_pop_valid),
     .pop_index     (drop_pop_index),
     .pop_link      (drop_pop_link),

@@ -26,7 +26,8 @@ module qm_drop_walker
   output logic                                          active,
   output logic [QUEUE_W-1:0]                            queue,
   output logic                                          port,
-  output logic [POS_W-1:0]                              dropped,
+  output logic [2:0]                                    reserved_now,
+  output logic [2:0]                                    reserved,
 
   // Pop of the dropped cell
   output logic                                          pop_valid,
@@ -41,16 +42,80 @@ module qm_drop_walker
 
   localparam int QUEUE_INDEX_W = $clog2(NUM_QUEUES);
 
-  // Read the head entry of the reserved queue
+  // Read the reserved queue's row. A one-hot copy of the queue keeps the decode off the path to
+  // the reserved count.
+  logic [NUM_QUEUES-1:0]        queue_select;
   logic [LISTS-1:0]             row_valid;
   logic [LISTS-1:0][LINK_W-1:0] row_link;
   logic [2:0]                   row_index;
   logic                         head_ready;
 
-  assign row_valid = head_valid[queue[QUEUE_INDEX_W-1:0]];
-  assign row_link = head_link[queue[QUEUE_INDEX_W-1:0]];
-  assign row_index = head_index[queue[QUEUE_INDEX_W-1:0]];
+  always_comb begin
+    row_valid = '0;
+    row_link = '0;
+    row_index = '0;
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      row_valid = row_valid | ({LISTS{queue_select[q]}} & head_valid[q]);
+      row_link = row_link | ({LISTS*LINK_W{queue_select[q]}} & head_link[q]);
+      row_index = row_index | ({3{queue_select[q]}} & head_index[q]);
+    end
+  end
+
   assign head_ready = row_valid[row_index];
+
+  // Load the selects while idle. Only the walker's own pops move the head of a reserved queue,
+  // so a one-hot copy of its head index can follow them, and the count need not wait for the
+  // index to be read.
+  logic [LISTS-1:0] head_select;
+
+  always_ff @(posedge clk) begin
+    if (!active) begin
+      for (int q = 0; q < NUM_QUEUES; q++) begin
+        queue_select[q] <= reserve_queue == QUEUE_W'(q);
+      end
+      head_select <= LISTS'(1) << head_index[reserve_queue[QUEUE_INDEX_W-1:0]];
+    end else if (pop_valid) begin
+      head_select <= {head_select[LISTS-2:0], head_select[LISTS-1]};
+    end
+  end
+
+  // Count the reserved cells that are still in the queue, from the head entry up to the
+  // end-of-packet cell. The count stops at an empty entry, because a cell behind it can
+  // belong to the next packet.
+  logic [LISTS-1:0] counted;
+
+  always_comb begin
+    logic run;
+    logic entry_valid;
+    logic entry_eop;
+    run = active;
+    for (int k = 0; k < LISTS; k++) begin
+      entry_valid = 1'b0;
+      entry_eop = 1'b0;
+      for (int e = 0; e < LISTS; e++) begin
+        entry_valid = entry_valid || (head_select[e] && row_valid[(e + k) % LISTS]);
+        entry_eop = entry_eop || (head_select[e] && row_link[(e + k) % LISTS][LINK_W-1]);
+      end
+      run = run && entry_valid;
+      counted[k] = run;
+      run = run && !entry_eop;
+    end
+  end
+
+  // Encode the count from its thermometer code
+  assign reserved_now[2] = counted[3];
+  assign reserved_now[1] = (counted[1] && !counted[3]) || counted[5];
+  assign reserved_now[0] = (counted[0] && !counted[1]) || (counted[2] && !counted[3]) || (counted[4] && !counted[5])
+    || counted[6];
+
+  // Hold the count for admission and the copies
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reserved <= '0;
+    end else begin
+      reserved <= reserved_now;
+    end
+  end
 
   // Request one drop link read at a time and wait three cycles for its grant
   logic              waiting;
@@ -98,13 +163,10 @@ module qm_drop_walker
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       active <= 1'b0;
-      dropped <= '0;
     end else if (reserve_valid) begin
       active <= 1'b1;
-      dropped <= '0;
     end else if (pop_valid) begin
       active <= !request_link[LINK_W-1];
-      dropped <= request_link[LINK_W-1] ? '0 : dropped + 1'b1;
     end
   end
 
@@ -136,5 +198,7 @@ module qm_drop_walker
     reserve_valid |-> !active);
   a_grant_only_when_asked: assert property (@(posedge clk) disable iff (!reset_n)
     drop_grant |-> outcome);
+  a_head_select_follows: assert property (@(posedge clk) disable iff (!reset_n)
+    active |-> head_select == LISTS'(1) << row_index);
 
 endmodule

@@ -16,6 +16,7 @@ module mmu_qm_tb;
     logic               sop;
     logic               eop;
     logic               keep;
+    logic               mark;
     logic [2:0]         bank;
   } send_t;
 
@@ -230,6 +231,35 @@ module mmu_qm_tb;
   int                transfer_head = 0;
   int                transfer_tail = 0;
 
+  // Reservation and recent pops (lanes 0, 1 and drop)
+  int  pop_queue_at [16][3];
+  int  pop_position_at [16][3];
+  bit  reserve_seen = 1'b0;
+  int  reserve_queue = -1;
+  int  reserve_last = 0;
+  int  reserved_checks = 0;
+  int  reserved_ranges = 0;
+
+  // Free cells the banks report
+  int  free_override = -1;
+  int  tracked = 0;
+  int  pool_at [16];
+
+  // Expected link of each cell
+  logic [LINK_W-1:0] link_expect [ALL_CELLS];
+  bit                link_expect_valid [ALL_CELLS];
+  int                owner_queue [ALL_CELLS];
+  int                owner_position [ALL_CELLS];
+
+  // Cell reuse and held drop reads
+  bit  reuse_last = 1'b0;
+  bit  drop_hold = 1'b0;
+  int  drop_release = -1;
+  int  mark_cycle = -1;
+  int  last_lane0_cycle = -1;
+  int  reuse_cell = -1;
+  int  reuse_cycle = -1;
+
   // Event counters
   int reserved_most = 0;
   int ev_admission = 0;
@@ -250,13 +280,30 @@ module mmu_qm_tb;
     return model_cell[queue][model_head[queue] % ALL_CELLS];
   endfunction
 
-  function automatic logic [LINK_W-1:0] model_pop(input int queue);
+  // Pop the front cell and note the pop
+  function automatic logic [LINK_W-1:0] model_pop(input int queue, input int lane, input int now);
+    pop_queue_at[now & 15][lane] = queue;
+    pop_position_at[now & 15][lane] = model_head[queue];
     model_head[queue]++;
     return model_cell[queue][(model_head[queue] - 1) % ALL_CELLS];
   endfunction
 
-  function automatic void model_push(input int queue, input logic [LINK_W-1:0] link);
-    model_cell[queue][model_tail[queue] % ALL_CELLS] = link;
+  // Append a cell of a packet. One of the first LISTS cells of a packet is the link of the cell
+  // LISTS places back in the queue, as long as the queue still owns that cell.
+  function automatic void model_push(input int queue, input logic [LINK_W-1:0] link, input int index);
+    int position;
+    int parent;
+    position = model_tail[queue];
+    if (index < LISTS && position >= LISTS) begin
+      parent = int'(model_cell[queue][(position - LISTS) % ALL_CELLS][CELL_W-1:0]);
+      if (owner_queue[parent] == queue && owner_position[parent] == position - LISTS) begin
+        link_expect[parent] = link;
+        link_expect_valid[parent] = 1'b1;
+      end
+    end
+    owner_queue[int'(link[CELL_W-1:0])] = queue;
+    owner_position[int'(link[CELL_W-1:0])] = position;
+    model_cell[queue][position % ALL_CELLS] = link;
     model_tail[queue]++;
   endfunction
 
@@ -294,18 +341,86 @@ module mmu_qm_tb;
   function automatic void release_cell(input int address);
     check(busy[address], $sformatf("cell %0d freed while free", address));
     busy[address] = 1'b0;
+    link_expect_valid[address] = 1'b0;
+    owner_queue[address] = -1;
     pool_cell[address / BANK_CELLS][pool_tail[address / BANK_CELLS] % BANK_CELLS] = address % BANK_CELLS;
     pool_tail[address / BANK_CELLS]++;
   endfunction
 
-  // Take the next cell of a bank
+  // Take the oldest free cell of a bank, or the newest while reuse_last is set
   function automatic int take_cell(input int bank);
     int address;
-    address = bank * BANK_CELLS + pool_cell[bank][pool_head[bank] % BANK_CELLS];
-    pool_head[bank]++;
+    if (reuse_last) begin
+      pool_tail[bank]--;
+      address = bank * BANK_CELLS + pool_cell[bank][pool_tail[bank] % BANK_CELLS];
+    end else begin
+      address = bank * BANK_CELLS + pool_cell[bank][pool_head[bank] % BANK_CELLS];
+      pool_head[bank]++;
+    end
     check(!busy[address], $sformatf("cell %0d allocated twice", address));
     busy[address] = 1'b1;
+    link_expect_valid[address] = 1'b0;
+    owner_queue[address] = -1;
+    if (address == reuse_cell && reuse_cycle < 0) begin
+      reuse_cycle = cycle;
+    end
     return address;
+  endfunction
+
+  // Check a link write against the cell's owner
+  function automatic void check_link_write(input int lane, input int address, input logic [LINK_W-1:0] value);
+    string state;
+    if (!busy[address]) begin
+      state = "is free";
+    end else if (!link_expect_valid[address]) begin
+      state = "has no link yet for its owner";
+    end else begin
+      state = $sformatf("links to %0d eop %0d for its owner", link_expect[address][CELL_W-1:0],
+                        link_expect[address][LINK_W-1]);
+    end
+    check(busy[address] && link_expect_valid[address] && (link_expect[address] == value),
+          $sformatf("lane %0d wrote %0d eop %0d into the link of cell %0d, which %s", lane, value[CELL_W-1:0],
+                    value[LINK_W-1], address, state));
+  endfunction
+
+  // Count the reserved packet's cells in the head window as reserved_total shows them now. The
+  // pops of the last three cycles have not left the window yet, and the entries that the pops
+  // four to six cycles back emptied are still being refilled. Such an entry after a grant's pop
+  // can also be filled early by the append of its packet, so it gives a range.
+  function automatic void reserved_window(input int now, output int low, output int high, output int left);
+    int head;
+    bit low_run;
+    bit high_run;
+    head = model_head[reserve_queue];
+    for (int back = 1; back <= 3; back++) begin
+      for (int lane = 0; lane < 3; lane++) begin
+        head -= int'(pop_queue_at[(now - back) & 15][lane] == reserve_queue);
+      end
+    end
+    left = (reserve_last >= head) ? reserve_last - head + 1 : 0;
+    low = 0;
+    high = 0;
+    low_run = 1'b1;
+    high_run = 1'b1;
+    for (int position = head; position <= reserve_last && position < head + LISTS; position++) begin
+      bit after_drop;
+      bit after_grant;
+      after_drop = 1'b0;
+      after_grant = 1'b0;
+      for (int back = 4; back <= 6; back++) begin
+        for (int lane = 0; lane < 3; lane++) begin
+          if (pop_queue_at[(now - back) & 15][lane] == reserve_queue
+              && pop_position_at[(now - back) & 15][lane] + LISTS == position) begin
+            after_drop = after_drop || (lane == 2);
+            after_grant = after_grant || (lane != 2);
+          end
+        end
+      end
+      low_run = low_run && !after_drop && !after_grant;
+      high_run = high_run && !after_drop;
+      low += int'(low_run);
+      high += int'(high_run);
+    end
   endfunction
 
   // Grant or refuse one lookup of a port, as the top arbiter does
@@ -354,7 +469,7 @@ module mmu_qm_tb;
       check(1'b0, $sformatf("port %0d granted cell %0d of empty queue %0d", port, address, queue));
       return;
     end
-    expected = model_pop(queue);
+    expected = model_pop(queue, port, now);
     check(expected == {cand_eop[index], address},
           $sformatf("port %0d queue %0d granted %0d eop %0d, expected %0d eop %0d", port, queue, address,
                     cand_eop[index], expected[CELL_W-1:0], expected[LINK_W-1]));
@@ -377,7 +492,59 @@ module mmu_qm_tb;
     int                drop_bank;
     bit                hold;
     logic [CELL_W-1:0] address;
+    int                low;
+    int                high;
+    int                left;
     now = cycle;
+    for (int lane = 0; lane < 3; lane++) begin
+      pop_queue_at[now & 15][lane] = -1;
+    end
+
+    // Check free_total, four cycles behind the pool
+    if (tracked > 4) begin
+      check(int'(free_total) == pool_at[(now - 4) & 15],
+            $sformatf("free_total %0d, the banks reported %0d", free_total, pool_at[(now - 4) & 15]));
+    end
+
+    // Follow the reservation from its event and first drop read, and check the reserved cells
+    if (ev_drop_pushout) begin
+      check(!reserve_seen, "a reservation while another is held");
+      reserve_seen = 1'b1;
+    end
+    if (dr_valid && reserve_queue < 0) begin
+      check(reserve_seen, "a drop read without a reservation");
+      for (int q = 0; q < NUM_QUEUES; q++) begin
+        if ((model_size(q) != 0) && (model_front(q)[CELL_W-1:0] == dr_cell)) begin
+          reserve_queue = q;
+        end
+      end
+      check(reserve_queue >= 0, $sformatf("first drop read of cell %0d that heads no queue", dr_cell));
+      if (reserve_queue >= 0) begin
+        reserve_last = model_head[reserve_queue];
+        while (!model_cell[reserve_queue][reserve_last % ALL_CELLS][LINK_W-1]) begin
+          reserve_last++;
+        end
+      end
+    end
+    if (reserve_queue >= 0) begin
+      reserved_window(now, low, high, left);
+      reserved_checks++;
+      reserved_ranges += int'(low != high);
+      check((int'(reserved_total) >= low) && (int'(reserved_total) <= high),
+            $sformatf("reserved_total %0d, queue %0d holds %0d to %0d cells of its reserved packet in the window",
+                      reserved_total, reserve_queue, low, high));
+      if (tracked > 4) begin
+        check(int'(reserved_total) + int'(free_total) <= pool_at[(now - 4) & 15] + left,
+              $sformatf("reserved_total %0d and free_total %0d count a dropped cell twice", reserved_total,
+                        free_total));
+      end
+      if (left == 0) begin
+        reserve_queue = -1;
+        reserve_seen = 1'b0;
+      end
+    end else begin
+      check(reserved_total == '0, $sformatf("reserved_total %0d with no packet reserved", reserved_total));
+    end
 
     // Read links whose commands sit in the bank input registers, then take this cycle's writes
     for (int b = 0; b < BANKS; b++) begin
@@ -389,9 +556,11 @@ module mmu_qm_tb;
       int arrivals;
       arrivals = int'(lw0_valid[b]) + int'(lw1_valid[b]);
       if (lw0_valid[b]) begin
+        check_link_write(0, b * BANK_CELLS + int'(lw0_slot), lw0_value);
         link_memory[b][lw0_slot] = lw0_value;
       end
       if (lw1_valid[b]) begin
+        check_link_write(1, b * BANK_CELLS + int'(lw1_slot), lw1_value);
         link_memory[b][lw1_slot] = lw1_value;
       end
       lwq_depth[b] = lwq_depth[b] + arrivals - int'(lwq_depth[b] > 0);
@@ -401,6 +570,9 @@ module mmu_qm_tb;
       end
     end
     check($onehot0(lw0_valid) && $onehot0(lw1_valid), "two writes on one lane");
+    if (mark_cycle >= 0 && lw0_valid != '0) begin
+      last_lane0_cycle = now;
+    end
 
     // Take the frees of the QM lanes
     for (int b = 0; b < BANKS; b++) begin
@@ -446,7 +618,7 @@ module mmu_qm_tb;
     drop = 1'b0;
     drop_bank = bank_of(dr_cell);
     if (dr_valid && (drop_bank != bank0) && (drop_bank != bank1) && !(dr_port ? grant1 : grant0)
-        && ($urandom_range(99) >= drop_pct)) begin
+        && ($urandom_range(99) >= drop_pct) && !(drop_hold && (drop_release < 0 || now < drop_release))) begin
       int queue;
       queue = -1;
       for (int q = 0; q < NUM_QUEUES; q++) begin
@@ -459,7 +631,8 @@ module mmu_qm_tb;
         logic [LINK_W-1:0] dropped;
         check((drop_queue < 0) ? front_starts[queue] : (queue == drop_queue), "drop starts inside a packet");
         check(dr_port == (queue >= PORT_QUEUES), "drop read port");
-        dropped = model_pop(queue);
+        dropped = model_pop(queue, 2, now);
+        drop_release = -1;
         front_starts[queue] = dropped[LINK_W-1];
         drop_queue = dropped[LINK_W-1] ? -1 : queue;
         drop_packets += int'(dropped[LINK_W-1]);
@@ -549,7 +722,17 @@ module mmu_qm_tb;
             packet_queue[p] = send.queue;
             packet_keep[p] = send.keep && (int'(send.queue) < NUM_QUEUES);
           end
+          // Let one held drop read through three cycles after the marked cell, so that the parent
+          // is popped only after the append has made its junction write
+          if (send.mark) begin
+            mark_cycle = now;
+            drop_release = now + 3;
+          end
           if (packet_keep[p]) begin
+            if (packet_count[p] >= LISTS) begin
+              link_expect[int'(packet_cell[p][packet_count[p] - LISTS][CELL_W-1:0])] = {send.eop, CELL_W'(cell_index)};
+              link_expect_valid[int'(packet_cell[p][packet_count[p] - LISTS][CELL_W-1:0])] = 1'b1;
+            end
             packet_cell[p][packet_count[p]] = {send.eop, CELL_W'(cell_index)};
             packet_count[p]++;
           end else begin
@@ -558,7 +741,7 @@ module mmu_qm_tb;
           if (send.eop) begin
             packet_open[p] = 1'b0;
             for (int i = 0; i < packet_count[p]; i++) begin
-              model_push(int'(packet_queue[p]), packet_cell[p][i]);
+              model_push(int'(packet_queue[p]), packet_cell[p][i], i);
             end
             packet_count[p] = 0;
           end
@@ -595,6 +778,14 @@ module mmu_qm_tb;
     deq1_valid <= req_valid[1][(now + 1) & 15];
     deq1_queue <= QUEUE_W'(req_queue[1][(now + 1) & 15]);
 
+    // Report the pool split into two halves, or the fixed count
+    pool_at[now & 15] = pool_count();
+    for (int b = 0; b < BANKS; b++) begin
+      free_a[b*9 +: 9] <= 9'((free_override >= 0) ? free_override : (pool_size(b) + 1) / 2);
+      free_b[b*9 +: 9] <= 9'((free_override >= 0) ? free_override : pool_size(b) / 2);
+    end
+    tracked = (free_override >= 0 || !rst_n) ? 0 : tracked + 1;
+
     cycle <= cycle + 1;
   end
 
@@ -611,13 +802,14 @@ module mmu_qm_tb;
   endtask
 
   function automatic void send_packet(input int port, input int queue, input int length, input int bank = 4,
-                                      input bit keep = 1'b1);
+                                      input bit keep = 1'b1, input bit mark = 1'b0);
     for (int i = 0; i < length; i++) begin
       send_t send;
       send.queue = QUEUE_W'(queue);
       send.sop = (i == 0) || ($urandom_range(7) == 0);
       send.eop = i == length - 1;
       send.keep = keep;
+      send.mark = mark && (i == length - 1);
       send.bank = 3'(bank);
       send_cell[port][send_tail[port] % 4096] = send;
       send_tail[port]++;
@@ -708,6 +900,14 @@ module mmu_qm_tb;
       pool_head[b] = 0;
       pool_tail[b] = BANK_CELLS;
       lwq_depth[b] = 0;
+    end
+    for (int c = 0; c < ALL_CELLS; c++) begin
+      owner_queue[c] = -1;
+    end
+    for (int slot = 0; slot < 16; slot++) begin
+      for (int lane = 0; lane < 3; lane++) begin
+        pop_queue_at[slot][lane] = -1;
+      end
     end
     for (int q = 0; q < NUM_QUEUES; q++) begin
       front_starts[q] = 1'b1;
@@ -920,10 +1120,7 @@ module mmu_qm_tb;
     failed_before = failed;
     class_factor = '0;
     class_factor[3 +: 3] = 3'b111;
-    for (int b = 0; b < BANKS; b++) begin
-      free_a[b*9 +: 9] = 9'd2;
-      free_b[b*9 +: 9] = 9'd2;
-    end
+    free_override = 2;
     wait_cycles(10);
     check(free_total == 12'd16, "free total");
     events_before = ev_admission;
@@ -940,10 +1137,7 @@ module mmu_qm_tb;
     check(model_size(1) == 9, "class 1 queue refused above half the free cells");
     check(ev_admission - events_before == 3, $sformatf("%0d of 3 admission drops counted", ev_admission - events_before));
     class_factor = {MAX_CLASSES{3'd3}};
-    for (int b = 0; b < BANKS; b++) begin
-      free_a[b*9 +: 9] = 9'd256;
-      free_b[b*9 +: 9] = 9'd256;
-    end
+    free_override = -1;
     drain();
     check_clean("admission");
     phase_result("admission", failed_before);
@@ -1003,6 +1197,77 @@ module mmu_qm_tb;
     check_clean("pushout");
     phase_result("pushout", failed_before);
 
+    // A junction write waits behind eight others while its parent is dropped, freed and taken by
+    // a new owner, so it must be discarded rather than written over the new owner's link
+    $display("junction write behind a backlog, its parent dropped and reused");
+    failed_before = failed;
+    begin
+      int parent_queue;
+      int backlog_queue;
+      int owner;
+      int parent;
+      int guard;
+      parent_queue = 14;
+      backlog_queue = 15;
+      owner = PORT_QUEUES + 4;
+      reuse_last = 1'b1;
+      send_packet(1, parent_queue, LISTS, 2);
+      settle();
+      parent = int'(model_front(parent_queue)[CELL_W-1:0]);
+
+      // Reserve the parent's queue and hold its drop reads
+      drop_hold = 1'b1;
+      pushout_threshold = 12'hFFF;
+      guard = 0;
+      while (reserve_queue != parent_queue && guard < 2000) begin
+        @(posedge clk);
+        guard++;
+      end
+      pushout_threshold = '0;
+      check(reserve_queue == parent_queue, "the parent's queue was not reserved");
+
+      // Append seven junction writes and an internal one ahead of the junction write to the parent
+      send_packet(1, backlog_queue, LISTS, 0);
+      settle();
+      send_packet(0, backlog_queue, LISTS + 1, 0);
+      send_packet(0, parent_queue, 1, 1, 1'b1, 1'b1);
+
+      // Drop the parent behind its junction write, then give the cell to a new owner
+      guard = 0;
+      while (busy[parent] && guard < 200) begin
+        @(posedge clk);
+        guard++;
+      end
+      check(!busy[parent], "the parent was not dropped");
+      reuse_cell = parent;
+      send_packet(1, owner, 1, 2);
+      guard = 0;
+      while (reuse_cycle < 0 && guard < 200) begin
+        @(posedge clk);
+        guard++;
+      end
+      send_packet(1, owner, LISTS);
+      settle();
+      $display("  packet sent in cycle %0d, parent %0d reused in cycle %0d, backlog sent until cycle %0d", mark_cycle,
+               parent, reuse_cycle, last_lane0_cycle);
+      check(reuse_cycle >= 0 && reuse_cycle < last_lane0_cycle, "the parent was reused only after the backlog");
+      check(owner_queue[parent] == owner, "the parent's cell did not go to the new owner");
+
+      // Let the walker finish the reserved packet
+      drop_hold = 1'b0;
+      reuse_last = 1'b0;
+      reuse_cell = -1;
+      mark_cycle = -1;
+      guard = 0;
+      while (reserve_queue >= 0 && guard < 2000) begin
+        @(posedge clk);
+        guard++;
+      end
+    end
+    drain();
+    check_clean("junction discard");
+    phase_result("junction discard", failed_before);
+
     // Random traffic on both ports with refusals, cell reuse and pushout bursts
     $display("random traffic");
     failed_before = failed;
@@ -1038,6 +1303,8 @@ module mmu_qm_tb;
              grants[0], grants[1], drop_packets, lwq_most);
     phase_result("random", failed_before);
 
+    $display("reserved cells checked in %0d cycles of reservation, %0d of them against a range", reserved_checks,
+             reserved_ranges);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
