@@ -366,7 +366,7 @@ Ring registers
      - RESERVED_CELLS
      - RO
      - 0
-     - [11:0] cells reserved for eviction
+     - [11:0] cells reserved for eviction that the QM can see (at most 7)
    * - 0x19
      - ACTIVE_PUSHOUT_THRESHOLD
      - RO

@@ -656,7 +656,12 @@ which the queue's port gets no grant. The granted cell is popped on that port's
 pop lane and freed on a QM free lane, and its link comes back like a granted
 read's, four cycles after the grant. The walker stops after the cell whose
 end-of-packet flag is set and then releases the reservation. While a packet is
-reserved, the reserved count holds cells of the reserved packet.
+reserved, the reserved count is the number of its cells that are still in the
+queue and visible in the head window, from the head up to the first
+end-of-packet flag (at most seven). It falls as the walker frees cells and
+rises as refilled entries show more cells of the packet, and it is 0 when no
+packet is reserved. Admission and the copies see it one cycle after the
+window.
 
 The copy writer sweeps the counts of the queue table, with the reserved count
 of the reserved queue, into all four copies, one word per cycle. At 48 queues a
