@@ -94,7 +94,9 @@
     "fakeram_256x128",
     "fakeram_256x64",
     "fakeregfile_128x64",
-    "fakeregfile_32x46"
+    "fakeregfile_32x46",
+    "mmu_bank",
+    "mmu_qm"
   ],
   "platform": "asap7",
   "flow": {

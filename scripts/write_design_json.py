@@ -17,7 +17,7 @@ MACRO_MODELS = [
 LEVEL_MACROS = {
     "mmu_bank": ["fakeram_256x128", "fakeram_256x64", "fakeregfile_128x64"],
     "mmu_qm": ["fakeregfile_32x46"],
-    "suir_mmu": ["fakeram_256x128", "fakeram_256x64", "fakeregfile_128x64", "fakeregfile_32x46"],
+    "suir_mmu": ["fakeram_256x128", "fakeram_256x64", "fakeregfile_128x64", "fakeregfile_32x46", "mmu_bank", "mmu_qm"],
 }
 
 
