@@ -57,3 +57,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after global placement"
+
+# The bank's own testbench drives its ports directly, where the top-level
+# bench cannot reach: every single-bit error position, link-write queue
+# order and free-list counts
+[[extra_bench]]
+top = "mmu_bank_tb"
+files = ["tests/unit/mmu_bank_tb.sv"]
+plusargs = ["+seed=1"]
+timescale = "1ns/1ps"

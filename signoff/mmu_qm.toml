@@ -49,3 +49,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after global placement"
+
+# The QM's own testbench drives its ports directly with models of the banks'
+# link memory and of the arbiter, where the top-level bench cannot reach
+[[extra_bench]]
+top = "mmu_qm_tb"
+files = ["tests/unit/mmu_qm_tb.sv"]
+plusargs = ["+seed=1"]
+timescale = "1ns/1ps"

@@ -90,7 +90,7 @@ module mmu_bank_tb;
     #0.5;
   end
 
-  mmu_bank u_bank (
+  mmu_bank dut (
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (1'b0),
@@ -391,12 +391,12 @@ module mmu_bank_tb;
 
     // Reset and initialization, with the bank's own checks off until its state is reset
     $display("reset and free-list initialization");
-    $assertoff(0, u_bank);
+    $assertoff(0, dut);
     #0.1;
     rst_n = 1'b0;
     drain(3);
     checking = 1'b1;
-    $asserton(0, u_bank);
+    $asserton(0, dut);
     drain(7);
     rst_n = 1'b1;
     start = cycle;
@@ -572,6 +572,50 @@ module mmu_bank_tb;
     end
     $display("  %0s", failed == failed_before ? "ok" : "errors");
 
+    // Fill the link-write queue to its depth with each pattern of lanes, then read every
+    // slot while it is queued, newest first, and again from the register file
+    $display("link-write queue depth and forwarding from every entry");
+    failed_before = failed;
+    begin
+      logic [BANK_CELL_W-1:0] slot;
+      logic [BANK_CELL_W-1:0] first;
+      int deepest;
+      slot = 9'h100;
+      deepest = 0;
+      for (int pattern = 0; pattern < 3; pattern++) begin
+        first = slot;
+        for (int index = 0; index < 60 && lwq_count < LWQ_DEPTH - 2; index++) begin
+          bit lane0;
+          bit lane1;
+          lane0 = !(pattern == 1 && index % 3 == 2);
+          lane1 = !(pattern == 2 && index % 3 == 2);
+          if (lane0) begin
+            drive_link_write(0, slot, 12'(slot) ^ 12'hA5A);
+            slot++;
+          end
+          if (lane1) begin
+            drive_link_write(1, slot, 12'(slot) ^ 12'h5A5);
+            slot++;
+          end
+          step();
+          deepest = lwq_count > deepest ? lwq_count : deepest;
+        end
+        for (int read = int'(slot) - 1; read >= int'(first); read--) begin
+          drive_read(9'(read), 1'b0, 1'b1);
+          step();
+        end
+        drain(24);
+        for (int read = int'(first); read < int'(slot); read++) begin
+          drive_read(9'(read), 1'b0, 1'b1);
+          step();
+        end
+        drain(4);
+      end
+      check(deepest >= LWQ_DEPTH - 2, $sformatf("link-write queue reached %0d entries", deepest));
+      $display("  deepest link-write queue %0d entries", deepest);
+    end
+    $display("  %0s", failed == failed_before ? "ok" : "errors");
+
     // Free pushes on all four lanes, both halves
     $display("free-list pushes and counts");
     failed_before = failed;
@@ -644,8 +688,19 @@ module mmu_bank_tb;
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
-      $fatal(1, "bank unit test failed");
+      $display("BENCH FAIL");
+    end else begin
+      $display("BENCH PASS");
     end
+    $finish;
+  end
+
+  // Stop a run that hangs
+  initial begin
+    #(200000 * 1ns);
+    $display("watchdog at %0t", $time);
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $display("BENCH FAIL");
     $finish;
   end
 

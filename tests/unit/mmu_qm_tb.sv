@@ -1306,6 +1306,11 @@ module mmu_qm_tb;
     $display("reserved cells checked in %0d cycles of reservation, %0d of them against a range", reserved_checks,
              reserved_ranges);
     $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0) begin
+      $display("BENCH FAIL");
+    end else begin
+      $display("BENCH PASS");
+    end
     $finish;
   end
 
@@ -1314,6 +1319,7 @@ module mmu_qm_tb;
     #(WATCHDOG * 1ns);
     $display("watchdog at cycle %0d", cycle);
     $display("%0d passed, %0d failed", passed, failed + 1);
+    $display("BENCH FAIL");
     $finish;
   end
 
