@@ -40,3 +40,37 @@ queue's lane 0 append (twice, once in each draw), a constant bit of the ECC
 decoder's syndrome match for a data bit that the error injection cannot
 reach, a stuck address bit of an occupancy copy, and bit 26 of a 32-bit
 counter, which no short run reaches.
+
+At 48 queues, after the reference model's fix and with each partition's own
+testbench added as an extra bench (commit 49b48db), the checks gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All modules (85% needed)
+     - Control logic (70% needed)
+     - Verdict
+   * - suir_mmu
+     - pass
+     - pass
+     - pass
+   * - mmu_qm
+     - pass
+     - pass
+     - pass
+   * - mmu_bank
+     - 23 of 30 (76.7%)
+     - pass
+     - open
+
+The top-level bench alone caught 20 of the bank's 30 mutants, because most
+of the bank's logic is masked at the top's ports. The bank's own bench adds
+three. Four of the seven survivors are in the ECC decoder's correction of a
+data bit: the error injection flips only bits 0 and 1 after encoding, and
+no bench may reach inside the bank to corrupt a stored word, so these
+corrections cannot be exercised from any port. Two are appends at
+link-write queue entries 12 and above in lane patterns that neither bench
+produces; the bank bench reaches 14 entries in three lane patterns. One
+inverts the write clock of the free-list macro, which zero-delay simulation
+does not show. The open item stands in the sign-off's list of open items.
