@@ -796,7 +796,7 @@ module mmu_qm_tb;
     end
   end
 
-  // Helpers for the tests
+  // Test tasks
   task automatic wait_cycles(input int count);
     repeat (count) @(posedge clk);
   endtask
