@@ -68,7 +68,7 @@ cell count includes buffers added by repair but not taps.
      - 17,219
      - 2,381
    * - qm48-place-2
-     - 3b78e4f
+     - 46d2651
      - mmu_qm
      - placement
      - +40.3
@@ -79,7 +79,7 @@ cell count includes buffers added by repair but not taps.
      - 60,705
      - 10,183
    * - top-place-1
-     - 3b78e4f
+     - 46d2651
      - suir_mmu
      - placement
      - +47.9
