@@ -96,3 +96,4 @@ Records of the runs that decided something:
 - ``records/bank-placement.rst``: the bank's write-select pins and word channels
 - ``records/mutant-baseline.rst``: the bench failing on the converted RTL
 - ``records/top-placement.rst``: rows in the vertical channels and repair on global routes
+- ``records/protocol-models.rst``: the first runs of the two protocol models
