@@ -1068,4 +1068,6 @@ smallest size at which requests collide (two banks of three cells, two queues,
 three lists, packets of up to four cells) and checks that every cell has one
 owner, that the windows hold the true cells of their positions, that every
 empty head-window entry has a link return on its way, and that every cell
-returns to the free list once the inputs go quiet.
+returns to the free list once the inputs go quiet. Their first runs end in an
+assertion and a deadlock that are not yet traced to the RTL, so both models
+are open items (run record Protocol models).
