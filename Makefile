@@ -15,6 +15,7 @@ include tools/sim.mk
 include tools/unit.mk
 include tools/flow.mk
 include tools/top.mk
+include tools/gate.mk
 include model/model.mk
 
 # Early sign-off of every level; the top is placed on views of the placed
