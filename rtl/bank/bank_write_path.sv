@@ -41,22 +41,34 @@ module bank_write_path
   output logic [BANK_CELL_W-1:0] alloc_cell
 );
 
-  logic              write_clk;
+  localparam int WRITE_GATES = 8;
+  localparam int SLICE_W = DATA_W / WRITE_GATES;
+
+  logic [WRITE_GATES-1:0] write_clk;
   logic [DATA_W-1:0] write_data;
   logic              write_valid;
   logic [1:0]        write_inject;
   logic              write_half;
 
   // Register the selected bus
-  mmu_clock_gate u_write_gate (
-    .clk         (clk),
-    .enable      (wr_valid),
-    .test_enable (scan_en),
-    .gclk        (write_clk)
-  );
+  // The enable comes straight from a pin, so each gate clocks one slice. A
+  // single gate over the whole bus sits high in the clock tree, and its
+  // enable would miss the gate's setup by the depth of the subtree below it.
+  for (genvar slice = 0; slice < WRITE_GATES; slice++) begin : g_write_slice
+    mmu_clock_gate u_write_gate (
+      .clk         (clk),
+      .enable      (wr_valid),
+      .test_enable (scan_en),
+      .gclk        (write_clk[slice])
+    );
 
-  always_ff @(posedge write_clk) begin
-    write_data <= wr_port ? wr_data1 : wr_data0;
+    logic [SLICE_W-1:0] slice_data;
+
+    always_ff @(posedge write_clk[slice]) begin
+      slice_data <= wr_port ? wr_data1[slice*SLICE_W +: SLICE_W] : wr_data0[slice*SLICE_W +: SLICE_W];
+    end
+
+    assign write_data[slice*SLICE_W +: SLICE_W] = slice_data;
   end
 
   always_ff @(posedge clk) begin
