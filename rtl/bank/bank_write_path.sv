@@ -5,7 +5,6 @@ module bank_write_path
 (
   input  logic                   clk,
   input  logic                   rst_n,
-  input  logic                   scan_en,
 
   // Write buses
   input  logic                   wr_valid,
@@ -41,34 +40,18 @@ module bank_write_path
   output logic [BANK_CELL_W-1:0] alloc_cell
 );
 
-  localparam int WRITE_GATES = 8;
-  localparam int SLICE_W = DATA_W / WRITE_GATES;
-
-  logic [WRITE_GATES-1:0] write_clk;
   logic [DATA_W-1:0] write_data;
   logic              write_valid;
   logic [1:0]        write_inject;
   logic              write_half;
 
   // Register the selected bus
-  // The enable comes straight from a pin, so each gate clocks one slice. A
-  // single gate over the whole bus sits high in the clock tree, and its
-  // enable would miss the gate's setup by the depth of the subtree below it.
-  for (genvar slice = 0; slice < WRITE_GATES; slice++) begin : g_write_slice
-    mmu_clock_gate u_write_gate (
-      .clk         (clk),
-      .enable      (wr_valid),
-      .test_enable (scan_en),
-      .gclk        (write_clk[slice])
-    );
-
-    logic [SLICE_W-1:0] slice_data;
-
-    always_ff @(posedge write_clk[slice]) begin
-      slice_data <= wr_port ? wr_data1[slice*SLICE_W +: SLICE_W] : wr_data0[slice*SLICE_W +: SLICE_W];
-    end
-
-    assign write_data[slice*SLICE_W +: SLICE_W] = slice_data;
+  // The register loads in every cycle and is not clock gated. Its enable
+  // would come straight from the wr_valid pin, and the clock tree puts a
+  // gate 150 to 180 ps ahead of its registers, so the gate's enable setup
+  // missed by 70 to 90 ps at SS. A cell is written only with write_valid.
+  always_ff @(posedge clk) begin
+    write_data <= wr_port ? wr_data1 : wr_data0;
   end
 
   always_ff @(posedge clk) begin

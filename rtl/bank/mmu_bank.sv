@@ -132,7 +132,6 @@ module mmu_bank
   bank_write_path u_write_path (
     .clk         (clk),
     .rst_n       (bank_rst_n),
-    .scan_en     (scan_en),
     .wr_valid    (wr_valid),
     .wr_port     (wr_port),
     .wr_inject   (wr_inject),
