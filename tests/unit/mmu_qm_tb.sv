@@ -1092,6 +1092,29 @@ module mmu_qm_tb;
     check_clean("junction burst");
     phase_result("junction burst", failed_before);
 
+    // Two long packets end together on one queue, port 0's appended first
+    $display("two packets of 64 cells or more end together on one queue");
+    failed_before = failed;
+    begin
+      int together;
+      together = 0;
+      for (int length = 64; length < 67; length++) begin
+        send_packet(0, 12, length, 0);
+        send_packet(1, 12, length, 1);
+        while (send_size(0) != 0 || send_size(1) != 0) begin
+          @(posedge clk);
+          together += int'(desc_valid == 2'b11 && desc_eop == 2'b11 && desc_queue[0] == desc_queue[1]);
+        end
+        settle();
+        check(model_size(12) == 2 * length, $sformatf("queue 12 holds %0d of %0d cells", model_size(12), 2 * length));
+        drain();
+      end
+      $display("  %0d of 3 packet pairs ended in one cycle", together);
+      check(together == 3, "a packet pair did not end in one cycle");
+    end
+    check_clean("long packets together");
+    phase_result("long packets together", failed_before);
+
     // Wrong-port and out-of-range requests and packets
     $display("bad queues");
     failed_before = failed;
