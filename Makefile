@@ -13,6 +13,7 @@ all: test
 # Tool commands live in the tools folder
 include tools/sim.mk
 include tools/unit.mk
+include tools/coverage.mk
 include tools/flow.mk
 include tools/top.mk
 include tools/gate.mk
@@ -52,4 +53,4 @@ lint: $(BENCH_CELLS)
 test: designs-check lint unit bench
 
 clean:
-	rm -rf $(BUILD)/bench $(BUILD)/unit $(BUILD)/lint
+	rm -rf $(BUILD)/bench $(BUILD)/unit $(BUILD)/lint $(BUILD)/coverage
