@@ -40,19 +40,49 @@ module bank_write_path
   output logic [BANK_CELL_W-1:0] alloc_cell
 );
 
-  logic [DATA_W-1:0] write_data;
-  logic              write_valid;
-  logic [1:0]        write_inject;
-  logic              write_half;
+  localparam int PORT_COPIES = 8;
+  localparam int SLICE_W = DATA_W / PORT_COPIES;
 
-  // Register the selected bus
-  // The register loads in every cycle and is not clock gated. Its enable
-  // would come straight from the wr_valid pin, and the clock tree puts a
-  // gate 150 to 180 ps ahead of its registers, so the gate's enable setup
-  // missed by 70 to 90 ps at SS. A cell is written only with write_valid.
+  logic [DATA_W-1:0]      bus_data0;
+  logic [DATA_W-1:0]      bus_data1;
+  logic [PORT_COPIES-1:0] bus_port;
+  logic [CHECK_W-1:0]     bus_check0;
+  logic [CHECK_W-1:0]     bus_check1;
+  logic [DATA_W-1:0]      write_data;
+  logic                   write_valid;
+  logic [1:0]             write_inject;
+  logic                   write_half;
+
+  // Register both buses
+  // Both buses are registered as they arrive and the port is chosen behind
+  // the registers. A select from the wr_port pin fans out to 512 muxes and
+  // missed a pin's share of the cycle by 50 ps at SS, and a clock gate
+  // enabled from wr_valid missed its setup by 70 to 90 ps, so the registers
+  // load in every cycle. A cell is written only with write_valid. The port
+  // bit is registered once for every 64 data bits.
   always_ff @(posedge clk) begin
-    write_data <= wr_port ? wr_data1 : wr_data0;
+    bus_data0 <= wr_data0;
+    bus_data1 <= wr_data1;
+    bus_port <= {PORT_COPIES{wr_port}};
   end
+
+  // Encode both buses, then choose the port
+  bank_ecc_encode u_encode0 (
+    .data  (bus_data0),
+    .check (bus_check0)
+  );
+
+  bank_ecc_encode u_encode1 (
+    .data  (bus_data1),
+    .check (bus_check1)
+  );
+
+  for (genvar slice = 0; slice < PORT_COPIES; slice++) begin : g_port_select
+    assign write_data[slice*SLICE_W +: SLICE_W] = bus_port[slice] ? bus_data1[slice*SLICE_W +: SLICE_W]
+                                                                  : bus_data0[slice*SLICE_W +: SLICE_W];
+  end
+
+  assign ram_wcheck = bus_port[0] ? bus_check1 : bus_check0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -66,12 +96,7 @@ module bank_write_path
     write_inject <= wr_inject;
   end
 
-  // Encode, then apply the injected errors
-  bank_ecc_encode u_encode (
-    .data  (write_data),
-    .check (ram_wcheck)
-  );
-
+  // Apply the injected errors
   always_comb begin
     ram_wdata = write_data;
     ram_wdata[0] = write_data[0] ^ (|write_inject);
