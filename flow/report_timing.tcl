@@ -9,11 +9,24 @@ foreach lib $env(FAST_LIBS) {
   read_liberty -corner fast $lib
 }
 read_db $env(DATABASE)
+
+# Read the constraints, with the tree's latencies once it is built
+if {[info exists env(CLOCKS)] && $env(CLOCKS) eq "propagated"} {
+  set ::clock_tree_built 1
+}
 read_sdc $env(SDC)
+if {[info exists ::clock_tree_built]} {
+  set_propagated_clock [all_clocks]
+}
 source $env(RC_SETTINGS)
 
-# Estimate wires from the placement
-estimate_parasitics -placement
+# Read the extracted wires, or estimate them from the placement
+if {[info exists env(SPEF)] && $env(SPEF) ne ""} {
+  read_spef -corner slow $env(SPEF)
+  read_spef -corner fast $env(SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # Report setup at SS and hold at FF
 set block [ord::get_db_block]

@@ -1,15 +1,17 @@
 # Partition view of one corner
 
-# Read the placed partition and one corner's libraries
+# Read the routed partition and one corner's libraries
 foreach lib $env(LIBS) {
   read_liberty $lib
 }
 read_db $env(DATABASE)
 
-# Time it from its own constraints, without the drivers of the slow library
+# Time it from its own constraints, without the drivers of the slow library,
+# with the clock tree's latencies and the extracted wires
+set ::clock_tree_built 1
 read_sdc $env(SDC)
-source $env(RC_SETTINGS)
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $env(SPEF)
 
 # Write the timing view, and the abstract once
 write_timing_model -library_name $env(LEVEL)_$env(CORNER) $env(LIB_OUT)

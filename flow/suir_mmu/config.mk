@@ -69,3 +69,24 @@ export PLACE_DENSITY = 0.30
 export PLACE_WIRE_LAYERS = M6 M7
 export PLACE_HEADROOM_CELLS = u_arbiter*
 export PLACE_HEADROOM_SITES = 4
+
+# Clock trees
+# Hold is repaired at FF on the partitions' fast views, with a margin for
+# the difference between these views and flat timing.
+export FAST_LIBS = $(call kit_libs,FF)
+export PARTITION_FAST_LIBS ?= $(PARTITION_VIEWS)/mmu_bank_fast.lib $(PARTITION_VIEWS)/mmu_qm_fast.lib
+export CTS_ARGS = -max_skew 25 -max_slew 60 -apply_ndr half
+export HOLD_MARGIN = 15
+
+# Routing and fill
+export FILL_CELLS = $(foreach vt,R L,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
+    DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
+export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+
+# Final views and GDS
+# The fake memories have abstracts and no layout.
+export NETLIST_REMOVE_CELLS = TAPCELL_ASAP7_75t_R $(FILL_CELLS)
+export GDS_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+export GDS_CELLS = $(foreach vt,R L,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+    build/flow/mmu_bank/final.gds build/flow/mmu_qm/final.gds
+export GDS_ALLOW_EMPTY = fake.*

@@ -1,0 +1,21 @@
+# Clock tree, routing and finishing settings
+
+# Clock tree
+# Timing is repaired in the tree stage's own hook, after the constraints are
+# read again with the tree built. The skew bound keeps the registers on port
+# paths within the port skew limit. The tree is built of LVT buffers,
+# because a port path has no common clock path and loses 10% of the tree's
+# latency to the derates (RVT 345 ps, LVT 281 ps at SS on the bank).
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(COMMON_DIR)/backend/cts_prepare.tcl
+export POST_CTS_TCL = $(COMMON_DIR)/backend/cts_repair.tcl
+export LEVEL_SDC = $(SDC_FILE)
+export CTS_ARGS = -max_skew 25 -max_slew 60 -apply_ndr half \
+  -buf_list "BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L"
+export HOLD_SLACK_MARGIN = 8
+export SETUP_SLACK_MARGIN = 0
+
+# Reports and GDS
+# The fake memories have abstracts and no layout.
+export SKIP_REPORT_METRICS = 1
+export GDS_ALLOW_EMPTY = fake.*

@@ -1,0 +1,31 @@
+# Suir-MMU top clock trees
+
+set ::env(STAGE_IN) 3_place
+source [file join [file dirname [info script]] read_design.tcl]
+
+# Build the trees
+# The partitions' views carry their own insertion delays, so the tree
+# reaches each partition's clock pin that much earlier than the top's flops.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis {*}$::env(CTS_ARGS)
+
+# Read the constraints again with the trees built
+# The port budgets now count from the mean clock arrival at the registers.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew -digits 1
+foreach partition {u_bank0 u_bank1 u_bank2 u_bank3 u_qm} {
+    set pin [get_pins $partition/clk]
+    puts [format "cts: %s/clk at %.1f ps" $partition [get_property $pin arrival_max_rise]]
+}
+
+# Repair setup and hold
+repair_timing -setup -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement
+estimate_parasitics -placement
+puts [format "cts: setup WNS %.1f ps, hold WNS %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+
+write_db $::env(TOP_OUT)/4_cts.odb

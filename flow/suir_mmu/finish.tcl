@@ -1,0 +1,20 @@
+# Suir-MMU top final views and GDS
+
+set ::env(STAGE_IN) 5_route
+source [file join [file dirname [info script]] read_design.tcl]
+
+# Extract and time the routed top
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(TOP_OUT)/final.spef
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $::env(TOP_OUT)/final_paths.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $::env(TOP_OUT)/final_paths.txt
+
+# Write the layout, netlist and GDS
+write_db $::env(TOP_OUT)/6_final.odb
+write_def $::env(TOP_OUT)/final.def
+write_verilog -remove_cells $::env(NETLIST_REMOVE_CELLS) $::env(TOP_OUT)/final.v
+write_gds -tech $::env(GDS_TECH) -cells $::env(GDS_CELLS) -allow_empty $::env(GDS_ALLOW_EMPTY) $::env(TOP_OUT)/final.gds
