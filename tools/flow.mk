@@ -42,6 +42,10 @@ macro_lefs = $(foreach macro,$($(1)_MACROS),$(ASAP7)/lef/$(macro).lef)
 # to it. DFFHQx4 has no scan twin.
 LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN*
 
+# Scripts that report on a stage and change no layout, left out of the
+# stamps
+REPORT_SCRIPTS = report_timing.tcl write_partition_view.tcl layout_picture.tcl check_global_place.tcl
+
 # Content stamps
 # A stamp holds the hash of a stage's inputs and is rewritten only when
 # that hash changes, so a stage runs again only when an input's content
@@ -64,7 +68,7 @@ $(1)_NETLIST = $(FLOW_BUILD)/$(1)/synth.v
 $(1)_RESULTS = $(FLOW_BUILD)/$(1)/orfs/results/asap7/$(1)/base
 $(1)_CONFIG = $(PROJECT_DIR)/flow/$(1)/config.mk
 $(1)_SDC = $(PROJECT_DIR)/constraints/$(1)_func.sdc
-$(1)_LAYOUT_SCRIPTS = $$(sort $$(wildcard $(PROJECT_DIR)/flow/$(1)/*.tcl $(PROJECT_DIR)/flow/*.tcl))
+$(1)_LAYOUT_SCRIPTS = $$(sort $$(filter-out $(addprefix %/,$(REPORT_SCRIPTS)),$$(wildcard $(PROJECT_DIR)/flow/$(1)/*.tcl $(PROJECT_DIR)/flow/*.tcl)))
 $(1)_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$$($(1)_CONFIG) PROJECT_DIR=$(PROJECT_DIR) FLOW_HOME=$(FLOW_HOME) \
   WORK_HOME=$(FLOW_BUILD)/$(1)/orfs OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(THREADS) \
@@ -123,6 +127,61 @@ $$($(1)_RESULTS)/3_place.odb: $$($(1)_BUILD)/place.stamp
 	$$(call stage_timing,$$@,$$($(1)_BUILD)/timing_place.rpt,$(1))
 	$$(call layout_picture,$$(@D)/3_place.def,$$($(1)_BUILD)/placed.png,$(1))
 
+# Clock tree, with the stages after it read from the back-end settings
+$(1)_BACKEND_SCRIPTS = $$(sort $$(wildcard $(PROJECT_DIR)/flow/backend/*))
+$(1)_BACKEND = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT_DIR)/flow/backend/config.mk LEVEL_CONFIG=$$($(1)_CONFIG) PROJECT_DIR=$(PROJECT_DIR) \
+  FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(FLOW_BUILD)/$(1)/orfs OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(THREADS) \
+  SYNTH_NETLIST_FILES=$$($(1)_NETLIST) DONT_USE_CELLS='$(LAYOUT_DONT_USE)'
+
+$$($(1)_BUILD)/cts.stamp: $$($(1)_RESULTS)/3_place.odb FORCE
+	$$(call write_stamp,$$@,$$($(1)_RESULTS)/3_place.odb $$($(1)_CONFIG) $$($(1)_LAYOUT_SCRIPTS) $$($(1)_BACKEND_SCRIPTS),$(THREADS))
+
+$$($(1)_RESULTS)/4_cts.odb: $$($(1)_BUILD)/cts.stamp
+	@echo "$(1): clock tree"
+	$$(call logged,$$($(1)_BUILD)/cts.log,$$($(1)_BACKEND) do-4_1_cts do-4_cts)
+	@grep -h -E '^cts: (setup|[0-9]+ )' $$($(1)_BUILD)/cts.log || true
+	$$(call write_def,$$@,$$(@D)/4_cts.def)
+	$$(call stage_timing,$$@,$$($(1)_BUILD)/timing_cts.rpt,$(1),propagated)
+
+# Global routing
+$$($(1)_BUILD)/global_route.stamp: $$($(1)_RESULTS)/4_cts.odb FORCE
+	$$(call write_stamp,$$@,$$($(1)_RESULTS)/4_cts.odb $$($(1)_CONFIG) $$($(1)_LAYOUT_SCRIPTS) $$($(1)_BACKEND_SCRIPTS),$(THREADS))
+
+$$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_BUILD)/global_route.stamp
+	@echo "$(1): global routing"
+	$$(call logged,$$($(1)_BUILD)/global_route.log,$$($(1)_BACKEND) do-5_1_grt)
+	@grep -h -E 'Total +[0-9]|^\[INFO GRT-0(096|101)\]|^(worst slack|tns)' $$($(1)_BUILD)/global_route.log | tail -8 || true
+
+# Detailed routing and fill cells
+$$($(1)_BUILD)/route.stamp: $$($(1)_RESULTS)/5_1_grt.odb FORCE
+	$$(call write_stamp,$$@,$$($(1)_RESULTS)/5_1_grt.odb $$($(1)_CONFIG) $$($(1)_LAYOUT_SCRIPTS) $$($(1)_BACKEND_SCRIPTS),$(THREADS))
+
+$$($(1)_RESULTS)/5_route.odb: $$($(1)_BUILD)/route.stamp
+	@echo "$(1): detailed routing"
+	$$(call logged,$$($(1)_BUILD)/route.log,$$($(1)_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	@grep -h -E 'Number of violations|Total wire length' $$($(1)_BUILD)/route.log | tail -3 || true
+
+# Final report, GDS and the files for sign-off
+$$($(1)_BUILD)/finish.stamp: $$($(1)_RESULTS)/5_route.odb FORCE
+	$$(call write_stamp,$$@,$$($(1)_RESULTS)/5_route.odb $$($(1)_CONFIG) $$($(1)_LAYOUT_SCRIPTS) $$($(1)_BACKEND_SCRIPTS),$(THREADS))
+
+$$($(1)_BUILD)/final.def: $$($(1)_BUILD)/finish.stamp
+	@echo "$(1): final report and GDS"
+	$$(call logged,$$($(1)_BUILD)/finish.log,$$($(1)_BACKEND) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
+	@cp $$($(1)_RESULTS)/6_final.v $$($(1)_BUILD)/final.v
+	@cp $$($(1)_RESULTS)/6_final.gds $$($(1)_BUILD)/final.gds
+	@cp $$($(1)_RESULTS)/6_final.spef $$($(1)_BUILD)/final.spef
+	@cp $$($(1)_RESULTS)/6_final.def $$@
+	$$(call stage_timing,$$($(1)_RESULTS)/6_final.odb,$$($(1)_BUILD)/timing_final.rpt,$(1),propagated,$$($(1)_BUILD)/final.spef)
+	$$(call layout_picture,$$@,$$($(1)_BUILD)/routed.png,$(1))
+
+.PHONY: cts-$(1) global_route-$(1) route-$(1) final-$(1)
+cts-$(1): $$($(1)_RESULTS)/4_cts.odb
+global_route-$(1): $$($(1)_RESULTS)/5_1_grt.odb
+route-$(1): $$($(1)_RESULTS)/5_route.odb
+final-$(1): $$($(1)_BUILD)/final.def
+
 # Constraint, placement and supply checks of the global placement, in
 # both modes
 check_global_place-$(1): $$($(1)_RESULTS)/3_3_place_gp.odb
@@ -179,9 +238,10 @@ early-$(1): $$($(1)_RESULTS)/3_3_place_gp.odb
 
 # Partition views for the top: an abstract, and one timing view a corner,
 # each corner in a session of its own and from constraints without
-# set_driving_cell, since a driving cell would be counted into every arc
+# set_driving_cell, since a driving cell would be counted into every arc.
+# The netlist and the extracted wires go with them.
 VIEWS_DIR = $(FLOW_BUILD)/views
-$$(VIEWS_DIR)/$(1).lef: $$($(1)_RESULTS)/3_place.odb
+$$(VIEWS_DIR)/$(1).lef: $$($(1)_BUILD)/final.def
 	@echo "$(1): views"
 	@mkdir -p $$(VIEWS_DIR)
 	@grep -v '^set_driving_cell' $$($(1)_SDC) > $$(VIEWS_DIR)/$(1)_views.sdc
@@ -191,11 +251,13 @@ $$(VIEWS_DIR)/$(1).lef: $$($(1)_RESULTS)/3_place.odb
 	  case $$$$libs in SS) list='$(call corner_libs,SS) $$(call macro_libs,$(1))';; \
 	    TT) list='$(call corner_libs,TT) $$(call macro_libs,$(1))';; \
 	    *) list='$(call corner_libs,FF) $$(call macro_libs,$(1))';; esac; \
-	  LIBS="$$$$list" DATABASE=$$< SDC=$$(VIEWS_DIR)/$(1)_views.sdc RC_SETTINGS=$(ASAP7)/setRC.tcl \
+	  LIBS="$$$$list" DATABASE=$$($(1)_RESULTS)/6_final.odb SDC=$$(VIEWS_DIR)/$(1)_views.sdc SPEF=$$($(1)_BUILD)/final.spef \
 	  LEVEL=$(1) CORNER=$$$$name LIB_OUT=$$(VIEWS_DIR)/$(1)_$$$$name.lib LEF_OUT=$$$$lef \
 	    $(LAYOUT_TOOL) -no_init -threads $(THREADS) -exit $(PROJECT_DIR)/flow/write_partition_view.tcl \
 	    > $$(VIEWS_DIR)/$(1)_$$$$name.log 2>&1 || { tail -20 $$(VIEWS_DIR)/$(1)_$$$$name.log; exit 1; }; \
 	done
+	@cp $$($(1)_BUILD)/final.v $$(VIEWS_DIR)/$(1).v
+	@cp $$($(1)_BUILD)/final.spef $$(VIEWS_DIR)/$(1).spef
 	@mv $$@.new $$@
 
 .PHONY: views-$(1)
@@ -255,10 +317,12 @@ define write_def
 endef
 
 # Time a stage at SS for setup and at FF for hold
-# $(1) database, $(2) report, $(3) level
+# $(1) database, $(2) report, $(3) level, $(4) clocks (ideal or propagated),
+# $(5) parasitics file, if extracted
 define stage_timing
 	@SLOW_LIBS='$(call corner_libs,SS) $(call macro_libs,$(3))' FAST_LIBS='$(call corner_libs,FF) $(call macro_libs,$(3))' \
 	DATABASE=$(1) SDC=$(PROJECT_DIR)/constraints/$(3)_func.sdc RC_SETTINGS=$(ASAP7)/setRC.tcl \
+	CLOCKS=$(or $(4),ideal) SPEF=$(5) \
 	  $(LAYOUT_TOOL) -no_init -threads $(THREADS) -exit $(PROJECT_DIR)/flow/report_timing.tcl > $(2) 2>&1 \
 	  || { tail -20 $(2); exit 1; }
 	@grep -E '^(Stage|setup|hold)' $(2)

@@ -19,11 +19,13 @@ TOP_SETTINGS = $(foreach name,DESIGN_NAME TOP_OUT TOP_THREADS TOP_SDC TECH_LEF S
   PIN_LAYER_SIDES \
   PIN_LAYER_NORTH MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER PLACE_DENSITY \
   PLACE_WIRE_LAYERS PLACE_HEADROOM_CELLS PLACE_HEADROOM_SITES,$(name)=$($(name)))
+TOP_BACKEND_SETTINGS = $(foreach name,FAST_LIBS PARTITION_FAST_LIBS CTS_ARGS HOLD_MARGIN FILL_CELLS RCX_RULES \
+  NETLIST_REMOVE_CELLS GDS_TECH GDS_CELLS GDS_ALLOW_EMPTY,$(name)=$($(name)))
 
 # laypnr runs each layout stage from the project's root, on a pinned number of threads
 TOP_LAYOUT = cd $(PROJECT_DIR) && $(LAYOUT_TOOL) -no_init -no_splash -threads $(TOP_THREADS) -exit
 
-.PHONY: top-synth top-floorplan top-place top-picture top-early top-clean
+.PHONY: top-synth top-floorplan top-place top-picture top-early top-clean top-cts top-route top-final
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 top-place: $(TOP_BUILD)/3_place.odb
@@ -72,6 +74,43 @@ $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/place.stamp
 	$(TOP_LAYOUT) -log $(@D)/3_place.log $(TOP_SCRIPTS)/place.tcl > /dev/null \
 	  || { grep -E 'ERROR|Error' $(@D)/3_place.log | tail -5; exit 1; }
 	@grep -h '^place:\|^Design area\|^worst slack\|^tns' $(@D)/3_place.log
+
+# Clock trees
+$(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/3_place.odb FORCE
+	$(call write_stamp,$@,$(TOP_BUILD)/3_place.odb $(TOP_CONFIG) $(TOP_SCRIPTS)/cts.tcl $(TOP_SCRIPTS)/read_design.tcl \
+	  $(call top_path,$(TOP_SDC) $(PARTITION_LEFS) $(PARTITION_SLOW_LIBS) $(PARTITION_FAST_LIBS)),$(TOP_SETTINGS) $(TOP_BACKEND_SETTINGS))
+
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/cts.stamp
+	@echo "top: clock trees"
+	$(TOP_LAYOUT) -log $(@D)/4_cts.log $(TOP_SCRIPTS)/cts.tcl > /dev/null \
+	  || { grep -E 'ERROR|Error' $(@D)/4_cts.log | tail -5; exit 1; }
+	@grep -h '^cts:\|CTS-0901' $(@D)/4_cts.log
+
+# Global and detailed routing
+$(TOP_BUILD)/route.stamp: $(TOP_BUILD)/4_cts.odb FORCE
+	$(call write_stamp,$@,$(TOP_BUILD)/4_cts.odb $(TOP_CONFIG) $(TOP_SCRIPTS)/route.tcl $(TOP_SCRIPTS)/read_design.tcl \
+	  $(call top_path,$(TOP_SDC) $(PARTITION_LEFS) $(PARTITION_SLOW_LIBS) $(PARTITION_FAST_LIBS)),$(TOP_SETTINGS) $(TOP_BACKEND_SETTINGS))
+
+$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/route.stamp
+	@echo "top: routing"
+	$(TOP_LAYOUT) -log $(@D)/5_route.log $(TOP_SCRIPTS)/route.tcl > /dev/null \
+	  || { grep -E 'ERROR|Error' $(@D)/5_route.log | tail -5; exit 1; }
+	@grep -h '^route:\|GRT-0096\|Number of violations' $(@D)/5_route.log | tail -6
+
+# Extraction, final views and GDS
+$(TOP_BUILD)/finish.stamp: $(TOP_BUILD)/5_route.odb FORCE
+	$(call write_stamp,$@,$(TOP_BUILD)/5_route.odb $(TOP_CONFIG) $(TOP_SCRIPTS)/finish.tcl $(TOP_SCRIPTS)/read_design.tcl \
+	  $(call top_path,$(TOP_SDC) $(PARTITION_LEFS) $(PARTITION_SLOW_LIBS) $(PARTITION_FAST_LIBS) $(filter build/%,$(GDS_CELLS))),$(TOP_SETTINGS) $(TOP_BACKEND_SETTINGS))
+
+$(TOP_BUILD)/final.def: $(TOP_BUILD)/finish.stamp
+	@echo "top: final views and GDS"
+	$(TOP_LAYOUT) -log $(@D)/6_final.log $(TOP_SCRIPTS)/finish.tcl > /dev/null \
+	  || { grep -E 'ERROR|Error' $(@D)/6_final.log | tail -5; exit 1; }
+	@grep -h -A1 '^worst slack\|^tns' $(@D)/6_final.log | head -8
+
+top-cts: $(TOP_BUILD)/4_cts.odb
+top-route: $(TOP_BUILD)/5_route.odb
+top-final: $(TOP_BUILD)/final.def
 
 # Picture of the placement
 $(TOP_BUILD)/picture.stamp: $(TOP_BUILD)/3_place.odb FORCE
