@@ -1291,6 +1291,47 @@ module mmu_qm_tb;
     check_clean("junction discard");
     phase_result("junction discard", failed_before);
 
+    // An internal link write has no discard rule, so it must reach its bank before its parent
+    // can have a new owner. Dequeue the parent as soon as its packet is appended, behind a burst
+    // of junction writes on the same buffer, and give the freed cell straight to another packet.
+    $display("internal write with its parent dequeued at once and reused");
+    failed_before = failed;
+    reuse_last = 1'b1;
+    send_packet(1, 16, LISTS, 1);
+    settle();
+    for (int round = 0; round < 3; round++) begin
+      int parent;
+      int guard;
+      reuse_cycle = -1;
+      last_lane0_cycle = -1;
+      send_packet(0, 16, LISTS, 1);
+      send_packet(0, 17, LISTS + 1 + round, 0, 1'b1, 1'b1);
+      guard = 0;
+      while (model_size(17) == 0 && guard < 200) begin
+        @(posedge clk);
+        guard++;
+      end
+      parent = int'(model_front(17)[CELL_W-1:0]);
+      reuse_cell = parent;
+      for (int i = 0; i < 2 * (LISTS + 1 + round); i++) begin
+        request(0, 17);
+      end
+      send_packet(1, 18, 3 * LISTS, 0);
+      settle();
+      $display("  round %0d: last internal write on lane 0 in cycle %0d, parent %0d reused in cycle %0d", round,
+               last_lane0_cycle, parent, reuse_cycle);
+      check(reuse_cycle >= 0, "the parent was not reused");
+      check(last_lane0_cycle >= 0 && last_lane0_cycle < reuse_cycle,
+            "the internal write reached the bank after its parent was reused");
+      mark_cycle = -1;
+      reuse_cell = -1;
+      drain();
+    end
+    reuse_last = 1'b0;
+    drain();
+    check_clean("internal write");
+    phase_result("internal write", failed_before);
+
     // Random traffic on both ports with refusals, cell reuse and pushout bursts
     $display("random traffic");
     failed_before = failed;
