@@ -13,10 +13,10 @@ all: test
 # Tool commands live in the tools folder
 include tools/sim.mk
 include tools/unit.mk
-include tools/coverage.mk
 include tools/flow.mk
 include tools/top.mk
 include tools/gate.mk
+include tools/targets.mk
 include model/model.mk
 
 # Early sign-off of every level; the top is placed on views of the placed
@@ -53,4 +53,4 @@ lint: $(BENCH_CELLS)
 test: designs-check lint unit bench
 
 clean:
-	rm -rf $(BUILD)/bench $(BUILD)/unit $(BUILD)/lint $(BUILD)/coverage
+	rm -rf $(BUILD)/bench $(BUILD)/unit $(BUILD)/lint
