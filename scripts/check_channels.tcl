@@ -1,12 +1,14 @@
 # Die outline and partition channels
 
 # Read the top's layout
+foreach file [concat $env(LEFS) $env(DEF)] {
+  if {![file exists $file]} {
+    puts "channels: FAIL, $file is missing"
+    exit 2
+  }
+}
 foreach lef $env(LEFS) {
   read_lef $lef
-}
-if {![file exists $env(DEF)]} {
-  puts "channels: FAIL, $env(DEF) is missing"
-  exit 2
 }
 read_def $env(DEF)
 set block [ord::get_db_block]
