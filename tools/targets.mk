@@ -57,7 +57,7 @@ flat-timing:
 	  UNANNOTATED_LIMIT=$(UNANNOTATED_LIMIT) REPORT=$(TARGETS_DIR)/flat_$${mode}_$$name.rpt \
 	    $(TARGET_LAYOUT) $(PROJECT_DIR)/scripts/flat_timing.tcl > $(TARGETS_DIR)/flat_$${mode}_$$name.log 2>&1 \
 	    && status=0 || status=$$?; \
-	  grep -h -E '^(read netlist|read parasitics|linked|parasitics:|ERROR|flat )' $(TARGETS_DIR)/flat_$${mode}_$$name.log; \
+	  grep -h -E '^(read netlist|read parasitics|linked|parasitics:|ERROR|flat )' $(TARGETS_DIR)/flat_$${mode}_$$name.log || true; \
 	  if [ $$status -eq 1 ]; then failed=$$((failed + 1)); elif [ $$status -ne 0 ]; then unread=$$((unread + 1)); \
 	    grep -q '^ERROR' $(TARGETS_DIR)/flat_$${mode}_$$name.log || tail -5 $(TARGETS_DIR)/flat_$${mode}_$$name.log; fi; \
 	done; done; \
@@ -81,7 +81,7 @@ clock-latency:
 	  SDC=constraints/$${level}_func.sdc CORNER=$$name PARTITION_CORNERS=1 UNANNOTATED_LIMIT=$(UNANNOTATED_LIMIT) \
 	    $(TARGET_LAYOUT) $(PROJECT_DIR)/scripts/clock_latency.tcl > $(TARGETS_DIR)/clock_$${level}_$$name.log 2>&1 \
 	    && status=0 || status=$$?; \
-	  grep -h -E '^(parasitics:|ERROR|clock )' $(TARGETS_DIR)/clock_$${level}_$$name.log; \
+	  grep -h -E '^(parasitics:|ERROR|clock )' $(TARGETS_DIR)/clock_$${level}_$$name.log || true; \
 	  if [ $$status -ne 0 ]; then failed=$$((failed + 1)); \
 	    grep -q -E '^(ERROR|clock .*FAIL)' $(TARGETS_DIR)/clock_$${level}_$$name.log || tail -5 $(TARGETS_DIR)/clock_$${level}_$$name.log; fi; \
 	done; done; \
@@ -99,7 +99,7 @@ channels:
 	@LEFS='$(TARGET_LEFS) $(call top_path,$(PARTITION_LEFS))' DEF=$(FINAL_DEF_suir_mmu) PARTITIONS='mmu_bank mmu_qm' \
 	CHANNEL_LIMIT=$(CHANNEL_LIMIT) \
 	  $(TARGET_LAYOUT) $(PROJECT_DIR)/scripts/check_channels.tcl > $(TARGETS_DIR)/channels.log 2>&1 && status=0 || status=$$?; \
-	  grep -h -E '^(channels|die|partition|  )' $(TARGETS_DIR)/channels.log; \
+	  grep -h -E '^(channels|die|partition|  )' $(TARGETS_DIR)/channels.log || true; \
 	  grep -q '^channels: [PF]' $(TARGETS_DIR)/channels.log || { tail -5 $(TARGETS_DIR)/channels.log; echo "channels: FAIL"; }; \
 	  exit $$status
 
