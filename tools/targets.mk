@@ -48,6 +48,7 @@ TARGET_LAYOUT = $(LAYOUT_TOOL) -no_init -threads $(THREADS) -exit
 # Flat setup and hold, one session for each mode and corner
 flat-timing:
 	@mkdir -p $(TARGETS_DIR)
+	@rm -f $(TARGETS_DIR)/flat_*.log
 	@failed=0; unread=0; \
 	for mode in func shift; do for corner in $(TARGET_CORNERS); do \
 	  name=$${corner%%:*}; libs=$${corner#*:}; \
@@ -61,6 +62,9 @@ flat-timing:
 	  if [ $$status -eq 1 ]; then failed=$$((failed + 1)); elif [ $$status -ne 0 ]; then unread=$$((unread + 1)); \
 	    grep -q '^ERROR' $(TARGETS_DIR)/flat_$${mode}_$$name.log || tail -5 $(TARGETS_DIR)/flat_$${mode}_$$name.log; fi; \
 	done; done; \
+	cat $(TARGETS_DIR)/flat_*.log | awk '/^flat .*(setup|hold) WNS/ { sub(",", "", $$6); \
+	  if (!($$4 in worst) || $$6 + 0 < worst[$$4]) { worst[$$4] = $$6 + 0; where[$$4] = $$2 " " $$3 } } \
+	  END { for (check in worst) printf "flat timing: worst %s slack %.1f ps (%s)\n", check, worst[check], substr(where[check], 1, length(where[check]) - 1) }'; \
 	if [ $$unread -gt 0 ]; then echo "flat timing: FAIL, $$unread sessions could not read the design"; exit 2; fi; \
 	if [ $$failed -gt 0 ]; then echo "flat timing: FAIL, $$failed of 4 sessions with negative slack"; exit 1; fi; \
 	echo "flat timing: PASS"
