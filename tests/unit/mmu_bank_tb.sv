@@ -1,5 +1,42 @@
 // Bank unit testbench
 
+// Soft-error requests to the SRAM models
+package mmu_bank_tb_upset;
+  int           request = 0;
+  int           width = 0;
+  logic [7:0]   index;
+  logic [127:0] word;
+  logic [127:0] flip;
+  int           hits;
+endpackage
+
+// Flip bits of the macro word that holds the expected value. The macro is found by its
+// contents, because the mutant build flattens the bank and renames the macro instances.
+module mmu_bank_tb_upset_128;
+  import mmu_bank_tb_upset::*;
+
+  always @(request) begin
+    if (width == 128 && fakeram_256x128.mem[index] == word) begin
+      fakeram_256x128.mem[index] = word ^ flip;
+      hits++;
+    end
+  end
+endmodule
+
+module mmu_bank_tb_upset_64;
+  import mmu_bank_tb_upset::*;
+
+  always @(request) begin
+    if (width == 64 && fakeram_256x64.mem[index] == word[63:0]) begin
+      fakeram_256x64.mem[index] = word[63:0] ^ flip[63:0];
+      hits++;
+    end
+  end
+endmodule
+
+bind fakeram_256x128 mmu_bank_tb_upset_128 u_upset ();
+bind fakeram_256x64 mmu_bank_tb_upset_64 u_upset ();
+
 module mmu_bank_tb;
   timeunit 1ns;
   timeprecision 1ps;
@@ -7,17 +44,21 @@ module mmu_bank_tb;
   import mmu_pkg::*;
 
   localparam int RANDOM_CYCLES = 6000;
+  localparam int LOW_FREE_ROUNDS = 100;
+  localparam int LWQ_CYCLES = 1500;
+  localparam int LWQ_SLOTS = 12;
   localparam int LINK_SLOTS = 24;
 
+  // Data as written and the bits that differ in the macros
   typedef struct {
-    logic [DATA_W-1:0] data;
-    logic [1:0]        inject;
+    logic [DATA_W-1:0]  data;
+    logic [DATA_W-1:0]  data_flip;
+    logic [CHECK_W-1:0] check_flip;
   } cell_t;
 
   typedef struct {
     logic [BANK_CELL_W-1:0] address;
-    logic [DATA_W-1:0]      data;
-    logic [1:0]             inject;
+    cell_t                  contents;
   } read_t;
 
   typedef struct {
@@ -175,6 +216,73 @@ module mmu_bank_tb;
     return value;
   endfunction
 
+  // Compute the check bits of a cell
+  function automatic logic [CHECK_W-1:0] encode(logic [DATA_W-1:0] data);
+    logic [CHECK_W-1:0] value;
+    for (int code = 0; code < 8; code++) begin
+      for (int row = 0; row < 8; row++) begin
+        value[8*code + row] = ^(data[64*code +: 64] & bank_ecc_pkg::HSIAO_ROW[row]);
+      end
+    end
+    return value;
+  endfunction
+
+  // Map the write-port injection to the data bits it flips
+  function automatic logic [DATA_W-1:0] injected_flip(logic [1:0] inject);
+    logic [DATA_W-1:0] flip;
+    flip = '0;
+    flip[0] = |inject;
+    flip[1] = inject[1];
+    return flip;
+  endfunction
+
+  // Find whether any code of a cell holds one or two flipped bits
+  function automatic void classify(cell_t held, output bit single, output bit double);
+    single = 1'b0;
+    double = 1'b0;
+    for (int code = 0; code < 8; code++) begin
+      int errors;
+      errors = $countones(held.data_flip[64*code +: 64]) + $countones(held.check_flip[8*code +: 8]);
+      single |= errors == 1;
+      double |= errors == 2;
+    end
+  endfunction
+
+  // Flip bits of one macro word and check that exactly one macro held it
+  task automatic upset_word(int width, logic [7:0] index, logic [127:0] word, logic [127:0] flip, string name);
+    mmu_bank_tb_upset::width = width;
+    mmu_bank_tb_upset::index = index;
+    mmu_bank_tb_upset::word = word;
+    mmu_bank_tb_upset::flip = flip;
+    mmu_bank_tb_upset::hits = 0;
+    mmu_bank_tb_upset::request++;
+    #0.01;
+    check(mmu_bank_tb_upset::hits == 1,
+          $sformatf("upset found %0s word %0h in %0d macros", name, index, mmu_bank_tb_upset::hits));
+    mmu_bank_tb_upset::width = 0;
+  endtask
+
+  // Flip stored bits of a cell in its half's macros, as a soft error would
+  task automatic upset(logic [BANK_CELL_W-1:0] address, logic [DATA_W-1:0] data_flip, logic [CHECK_W-1:0] check_flip);
+    cell_t              held;
+    logic [DATA_W-1:0]  held_data;
+    logic [CHECK_W-1:0] held_check;
+    held = stored[int'(address)];
+    held_data = held.data ^ held.data_flip;
+    held_check = encode(held.data) ^ held.check_flip;
+    for (int slice = 0; slice < 4; slice++) begin
+      if (data_flip[128*slice +: 128] != '0) begin
+        upset_word(128, address[7:0], held_data[128*slice +: 128], data_flip[128*slice +: 128],
+                   $sformatf("data %0d", slice));
+      end
+    end
+    if (check_flip != '0) begin
+      upset_word(64, address[7:0], 128'(held_check), 128'(check_flip), "check");
+    end
+    stored[int'(address)].data_flip = held.data_flip ^ data_flip;
+    stored[int'(address)].check_flip = held.check_flip ^ check_flip;
+  endtask
+
   // Clear the inputs for the next cycle
   task automatic idle_inputs();
     wr_valid = 1'b0;
@@ -196,10 +304,10 @@ module mmu_bank_tb;
     end
   endtask
 
-  // Present a write on a random bus
-  task automatic drive_write(logic [1:0] inject);
+  // Present a write of given data on a random bus
+  task automatic drive_write_data(logic [DATA_W-1:0] data, logic [1:0] inject);
     write_t request;
-    request.data = random_data();
+    request.data = data;
     request.inject = inject;
     request.half = 1'bx;
     wr_valid = 1'b1;
@@ -211,6 +319,10 @@ module mmu_bank_tb;
     writes_in_cycle[cycle] = 1;
   endtask
 
+  task automatic drive_write(logic [1:0] inject);
+    drive_write_data(random_data(), inject);
+  endtask
+
   // Present a read command
   task automatic drive_read(logic [BANK_CELL_W-1:0] address, bit data, bit link);
     rc_valid = 1'b1;
@@ -220,8 +332,7 @@ module mmu_bank_tb;
     if (data) begin
       read_t request;
       request.address = address;
-      request.data = stored[int'(address)].data;
-      request.inject = stored[int'(address)].inject;
+      request.contents = stored[int'(address)];
       expected_read[cycle + 4] = request;
     end
   endtask
@@ -289,7 +400,7 @@ module mmu_bank_tb;
       check(!$isunknown(alloc_cell), "alloc_cell known");
       check(!stored.exists(int'(alloc_cell)), $sformatf("address %0h allocated while in use", alloc_cell));
       check(alloc_cell[8] == request.half, $sformatf("write takes half %0d", request.half));
-      stored[int'(alloc_cell)] = '{data: request.data, inject: request.inject};
+      stored[int'(alloc_cell)] = '{data: request.data, data_flip: injected_flip(request.inject), check_flip: '0};
       in_use[alloc_cell[8]]++;
       ready_cells.push_back(alloc_cell);
       expected_alloc.delete(cycle);
@@ -299,13 +410,17 @@ module mmu_bank_tb;
     check(rd_valid == expected_read.exists(cycle), "rd_valid timing");
     if (rd_valid && expected_read.exists(cycle)) begin
       read_t request;
+      bit    single;
+      bit    double;
       request = expected_read[cycle];
-      if (request.inject == 2'b00) begin
-        check(rd_data == request.data && !rd_error && !rd_corrected, "clean read");
-      end else if (request.inject == 2'b01) begin
-        check(rd_data == request.data && !rd_error && rd_corrected, "single error corrected");
+      classify(request.contents, single, double);
+      if (double) begin
+        check(rd_error && rd_corrected == single,
+              $sformatf("cell %0h double error flagged, error %0d corrected %0d", request.address, rd_error, rd_corrected));
       end else begin
-        check(rd_error && !rd_corrected, "double error flagged");
+        check(rd_data == request.contents.data, $sformatf("cell %0h data%0s", request.address, single ? " corrected" : ""));
+        check(!rd_error && rd_corrected == single,
+              $sformatf("cell %0h flags, error %0d corrected %0d", request.address, rd_error, rd_corrected));
       end
       expected_read.delete(cycle);
     end
@@ -367,6 +482,64 @@ module mmu_bank_tb;
     address = ready_cells[index];
     ready_cells.delete(index);
     return address;
+  endfunction
+
+  // Write a batch of cells, upset them in the macros, read them back and free them
+  task automatic upset_batch(cell_t cases [$]);
+    logic [BANK_CELL_W-1:0] cells [$];
+    int first;
+    first = ready_cells.size();
+    foreach (cases[index]) begin
+      drive_write_data(cases[index].data, 2'b00);
+      step();
+    end
+    drain(3);
+    check(ready_cells.size() == first + cases.size(),
+          $sformatf("upset batch of %0d cells allocated %0d", cases.size(), ready_cells.size() - first));
+    for (int index = 0; index < cases.size(); index++) begin
+      cells.push_back(ready_cells[first + index]);
+    end
+    repeat (cases.size()) begin
+      void'(ready_cells.pop_back());
+    end
+
+    foreach (cells[index]) begin
+      upset(cells[index], cases[index].data_flip, cases[index].check_flip);
+    end
+    foreach (cells[index]) begin
+      drive_read(cells[index], 1'b1, 1'b0);
+      step();
+    end
+    drain(5);
+
+    for (int index = 0; index < cells.size(); index += 4) begin
+      for (int lane = 0; lane < 4 && index + lane < cells.size(); lane++) begin
+        drive_free(2'(lane), cells[index + lane]);
+      end
+      step();
+    end
+  endtask
+
+  // Run upset cases in batches of 32 cells
+  task automatic upset_sweep(cell_t cases [$]);
+    while (cases.size() > 0) begin
+      cell_t batch [$];
+      while (cases.size() > 0 && batch.size() < 32) begin
+        batch.push_back(cases.pop_front());
+      end
+      upset_batch(batch);
+    end
+  endtask
+
+  // Choose a readable cell of one half, or -1
+  function automatic int pick_cell(bit half);
+    int candidates [$];
+    foreach (ready_cells[index]) begin
+      if (ready_cells[index][8] == half) begin
+        candidates.push_back(index);
+      end
+    end
+    return candidates.size() > 0 ? candidates[$urandom_range(candidates.size() - 1)] : -1;
   endfunction
 
   initial begin
@@ -459,6 +632,80 @@ module mmu_bank_tb;
       drive_read(address, 1'b1, 1'b0);
       step();
       drain(5);
+    end
+    $display("  %0s", failed == failed_before ? "ok" : "errors");
+
+    // Soft errors in the macros at every bit of every code, with the stored bit at 0 and at 1
+    $display("ECC soft errors in the SRAM, every single-bit position");
+    failed_before = failed;
+    begin
+      cell_t cases [$];
+      for (int position = 0; position < 72; position++) begin
+        for (int code = 0; code < 8; code++) begin
+          for (int value = 0; value < 2; value++) begin
+            cell_t entry;
+            entry.data = random_data();
+            entry.data_flip = '0;
+            entry.check_flip = '0;
+            if (position < 64) begin
+              entry.data[64*code + position] = 1'(value);
+              entry.data_flip[64*code + position] = 1'b1;
+            end else begin
+              entry.check_flip[8*code + position - 64] = 1'b1;
+            end
+            cases.push_back(entry);
+          end
+        end
+      end
+      upset_sweep(cases);
+    end
+    $display("  %0s", failed == failed_before ? "ok" : "errors");
+
+    // Every pair of a data bit and a check bit, in all eight codes of each cell
+    $display("ECC soft errors in the SRAM, data and check bit pairs");
+    failed_before = failed;
+    begin
+      cell_t cases [$];
+      for (int position = 0; position < 64; position++) begin
+        for (int row = 0; row < 8; row++) begin
+          cell_t entry;
+          entry.data = random_data();
+          entry.data_flip = '0;
+          entry.check_flip = '0;
+          for (int code = 0; code < 8; code++) begin
+            entry.data_flip[64*code + (position + 8*code) % 64] = 1'b1;
+            entry.check_flip[8*code + (row + code) % 8] = 1'b1;
+          end
+          cases.push_back(entry);
+        end
+      end
+      upset_sweep(cases);
+    end
+    $display("  %0s", failed == failed_before ? "ok" : "errors");
+
+    // Random pairs of any two bits in one code
+    $display("ECC soft errors in the SRAM, random pairs in one code");
+    failed_before = failed;
+    begin
+      cell_t cases [$];
+      for (int pair = 0; pair < 256; pair++) begin
+        cell_t entry;
+        int code;
+        int first;
+        int second;
+        code = $urandom_range(7);
+        first = $urandom_range(71);
+        second = (first + 1 + $urandom_range(70)) % 72;
+        entry.data = random_data();
+        entry.data_flip = '0;
+        entry.check_flip = '0;
+        if (first < 64) entry.data_flip[64*code + first] = 1'b1;
+        else entry.check_flip[8*code + first - 64] = 1'b1;
+        if (second < 64) entry.data_flip[64*code + second] = 1'b1;
+        else entry.check_flip[8*code + second - 64] = 1'b1;
+        cases.push_back(entry);
+      end
+      upset_sweep(cases);
     end
     $display("  %0s", failed == failed_before ? "ok" : "errors");
 
@@ -616,6 +863,47 @@ module mmu_bank_tb;
     end
     $display("  %0s", failed == failed_before ? "ok" : "errors");
 
+    // Hold the link-write queue near its depth with random lanes, writing a few slots many
+    // times while a link read of one of them competes every cycle, then read every slot back
+    // from the register file
+    $display("link-write queue at its high entries, %0d cycles", LWQ_CYCLES);
+    failed_before = failed;
+    begin
+      int deepest;
+      int high_cycles;
+      deepest = 0;
+      high_cycles = 0;
+      for (int index = 0; index < LWQ_CYCLES; index++) begin
+        int  settled;
+        int  room;
+        bit  lane0;
+        bit  lane1;
+        settled = lwq_count - (lwq_count > 0 ? 1 : 0) + int'(lwq_lanes[0]) + int'(lwq_lanes[1]);
+        room = LWQ_DEPTH - settled + (settled > 0 ? 1 : 0);
+        lane0 = room >= 1 && (settled < 12 || $urandom_range(99) < 60);
+        lane1 = room >= (lane0 ? 2 : 1) && (settled < 12 || $urandom_range(99) < 60);
+        if (lane0) begin
+          drive_link_write(0, 9'h180 + 9'($urandom_range(LWQ_SLOTS - 1)), 12'($urandom));
+        end
+        if (lane1) begin
+          drive_link_write(1, 9'h180 + 9'($urandom_range(LWQ_SLOTS - 1)), 12'($urandom));
+        end
+        drive_read(9'h180 + 9'($urandom_range(LWQ_SLOTS - 1)), 1'b0, 1'b1);
+        step();
+        deepest = lwq_count > deepest ? lwq_count : deepest;
+        high_cycles += lwq_count >= 12 ? 1 : 0;
+      end
+      drain(24);
+      for (int slot = 0; slot < LWQ_SLOTS; slot++) begin
+        drive_read(9'h180 + 9'(slot), 1'b0, 1'b1);
+        step();
+      end
+      drain(4);
+      check(deepest == LWQ_DEPTH, $sformatf("link-write queue reached %0d entries", deepest));
+      $display("  deepest link-write queue %0d entries, %0d cycles at 12 or more", deepest, high_cycles);
+    end
+    $display("  %0s", failed == failed_before ? "ok" : "errors");
+
     // Free pushes on all four lanes, both halves
     $display("free-list pushes and counts");
     failed_before = failed;
@@ -628,6 +916,68 @@ module mmu_bank_tb;
     drain(12);
     check(free_a == 9'd256 && free_b == 9'd256, $sformatf("free counts %0d/%0d after freeing every address", free_a, free_b));
     $display("  %0s", failed == failed_before ? "ok" : "errors");
+
+    // Pop mostly one half while few cells are free and both halves take single frees, so that
+    // the prefetch must choose between two nearly empty pop buffers
+    $display("free-list prefetch with few free cells, %0d rounds", LOW_FREE_ROUNDS);
+    failed_before = failed;
+    begin
+      int fills;
+      int lowest;
+      lowest = 256;
+      for (int round = 0; round < LOW_FREE_ROUNDS; round++) begin
+        bit target;
+        int level;
+        target = round[0];
+        level = $urandom_range(3, 8);
+
+        // Bring both counts down with writes alone
+        fills = 0;
+        while ((int'(free_a) > level || int'(free_b) > level) && fills < 600) begin
+          if (write_allowed()) begin
+            drive_write(2'b00);
+          end
+          fills++;
+          step();
+        end
+
+        // Read one half so that the write goes to the other, mostly the target half
+        for (int index = 0; index < 32; index++) begin
+          int                     read_index;
+          int                     free_index;
+          bit                     write_half;
+          logic [BANK_CELL_W-1:0] read_cell;
+          if (int'(free_a) < lowest) lowest = int'(free_a);
+          if (int'(free_b) < lowest) lowest = int'(free_b);
+          write_half = $urandom_range(99) < 80 ? target : !target;
+          read_index = pick_cell(!write_half);
+          if (write_allowed() && read_index >= 0) begin
+            read_cell = take_cell(read_index);
+            drive_write(2'b00);
+            drive_read(read_cell, 1'b1, 1'b0);
+            ready_cells.push_back(read_cell);
+          end
+          for (int half = 0; half < 2; half++) begin
+            free_index = pick_cell(1'(half));
+            if (free_index >= 0 && $urandom_range(99) < 60) begin
+              drive_free(2'(half), take_cell(free_index));
+            end
+          end
+          step();
+        end
+      end
+
+      drain(8);
+      while (ready_cells.size() > 0) begin
+        for (int lane = 0; lane < 4 && ready_cells.size() > 0; lane++) begin
+          drive_free(2'(lane), take_cell(0));
+        end
+        step();
+      end
+      drain(12);
+      check(free_a == 9'd256 && free_b == 9'd256, $sformatf("free counts %0d/%0d after the prefetch rounds", free_a, free_b));
+      $display("  %0s, lowest count %0d", failed == failed_before ? "ok" : "errors", lowest);
+    end
 
     // Random traffic at the highest rates the specification allows
     $display("random traffic, %0d cycles", RANDOM_CYCLES);
