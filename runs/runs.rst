@@ -95,5 +95,6 @@ Records of the runs that decided something:
 - ``records/queue-count.rst``: the queue count from the first synthesis
 - ``records/bank-placement.rst``: the bank's write-select pins and word channels
 - ``records/mutant-baseline.rst``: the bench failing on the converted RTL
+- ``records/bank-mutants.rst``: soft errors planted in the bank's SRAM models
 - ``records/top-placement.rst``: rows in the vertical channels and repair on global routes
 - ``records/protocol-models.rst``: the first runs of the two protocol models

@@ -74,3 +74,7 @@ link-write queue entries 12 and above in lane patterns that neither bench
 produces; the bank bench reaches 14 entries in three lane patterns. One
 inverts the write clock of the free-list macro, which zero-delay simulation
 does not show. The open item stands in the sign-off's list of open items.
+
+The bank's item has since been closed at 27 of 30 by soft errors that the
+bank's testbench plants in the SRAM models, as the record "Bank mutants:
+soft errors in SRAM" describes.
