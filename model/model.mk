@@ -15,7 +15,7 @@ model-$(1):
 	@test -f model/$(1).m || { echo "model $(1): model/$(1).m is missing"; exit 1; }
 	@mkdir -p $(MODEL_DIR)
 	@echo "model $(1): generate the checker"
-	@rumur --threads $(THREADS) --output $(MODEL_DIR)/$(1).c model/$(1).m
+	@rumur --threads $(THREADS) --deadlock-detection stuck --output $(MODEL_DIR)/$(1).c model/$(1).m
 	@cc -std=c11 -O2 -mcx16 -o $(MODEL_DIR)/$(1) $(MODEL_DIR)/$(1).c -lpthread
 	@echo "model $(1): explore"
 	@timeout $(MODEL_SECONDS) $(MODEL_DIR)/$(1) > $(MODEL_DIR)/$(1).log 2>&1 \

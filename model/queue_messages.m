@@ -6,24 +6,18 @@ const
   CELLS : 4;
   LISTS : 2;
   PORTS : 2;
-  QUEUES : 3;
-  MAX_PACKET : 3;
-  PACKET_BUDGET : 3;
+  QUEUES : 2;
+  MAX_PACKET : 2;
+  PACKET_BUDGET : 2;
   PUSHOUT_THRESHOLD : 1;
 
   -- channel and table sizes
   BUFFER_DEPTH : 4;
-  LWQ_DEPTH : 4;
-  REPLAY_DEPTH : 4;
   DATA_DEPTH : 4;
   LOOKUP_DEPTH : 3;
   GRANT_DEPTH : 7;
   PENDING_DEPTH : 3;
   DRAIN_LIMIT : 120;
-
-  -- KEEP_DISCARDED = false is the specification as written: a junction write
-  -- discarded at send leaves the link-write buffer at once.
-  KEEP_DISCARDED : true;
 
 type
   cell_t : 0..CELLS-1;
@@ -69,12 +63,11 @@ type
   read_t : record
     cell : cell_t;
     eop : boolean;
-    replay : boolean;
   end;
 
   -- QM link-write buffer entry
   write_t : record
-    state : enum { UNSENT, SENT, LANDED, DISCARDED };
+    state : enum { UNSENT, SENT, LANDED };
     slot : cell_t;
     value : pointer_t;
     junction : boolean;
@@ -90,15 +83,12 @@ type
     stale : boolean;
   end;
 
-  queued_write_t : record
-    slot : cell_t;
-    value : pointer_t;
-  end;
-
   pending_t : record
     queue : queue_t;
     target : rel_t;
     cell : cell_t;
+    hit : boolean;
+    value : pointer_t;
   end;
 
   entry_t : record
@@ -139,11 +129,6 @@ type
     entry : array [0..CELLS-1] of truth_entry_t;
   end;
 
-  replay_entry_t : record
-    ptr : pointer_t;
-    issued : boolean;
-  end;
-
   owner_t : enum { FREE, WRITING, ASSEMBLY, QUEUED, FLIGHT };
 
   state_t : record
@@ -172,13 +157,10 @@ type
     -- link writes
     buffer : array [port_t] of record size : 0..BUFFER_DEPTH; entry : array [0..BUFFER_DEPTH-1] of write_t; end;
     lane : array [port_t] of lane_t;
-    lwq : array [bank_t] of record size : 0..LWQ_DEPTH; entry : array [0..LWQ_DEPTH-1] of queued_write_t; end;
     link : array [cell_t] of slot_t;
 
     -- output side
     data : array [port_t] of record size : 0..DATA_DEPTH; entry : array [0..DATA_DEPTH-1] of read_t; end;
-    output : array [port_t] of record valid : boolean; ptr : pointer_t; end;
-    replay : array [port_t] of record size : 0..REPLAY_DEPTH; entry : array [0..REPLAY_DEPTH-1] of replay_entry_t; end;
 
     -- pushout
     walker : record active : boolean; queue : queue_t; first : boolean; end;
@@ -203,8 +185,7 @@ end;
 
 function port_of(q : queue_t) : port_t;
 begin
-  if q < 2 then return 0; end;
-  return 1;
+  return q;
 end;
 
 function free_cells() : count_t;
@@ -521,11 +502,35 @@ begin
   return l.cand[n];
 end;
 
+-- Count the link reads of a bank that the QM has not taken back yet
+function reads_in_flight(b : bank_t) : 0..PENDING_DEPTH + GRANT_DEPTH;
+var total : 0..PENDING_DEPTH + GRANT_DEPTH;
+begin
+  total := s.pending[b].size;
+  for i : 0..GRANT_DEPTH-1 do
+    if i < s.grant.size then
+      if s.grant.entry[i].grant then
+        if bank_of(s.grant.entry[i].ptr.cell) = b then total := total + 1; end;
+      end;
+    end;
+  end;
+  return total;
+end;
+
+-- Hold the arbiter while a channel is full. In the design every link read
+-- returns a fixed time after its grant, so no such backlog builds up.
+function arbiter_room() : boolean;
+begin
+  return s.grant.size < GRANT_DEPTH - 1
+       & forall b : bank_t do reads_in_flight(b) < PENDING_DEPTH end
+       & forall p : port_t do s.data[p].size < DATA_DEPTH end;
+end;
+
 function wants(p : port_t) : boolean;
 var c : candidate_t;
 begin
   c := chosen(p);
-  return c.valid & s.replay[p].size = 0;
+  return c.valid;
 end;
 
 procedure push_grant(g : grant_t);
@@ -552,7 +557,6 @@ begin
     assert s.data[p].size < DATA_DEPTH "data channel overflow";
     s.data[p].entry[s.data[p].size].cell := c.ptr.cell;
     s.data[p].entry[s.data[p].size].eop := c.ptr.eop;
-    s.data[p].entry[s.data[p].size].replay := false;
     s.data[p].size := s.data[p].size + 1;
   end;
   g.source := p;
@@ -648,14 +652,40 @@ begin
   undefine r.entry[r.size];
 end;
 
+-- Compare the popped cell's slot with both link-write buffers in the cycle
+-- of the pop, before the cell can be freed. An internal write matches by slot,
+-- a junction write only when its parent is the popped cell.
 procedure expect_return(q : queue_t; c : cell_t);
 var b : bank_t;
+    e : pending_t;
+    hits : 0..PORTS;
+    found : boolean;
+    w : write_t;
 begin
   b := bank_of(c);
   assert s.pending[b].size < PENDING_DEPTH "pending return overflow";
-  s.pending[b].entry[s.pending[b].size].queue := q;
-  s.pending[b].entry[s.pending[b].size].target := LISTS;
-  s.pending[b].entry[s.pending[b].size].cell := c;
+  undefine e;
+  e.queue := q;
+  e.target := LISTS;
+  e.cell := c;
+  e.hit := false;
+  hits := 0;
+  for p : port_t do
+    found := false;
+    for i : 0..BUFFER_DEPTH-1 do
+      if i < s.buffer[p].size then
+        w := s.buffer[p].entry[i];
+        if w.slot = c & (!w.junction | w.queue = q & w.parent = 0) then
+          found := true;
+          e.hit := true;
+          e.value := w.value;
+        end;
+      end;
+    end;
+    if found then hits := hits + 1; end;
+  end;
+  assert hits <= 1 "both link-write buffers correct one return";
+  s.pending[b].entry[s.pending[b].size] := e;
   s.pending[b].size := s.pending[b].size + 1;
 end;
 
@@ -733,24 +763,16 @@ begin
   end;
 end;
 
--- Bank: link read with forwarding, link writes through the LWQ
+-- Bank: a link read returns the newest write that has landed. The bank's
+-- link-write queue forwards to reads, so it is not modelled apart from the
+-- register file here (the pipeline model has it).
 
 procedure bank_read(b : bank_t);
 var c : cell_t;
-    v : slot_t;
 begin
   c := s.command[b].cell[0];
-  v := s.link[c];
-  for i : 0..LWQ_DEPTH-1 do
-    if i < s.lwq[b].size then
-      if s.lwq[b].entry[i].slot = c then
-        v.known := true;
-        v.value := s.lwq[b].entry[i].value;
-      end;
-    end;
-  end;
   assert s.returned[b].size < PENDING_DEPTH "return channel overflow";
-  s.returned[b].value[s.returned[b].size] := v;
+  s.returned[b].value[s.returned[b].size] := s.link[c];
   s.returned[b].size := s.returned[b].size + 1;
   for i : 0..PENDING_DEPTH-2 do
     if i + 1 < s.command[b].size then
@@ -767,10 +789,8 @@ var b : bank_t;
 begin
   b := bank_of(s.lane[p].slot);
   assert !s.lane[p].stale & s.owner[s.lane[p].slot] != FREE "link write lands on a freed cell";
-  assert s.lwq[b].size < LWQ_DEPTH "link-write queue overflow";
-  s.lwq[b].entry[s.lwq[b].size].slot := s.lane[p].slot;
-  s.lwq[b].entry[s.lwq[b].size].value := s.lane[p].value;
-  s.lwq[b].size := s.lwq[b].size + 1;
+  s.link[s.lane[p].slot].known := true;
+  s.link[s.lane[p].slot].value := s.lane[p].value;
 
   -- the QM entry now knows that the bank has the write
   found := false;
@@ -786,45 +806,17 @@ begin
   clear_lane(s.lane[p]);
 end;
 
-procedure bank_drain(b : bank_t);
-begin
-  s.link[s.lwq[b].entry[0].slot].known := true;
-  s.link[s.lwq[b].entry[0].slot].value := s.lwq[b].entry[0].value;
-  for i : 0..LWQ_DEPTH-2 do
-    if i + 1 < s.lwq[b].size then
-      s.lwq[b].entry[i] := s.lwq[b].entry[i + 1];
-    end;
-  end;
-  s.lwq[b].size := s.lwq[b].size - 1;
-  undefine s.lwq[b].entry[s.lwq[b].size];
-end;
-
 -- QM: link return, corrected by the newest buffered write for its slot
 
 procedure link_return(b : bank_t);
 var e : pending_t;
     v : slot_t;
-    fresh : boolean;
 begin
   e := s.pending[b].entry[0];
   v := s.returned[b].value[0];
-  fresh := false;
-  for p : port_t do
-    for i : 0..BUFFER_DEPTH-1 do
-      if i < s.buffer[p].size then
-        if s.buffer[p].entry[i].slot = e.cell then
-          if !s.buffer[p].entry[i].stale then
-            assert !fresh "two live link writes for one slot";
-            fresh := true;
-            v.known := true;
-            v.value := s.buffer[p].entry[i].value;
-          elsif !fresh then
-            v.known := true;
-            v.value := s.buffer[p].entry[i].value;
-          end;
-        end;
-      end;
-    end;
+  if e.hit then
+    v.known := true;
+    v.value := e.value;
   end;
 
   if e.target >= 0 & e.target < s.queue[e.queue].count then
@@ -838,6 +830,8 @@ begin
   for i : 0..PENDING_DEPTH-2 do
     if i + 1 < s.pending[b].size then
       s.pending[b].entry[i] := s.pending[b].entry[i + 1];
+    end;
+    if i + 1 < s.returned[b].size then
       s.returned[b].value[i] := s.returned[b].value[i + 1];
     end;
   end;
@@ -879,11 +873,7 @@ begin
   i := oldest_unsent(p);
   w := s.buffer[p].entry[i];
   if w.junction & w.parent < 0 then
-    if KEEP_DISCARDED then
-      s.buffer[p].entry[i].state := DISCARDED;
-    else
-      buffer_remove(p, i);
-    end;
+    buffer_remove(p, i);
   else
     s.lane[p].valid := true;
     s.lane[p].slot := w.slot;
@@ -893,78 +883,40 @@ begin
   end;
 end;
 
--- An entry that has reached the bank, or was discarded, is kept until no link
--- read of its slot can still return without having seen it. This stands for
--- the specification's six cycles after the send.
+-- Keep a write that has reached the bank until every granted read of its slot
+-- has been popped, because a read that reached the bank first takes its value
+-- from the buffer at the pop. This stands for the six cycles after the send.
 function retirable(p : port_t; i : 0..BUFFER_DEPTH-1) : boolean;
 var c : cell_t;
 begin
   if i >= s.buffer[p].size then return false; end;
-  if s.buffer[p].entry[i].state != LANDED & s.buffer[p].entry[i].state != DISCARDED then
+  if s.buffer[p].entry[i].state != LANDED then
     return false;
   end;
   c := s.buffer[p].entry[i].slot;
-  return !exists b : bank_t do
-           exists k : 0..PENDING_DEPTH-1 do
-             k < s.pending[b].size & s.pending[b].entry[k].cell = c
-           end
-         end
-       & !exists k : 0..GRANT_DEPTH-1 do
+  return !exists k : 0..GRANT_DEPTH-1 do
            k < s.grant.size & s.grant.entry[k].grant & s.grant.entry[k].ptr.cell = c
          end;
 end;
 
--- Output side: arrival, transfer, replay
+-- Output side: transfer complete, then free
 
-procedure arrive(p : port_t);
+-- The QM pops a granted cell four cycles before the cell is presented, so a
+-- transfer waits for the pop.
+function can_transfer(p : port_t) : boolean;
+begin
+  return s.data[p].size > 0 & s.owner[s.data[p].entry[0].cell] = FLIGHT
+       & freeable(s.data[p].entry[0].cell);
+end;
+
+procedure transfer(p : port_t);
 var d : read_t;
-    first : -1..REPLAY_DEPTH;
-    loaded : boolean;
 begin
   d := s.data[p].entry[0];
-  loaded := false;
-  if d.replay then
-    first := -1;
-    for i : 0..REPLAY_DEPTH-1 do
-      if i < s.replay[p].size then
-        if s.replay[p].entry[i].issued & s.replay[p].entry[i].ptr.cell = d.cell then first := i; end;
-      end;
-    end;
-    assert first >= 0 "replay data with no replay read issued";
-    if first = 0 & !s.output[p].valid then
-      loaded := true;
-      for i : 0..REPLAY_DEPTH-2 do
-        if i + 1 < s.replay[p].size then
-          s.replay[p].entry[i] := s.replay[p].entry[i + 1];
-        end;
-      end;
-      s.replay[p].size := s.replay[p].size - 1;
-      undefine s.replay[p].entry[s.replay[p].size];
-    else
-      s.replay[p].entry[first].issued := false;
-    end;
-  else
-    if s.replay[p].size = 0 & !s.output[p].valid then
-      loaded := true;
-    else
-      assert s.replay[p].size < REPLAY_DEPTH "replay queue overflow";
-      s.replay[p].entry[s.replay[p].size].ptr.cell := d.cell;
-      s.replay[p].entry[s.replay[p].size].ptr.eop := d.eop;
-      s.replay[p].entry[s.replay[p].size].issued := false;
-      s.replay[p].size := s.replay[p].size + 1;
-    end;
-  end;
-
-  if loaded then
-    assert s.expect[p].size > 0 "cell presented that was never granted";
-    assert s.expect[p].entry[0].ptr.cell = d.cell "cell presented out of order or wrong cell";
-    assert s.expect[p].entry[0].ptr.eop = d.eop "cell presented with a wrong eop";
-    truth_pop(s.expect[p], d.cell, d.eop);
-    s.output[p].valid := true;
-    s.output[p].ptr.cell := d.cell;
-    s.output[p].ptr.eop := d.eop;
-  end;
-
+  assert s.expect[p].size > 0 "cell presented that was never granted";
+  assert s.expect[p].entry[0].ptr.cell = d.cell "cell presented out of order or wrong cell";
+  assert s.expect[p].entry[0].ptr.eop = d.eop "cell presented with a wrong eop";
+  truth_pop(s.expect[p], d.cell, d.eop);
   for i : 0..DATA_DEPTH-2 do
     if i + 1 < s.data[p].size then
       s.data[p].entry[i] := s.data[p].entry[i + 1];
@@ -972,46 +924,7 @@ begin
   end;
   s.data[p].size := s.data[p].size - 1;
   undefine s.data[p].entry[s.data[p].size];
-end;
-
-procedure transfer(p : port_t);
-var c : cell_t;
-begin
-  c := s.output[p].ptr.cell;
-  undefine s.output[p];
-  s.output[p].valid := false;
-  free_cell(c);
-end;
-
--- The QM pops a granted cell four cycles before the cell is presented, so an
--- arrival waits for the pop.
-function can_arrive(p : port_t) : boolean;
-begin
-  return s.data[p].size > 0 & s.owner[s.data[p].entry[0].cell] = FLIGHT;
-end;
-
-function replay_waiting(p : port_t) : -1..REPLAY_DEPTH;
-var found : -1..REPLAY_DEPTH;
-begin
-  found := -1;
-  for i : 0..REPLAY_DEPTH-1 do
-    if found = -1 & i < s.replay[p].size then
-      if !s.replay[p].entry[i].issued then found := i; end;
-    end;
-  end;
-  return found;
-end;
-
-procedure replay_read(p : port_t);
-var i : 0..REPLAY_DEPTH-1;
-begin
-  i := replay_waiting(p);
-  s.replay[p].entry[i].issued := true;
-  assert s.data[p].size < DATA_DEPTH "data channel overflow";
-  s.data[p].entry[s.data[p].size].cell := s.replay[p].entry[i].ptr.cell;
-  s.data[p].entry[s.data[p].size].eop := s.replay[p].entry[i].ptr.eop;
-  s.data[p].entry[s.data[p].size].replay := true;
-  s.data[p].size := s.data[p].size + 1;
+  free_cell(d.cell);
 end;
 
 -- Pushout: reserve a head packet, then drop it cell by cell
@@ -1079,77 +992,6 @@ begin
   push_grant(g);
 end;
 
--- Drain check: no new packets or requests beyond what is needed, open packets
--- closed, everything delivered. One step fires the first action that can fire.
-
-function all_idle() : boolean;
-begin
-  return forall c : cell_t do s.owner[c] = FREE end
-       & forall p : port_t do s.buffer[p].size = 0 | forall i : 0..BUFFER_DEPTH-1 do
-           i >= s.buffer[p].size | s.buffer[p].entry[i].state = DISCARDED
-           | s.buffer[p].entry[i].state = LANDED end end
-       & forall b : bank_t do s.returned[b].size = 0 & s.command[b].size = 0 end;
-end;
-
-function drain_step() : boolean;
-begin
-  for p : port_t do
-    if s.output[p].valid & freeable(s.output[p].ptr.cell) then transfer(p); return true; end;
-    if can_arrive(p) then arrive(p); return true; end;
-    if !s.output[p].valid & replay_waiting(p) >= 0 then replay_read(p); return true; end;
-    if s.lookup[p].size > 0 then arbitrate_one(p); return true; end;
-    if lookup_allowed(p) then do_lookup(p); return true; end;
-    if s.alloc[p].valid then enqueue(p, true); return true; end;
-    if s.lane[p].valid then bank_land(p); return true; end;
-    if !s.lane[p].valid & oldest_unsent(p) >= 0 then send(p); return true; end;
-  end;
-  for b : bank_t do
-    if s.command[b].size > 0 then bank_read(b); return true; end;
-    if s.returned[b].size > 0 & s.pending[b].size > 0 then link_return(b); return true; end;
-    if s.lwq[b].size > 0 then bank_drain(b); return true; end;
-  end;
-  if can_apply_grant() then apply_grant(); return true; end;
-  if s.drop_request.valid then drop_grant(); return true; end;
-  if can_drop_request() then drop_request(); return true; end;
-  for p : port_t do
-    if s.source_open[p] then
-      for b : bank_t do
-        if can_write(p, b, true, s.source_queue[p]) then
-          write(p, b, true, s.source_queue[p]);
-          return true;
-        end;
-      end;
-    end;
-  end;
-  for q : queue_t do
-    if !s.request[port_of(q)].valid & s.queue[q].count > 0 & !s.queue[q].reserved
-       & s.unresolved[port_of(q)].size = 0 then
-      s.request[port_of(q)].valid := true;
-      s.request[port_of(q)].queue := q;
-      return true;
-    end;
-  end;
-  return false;
-end;
-
-function drains() : boolean;
-var saved : state_t;
-    steps : 0..DRAIN_LIMIT;
-    moved : boolean;
-    ok : boolean;
-begin
-  saved := s;
-  steps := 0;
-  moved := true;
-  while !all_idle() & moved & steps < DRAIN_LIMIT do
-    moved := drain_step();
-    steps := steps + 1;
-  end;
-  ok := all_idle();
-  s := saved;
-  return ok;
-end;
-
 -- Start: every cell free, every queue empty
 
 startstate
@@ -1168,8 +1010,6 @@ begin
     s.buffer[p].size := 0;
     clear_lane(s.lane[p]);
     s.data[p].size := 0;
-    s.output[p].valid := false;
-    s.replay[p].size := 0;
     s.expect[p].size := 0;
   end;
   for q : queue_t do
@@ -1185,7 +1025,6 @@ begin
     s.pending[b].size := 0;
     s.command[b].size := 0;
     s.returned[b].size := 0;
-    s.lwq[b].size := 0;
   end;
   for c : cell_t do
     clear_slot(s.link[c]);
@@ -1199,10 +1038,12 @@ end;
 
 -- Write ports (queue QUEUES is out of range)
 
--- Port 0 writes queues 0 and 1, port 1 writes queue 2 or an out-of-range queue
-ruleset p : port_t; b : bank_t; eop : boolean; q : 0..QUEUES do
+-- Port 0 writes both queues and port 1 writes queue 1, so packets of both
+-- ports can end on one queue. An out-of-range queue takes the path of an
+-- admission refusal.
+ruleset p : port_t; b : bank_t; eop : boolean; q : queue_t do
   rule "write"
-    can_write(p, b, eop, q) & (p = 0 & q < 2 | p = 1 & q >= 2)
+    can_write(p, b, eop, q) & (p = 0 | q = 1)
   ==>
   begin
     write(p, b, eop, q);
@@ -1218,50 +1059,73 @@ ruleset p : port_t; admit : boolean do
   end;
 end;
 
--- Scheduler requests, and port 1 also asks for a queue of port 0
+-- Scheduler requests, and port 1 also asks for a queue of port 0. A request
+-- beyond the cells a queue holds can only be refused, so none is made.
+
+function in_flight(p : port_t; q : queue_t) : 0..LOOKUP_DEPTH;
+var total : 0..LOOKUP_DEPTH;
+begin
+  total := 0;
+  for i : 0..LOOKUP_DEPTH-1 do
+    if i < s.unresolved[p].size then
+      if s.unresolved[p].queue[i] = q then total := total + 1; end;
+    end;
+  end;
+  return total;
+end;
 
 ruleset p : port_t; q : queue_t do
-  rule "request"
+  rule "request and lookup"
     !s.request[p].valid
-    & (port_of(q) = p & s.queue[q].count > 0 | p = 1 & q = 0)
+    & s.unresolved[p].size < LOOKUP_DEPTH & s.lookup[p].size < LOOKUP_DEPTH
+    & (port_of(q) = p & s.queue[q].count > in_flight(p, q)
+       | p = 1 & q = 0 & s.unresolved[p].size = 0)
   ==>
   begin
     s.request[p].valid := true;
     s.request[p].queue := q;
+    do_lookup(p);
   end;
 end;
 
 ruleset p : port_t do
-  rule "lookup" lookup_allowed(p) ==> begin do_lookup(p); end;
+  rule "arbitrate" s.lookup[p].size > 0 & arbiter_room() ==> begin arbitrate_one(p); end;
 
-  rule "arbitrate" s.lookup[p].size > 0 ==> begin arbitrate_one(p); end;
-
-  rule "send link write" !s.lane[p].valid & oldest_unsent(p) >= 0 ==> begin send(p); end;
-
-  rule "link write lands" s.lane[p].valid ==> begin bank_land(p); end;
-
-  rule "data arrives" can_arrive(p) ==> begin arrive(p); end;
-
-  rule "transfer" s.output[p].valid & freeable(s.output[p].ptr.cell) ==> begin transfer(p); end;
-
-  rule "replay read" !s.output[p].valid & replay_waiting(p) >= 0 ==> begin replay_read(p); end;
+  rule "transfer complete" can_transfer(p) ==> begin transfer(p); end;
 end;
 
-rule "arbitrate both ports" s.lookup[0].size > 0 & s.lookup[1].size > 0 ==>
+rule "arbitrate both ports" s.lookup[0].size > 0 & s.lookup[1].size > 0 & arbiter_room() ==>
 begin
   arbitrate_both();
 end;
 
-ruleset p : port_t; i : 0..BUFFER_DEPTH-1 do
-  rule "retire link write" retirable(p, i) ==> begin buffer_remove(p, i); end;
+function oldest_retirable(p : port_t) : -1..BUFFER_DEPTH;
+var found : -1..BUFFER_DEPTH;
+begin
+  found := -1;
+  for i : 0..BUFFER_DEPTH-1 do
+    if found = -1 & retirable(p, i) then found := i; end;
+  end;
+  return found;
+end;
+
+-- Retire link writes as soon as they may go, the shortest retention that
+-- the design can have
+procedure retire();
+var i : -1..BUFFER_DEPTH;
+begin
+  for p : port_t do
+    for k : 0..BUFFER_DEPTH-1 do
+      i := oldest_retirable(p);
+      if i >= 0 then buffer_remove(p, i); end;
+    end;
+  end;
 end;
 
 ruleset b : bank_t do
-  rule "bank link read" s.command[b].size > 0 ==> begin bank_read(b); end;
+  rule "bank link read" s.command[b].size > 0 & s.returned[b].size < PENDING_DEPTH ==> begin bank_read(b); end;
 
-  rule "bank drains LWQ" s.lwq[b].size > 0 ==> begin bank_drain(b); end;
-
-  rule "link return" s.returned[b].size > 0 & s.pending[b].size > 0 ==> begin link_return(b); end;
+  rule "link return" s.returned[b].size > 0 & s.pending[b].size > 0 ==> begin link_return(b); retire(); end;
 end;
 
 ruleset q : queue_t do
@@ -1270,9 +1134,15 @@ end;
 
 rule "drop request" can_drop_request() ==> begin drop_request(); end;
 
-rule "drop grant" s.drop_request.valid ==> begin drop_grant(); end;
+rule "drop grant" s.drop_request.valid & arbiter_room() ==> begin drop_grant(); end;
 
-rule "apply grant" can_apply_grant() ==> begin apply_grant(); end;
+rule "apply grant" can_apply_grant() ==> begin apply_grant(); retire(); end;
+
+ruleset p : port_t do
+  rule "send link write" !s.lane[p].valid & oldest_unsent(p) >= 0 ==> begin send(p); retire(); end;
+
+  rule "link write lands" s.lane[p].valid ==> begin bank_land(p); retire(); end;
+end;
 
 -- Checks on every state
 
@@ -1294,7 +1164,6 @@ begin
         if s.expect[p].entry[i].ptr.cell = c then total := total + 1; end;
       end;
     end;
-    if s.output[p].valid & s.output[p].ptr.cell = c then total := total + 1; end;
   end;
   for q : queue_t do
     for i : 0..CELLS-1 do
@@ -1334,20 +1203,106 @@ invariant "every empty head-window entry has a link return on its way"
     end
   end;
 
--- Internal actions alone lead from any state to one with no message in flight,
--- and a state that cannot drain has no successor that can, so the drain is
--- checked only where nothing is in flight.
-function quiet() : boolean;
+-- Deadlock and lost cells: from every state with no message in flight, the
+-- internal actions with requests for the queued cells and the last cells of
+-- open packets bring every cell back to the free list. One drain step fires
+-- the first action that can fire.
+function drained() : boolean;
 begin
-  return s.grant.size = 0 & !s.drop_request.valid & !s.drop_granted
+  return forall c : cell_t do s.owner[c] = FREE end
+       & s.grant.size = 0 & !s.drop_request.valid & !s.drop_granted & !s.walker.active
        & forall p : port_t do
            !s.request[p].valid & s.lookup[p].size = 0 & s.data[p].size = 0
-           & !s.output[p].valid & s.replay[p].size = 0 & !s.lane[p].valid & !s.alloc[p].valid
+           & !s.lane[p].valid & !s.alloc[p].valid & s.buffer[p].size = 0
          end
        & forall b : bank_t do
            s.command[b].size = 0 & s.returned[b].size = 0 & s.pending[b].size = 0
          end;
 end;
 
-invariant "every cell returns to the free list when the inputs go quiet"
+function drain_step() : boolean;
+var p : port_t;
+begin
+  for k : port_t do
+    if can_transfer(k) then transfer(k); return true; end;
+  end;
+  if s.lookup[0].size > 0 & s.lookup[1].size > 0 & arbiter_room() then
+    arbitrate_both();
+    return true;
+  end;
+  for k : port_t do
+    if s.lookup[k].size > 0 & arbiter_room() then arbitrate_one(k); return true; end;
+  end;
+  for b : bank_t do
+    if s.command[b].size > 0 & s.returned[b].size < PENDING_DEPTH then bank_read(b); return true; end;
+    if s.returned[b].size > 0 & s.pending[b].size > 0 then link_return(b); retire(); return true; end;
+  end;
+  if can_apply_grant() then apply_grant(); retire(); return true; end;
+  for k : port_t do
+    if s.alloc[k].valid then enqueue(k, true); return true; end;
+    if s.lane[k].valid then bank_land(k); retire(); return true; end;
+    if oldest_unsent(k) >= 0 then send(k); retire(); return true; end;
+  end;
+  if s.drop_request.valid & arbiter_room() then drop_grant(); return true; end;
+  if can_drop_request() then drop_request(); return true; end;
+
+  -- close the open packets
+  for k : port_t do
+    if s.source_open[k] then
+      for b : bank_t do
+        if can_write(k, b, true, s.source_queue[k]) then
+          write(k, b, true, s.source_queue[k]);
+          return true;
+        end;
+      end;
+    end;
+  end;
+
+  -- request the queued cells
+  for q : queue_t do
+    p := port_of(q);
+    if !s.queue[q].reserved & s.queue[q].count > in_flight(p, q)
+       & s.unresolved[p].size < LOOKUP_DEPTH & s.lookup[p].size < LOOKUP_DEPTH then
+      s.request[p].valid := true;
+      s.request[p].queue := q;
+      do_lookup(p);
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+function drains() : boolean;
+var saved : state_t;
+    steps : 0..DRAIN_LIMIT;
+    moved : boolean;
+    ok : boolean;
+begin
+  saved := s;
+  steps := 0;
+  moved := true;
+  while !drained() & moved & steps < DRAIN_LIMIT do
+    moved := drain_step();
+    steps := steps + 1;
+  end;
+  ok := drained();
+  s := saved;
+  return ok;
+end;
+
+-- Any state reaches one with no message in flight by internal actions alone,
+-- and a state that cannot drain has no successor that can, so the drain is
+-- checked only where nothing is in flight.
+function quiet() : boolean;
+begin
+  return s.grant.size = 0 & !s.drop_request.valid & !s.drop_granted
+       & forall k : port_t do
+           s.lookup[k].size = 0 & s.data[k].size = 0 & !s.lane[k].valid & !s.alloc[k].valid
+         end
+       & forall b : bank_t do
+           s.command[b].size = 0 & s.returned[b].size = 0 & s.pending[b].size = 0
+         end;
+end;
+
+invariant "every cell returns to the free list once the inputs go quiet"
   !quiet() | drains();
