@@ -99,11 +99,14 @@ scan-shift: $(addprefix scan-shift-,$(SCAN_LEVELS))
 # Four-state run
 # The top's netlist with the partitions' runs from unknown registers and memories through both resets
 # and the workload's traffic, and a monitor bound into the top fails on any unknown control output.
-# The testbench's own checks stay on, so a wrong cell fails the run as well.
+# The testbench's own checks stay on, so a wrong cell fails the run as well. With the RTL of a level in
+# place of its netlist, FOUR_STATE_OPTIONS=--no-assert leaves out that RTL's assertions, which fire
+# before the reset has reached their flops.
 FOUR_STATE_CYCLES ?= 2000
 FOUR_STATE_TEST ?= +test=workload +seed=1
+FOUR_STATE_OPTIONS ?=
 GATE_BENCH_FILES = rtl/lib/mmu_pkg.sv tb/mmu_ref_model.sv tb/suir_mmu_tb.sv
-FOUR_STATE_ARGS = --top suir_mmu_tb --timescale 1ns/1ps --seed 1 --threads $(GATE_THREADS) --build-threads $(GATE_THREADS) \
+FOUR_STATE_ARGS = $(FOUR_STATE_OPTIONS) --top suir_mmu_tb --timescale 1ns/1ps --seed 1 --threads $(GATE_THREADS) --build-threads $(GATE_THREADS) \
 	$(FOUR_STATE_TEST) +period_ns=$(BENCH_PERIOD) +control_cycles=$(FOUR_STATE_CYCLES)
 
 four-state: $(GATE_CELL_FILES)
