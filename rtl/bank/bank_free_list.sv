@@ -196,9 +196,15 @@ module bank_free_list
 
   // No cell can be freed during initialization, and the push buffer holds at most 11 positions
   // when four frees arrive every cycle.
-  assert property (@(posedge clk) disable iff (!rst_n) !(initializing && |push_valid));
-  assert property (@(posedge clk) disable iff (!rst_n) initializing ||
+`ifndef SYNTHESIS
+  // Judge assertions only after a reset, since a random start state need not be reachable
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always @(posedge clk) if (!rst_n) reset_seen <= 1'b1;
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(initializing && |push_valid));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) initializing ||
     5'(tail_next[0] - commit_ptr[0]) <= 5'(PUSH_DEPTH) && 5'(tail_next[1] - commit_ptr[1]) <= 5'(PUSH_DEPTH));
+`endif
 
   // Fetch for the emptier pop buffer when a whole word fits
   // Room is judged before this cycle's pop, but the choice between the halves must count the
@@ -280,10 +286,12 @@ module bank_free_list
   end
 
   // A pop must find its position loaded, not still on its way from the register file
-  assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !pop_a || occupancy[0] > ((load_valid && !load_half) ? 4'(3'(load_end - load_start)) : 4'd0));
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !pop_b || occupancy[1] > ((load_valid && load_half) ? 4'(3'(load_end - load_start)) : 4'd0));
+`endif
 
   // Count a position as soon as its word is written
   // This is safe because a write presented in the cycle that shows the count pops one cycle

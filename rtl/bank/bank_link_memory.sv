@@ -117,7 +117,13 @@ module bank_link_memory
 
   // An overflow is a design error, since the hold at four entries holds back the credits that
   // bring new link writes.
-  assert property (@(posedge clk) disable iff (!rst_n) count_next <= DEPTH_W'(LWQ_DEPTH));
+`ifndef SYNTHESIS
+  // Judge assertions only after a reset, since a random start state need not be reachable
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always @(posedge clk) if (!rst_n) reset_seen <= 1'b1;
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) count_next <= DEPTH_W'(LWQ_DEPTH));
+`endif
 
   // Find the newest queued value for the slot
   always_comb begin

@@ -659,19 +659,25 @@ module mmu_qm
   );
 
   // Check the interfaces
-  a_alloc_with_descriptor0: assert property (@(posedge clk) disable iff (!reset_n)
+`ifndef SYNTHESIS
+  // Judge assertions only after a reset, since a random start state need not be reachable
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always @(posedge clk) if (!reset_n) reset_seen <= 1'b1;
+  a_alloc_with_descriptor0: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
     desc0_valid |-> alloc_valid[desc0_bank]);
-  a_alloc_with_descriptor1: assert property (@(posedge clk) disable iff (!reset_n)
+  a_alloc_with_descriptor1: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
     desc1_valid |-> alloc_valid[desc1_bank]);
-  a_two_banks_per_cycle: assert property (@(posedge clk) disable iff (!reset_n)
+  a_two_banks_per_cycle: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
     desc0_valid && desc1_valid |-> desc0_bank != desc1_bank);
-  a_drop_grant_alone_on_its_port: assert property (@(posedge clk) disable iff (!reset_n)
+  a_drop_grant_alone_on_its_port: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
     drop_pop_valid |-> !grant_pop_valid[walker_port]);
-  a_popped_cell_is_head0: assert property (@(posedge clk) disable iff (!reset_n)
+  a_popped_cell_is_head0: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
     pop_valid[0] |-> (pop_index[0] == head_index[pop_queue[0]]) && head_valid[pop_queue[0]][pop_index[0]]
                      && (head_link[pop_queue[0]][pop_index[0]] == pop_link[0]));
-  a_popped_cell_is_head1: assert property (@(posedge clk) disable iff (!reset_n)
+  a_popped_cell_is_head1: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
     pop_valid[1] |-> (pop_index[1] == head_index[pop_queue[1]]) && head_valid[pop_queue[1]][pop_index[1]]
                      && (head_link[pop_queue[1]][pop_index[1]] == pop_link[1]));
+`endif
 
 endmodule

@@ -194,11 +194,17 @@ module qm_drop_walker
     end
   end
 
-  a_reserve_when_idle: assert property (@(posedge clk) disable iff (!reset_n)
+`ifndef SYNTHESIS
+  // Judge assertions only after a reset, since a random start state need not be reachable
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always @(posedge clk) if (!reset_n) reset_seen <= 1'b1;
+  a_reserve_when_idle: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
     reserve_valid |-> !active);
-  a_grant_only_when_asked: assert property (@(posedge clk) disable iff (!reset_n)
+  a_grant_only_when_asked: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
     drop_grant |-> outcome);
-  a_head_select_follows: assert property (@(posedge clk) disable iff (!reset_n)
+  a_head_select_follows: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
     active |-> head_select == LISTS'(1) << row_index);
+`endif
 
 endmodule

@@ -110,10 +110,16 @@ module qm_head_window
 
       assign head_link[q][e] = ~link_n;
 
-      a_one_fill: assert property (@(posedge clk) disable iff (!reset_n)
+`ifndef SYNTHESIS
+      // Judge assertions only after a reset, since a random start state need not be reachable
+      logic reset_seen;
+      initial reset_seen = 1'b0;
+      always @(posedge clk) if (!reset_n) reset_seen <= 1'b1;
+      a_one_fill: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
         !(fill0_write && fill1_write));
-      a_fill_empty_entry: assert property (@(posedge clk) disable iff (!reset_n)
+      a_fill_empty_entry: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
         (fill0_write || fill1_write) |-> !head_valid[q][e]);
+`endif
     end
   end
 

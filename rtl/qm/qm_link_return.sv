@@ -120,9 +120,15 @@ module qm_link_return
     end
   end
 
-  a_return_arrives: assert property (@(posedge clk) disable iff (!reset_n)
+`ifndef SYNTHESIS
+  // Judge assertions only after a reset, since a random start state need not be reachable
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always @(posedge clk) if (!reset_n) reset_seen <= 1'b1;
+  a_return_arrives: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
     missing == '0);
-  a_one_buffer_forwards: assert property (@(posedge clk) disable iff (!reset_n)
+  a_one_buffer_forwards: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
     double_hit == '0);
+`endif
 
 endmodule

@@ -233,9 +233,15 @@ module qm_link_write_buffer
 
   assign occupancy = write_pointer - free_pointer;
 
-  a_no_overflow: assert property (@(posedge clk) disable iff (!reset_n)
+`ifndef SYNTHESIS
+  // Judge assertions only after a reset, since a random start state need not be reachable
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always @(posedge clk) if (!reset_n) reset_seen <= 1'b1;
+  a_no_overflow: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
     occupancy - 5'(sent_history[RETAIN-1]) + 5'(insert_count) <= 5'(DEPTH));
-  a_one_write_per_lane: assert property (@(posedge clk) disable iff (!reset_n)
+  a_one_write_per_lane: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
     $onehot0(lw_valid));
+`endif
 
 endmodule

@@ -201,9 +201,15 @@ module qm_lookup
   assign refuse_bad = request_valid && !in_range;
 
   // Check the arbiter's outcome against the lookup
-  a_grant_follows_lookup: assert property (@(posedge clk) disable iff (!reset_n)
+`ifndef SYNTHESIS
+  // Judge assertions only after a reset, since a random start state need not be reachable
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always @(posedge clk) if (!reset_n) reset_seen <= 1'b1;
+  a_grant_follows_lookup: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
     grant_valid |-> s3_valid);
-  a_grant_names_valid_candidate: assert property (@(posedge clk) disable iff (!reset_n)
+  a_grant_names_valid_candidate: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
     pop_valid |-> (grant_index != 2'd3) && s3_cand_valid[grant_index]);
+`endif
 
 endmodule

@@ -131,8 +131,14 @@ module qm_queue_table
       end
     end
 
-    a_no_pop_of_empty_queue: assert property (@(posedge clk) disable iff (!reset_n)
+`ifndef SYNTHESIS
+    // Judge assertions only after a reset, since a random start state need not be reachable
+    logic reset_seen;
+    initial reset_seen = 1'b0;
+    always @(posedge clk) if (!reset_n) reset_seen <= 1'b1;
+    a_no_pop_of_empty_queue: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
       popped |-> count_least[q][0]);
+`endif
   end
 
 endmodule

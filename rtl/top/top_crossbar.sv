@@ -185,11 +185,17 @@ module top_crossbar
     end
 
     // Queue bounds and bank answers
-    assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+    // Judge assertions only after a reset, since a random start state need not be reachable
+    logic reset_seen;
+    initial reset_seen = 1'b0;
+    always @(posedge clk) if (!rst_n) reset_seen <= 1'b1;
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       push[n] |-> POINTER_W'(tail - head) < POINTER_W'(ENTRIES));
-    assert property (@(posedge clk) disable iff (!rst_n) !(push[n] && reread[n]));
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(push[n] && reread[n]));
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       stage_valid[READ_STAGES-1] |-> rd_valid[bank]);
+`endif
   end
 
 endmodule

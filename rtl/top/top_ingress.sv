@@ -231,7 +231,13 @@ module top_ingress
 
   // A chosen bank always has a free cell in both halves
   for (genvar b = 0; b < BANKS; b++) begin : g_check
-    assert property (@(posedge clk) disable iff (!rst_n) steer[b] |-> estimate[b] != '0);
+`ifndef SYNTHESIS
+    // Judge assertions only after a reset, since a random start state need not be reachable
+    logic reset_seen;
+    initial reset_seen = 1'b0;
+    always @(posedge clk) if (!rst_n) reset_seen <= 1'b1;
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) steer[b] |-> estimate[b] != '0);
+`endif
   end
 
 endmodule
