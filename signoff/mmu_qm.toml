@@ -40,6 +40,31 @@ sdc = ["constraints/mmu_qm_func.sdc"]
 name = "shift"
 sdc = ["constraints/mmu_qm_shift.sdc"]
 
+# Inputs that the QM does not read
+[[allow]]
+what = "unread_input"
+names = ["cfg_class_factor[18]", "cfg_class_factor[19]", "cfg_class_factor[20]", "cfg_class_factor[21]",
+  "cfg_class_factor[22]", "cfg_class_factor[23]", "cfg_class_factor[24]", "cfg_class_factor[25]",
+  "cfg_class_factor[26]", "cfg_class_factor[27]", "cfg_class_factor[28]", "cfg_class_factor[29]",
+  "cfg_class_factor[30]", "cfg_class_factor[31]", "cfg_class_factor[32]", "cfg_class_factor[33]",
+  "cfg_class_factor[34]", "cfg_class_factor[35]"]
+reason = "the factors of classes 6 to 11 are kept in the ring registers but no queue has those classes at 48 queues"
+
+[[allow]]
+what = "unread_input"
+names = ["alloc_valid", "lr_valid"]
+reason = "a descriptor always comes with its bank's allocation and a link return arrives at a fixed cycle after its read, so the QM reads neither valid; its simulation assertions check both"
+
+[[allow]]
+what = "unread_input"
+names = ["desc0_sop", "desc1_sop"]
+reason = "the QM assembles packets from the end-of-packet flag alone; the start flag is carried to keep the descriptor format of the ingress"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the QM has no asynchronous reset or clock mux for test mode to hold, and its clock gates open in shift by scan_en; the port keeps the partitions' pin lists alike"
+
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["macros/fakeregfile_32x46.v"]
