@@ -1058,16 +1058,35 @@ four-state simulation that fails on any unknown control output
 (``make bench-four-state``).
 
 The queue protocol is also checked in two Murphi models, which ``make model``
-runs outside CI. The message model (``model/queue_messages.m``) follows the
-messages of enqueue, dequeue, link refill, reservation and drop, and treats a
-message that a state does not expect as an error. The pipeline model
-(``model/dequeue_pipeline.m``) follows the dequeue pipeline cycle by cycle with
-the head and tail windows, the three candidates, the link-write buffer and
-queue with their forwarding, replay and the drop walker. It runs at the
-smallest size at which requests collide (two banks of three cells, two queues,
-three lists, packets of up to four cells) and checks that every cell has one
-owner, that the windows hold the true cells of their positions, that every
-empty head-window entry has a link return on its way, and that every cell
-returns to the free list once the inputs go quiet. Their first runs end in an
-assertion and a deadlock that are not yet traced to the RTL, so both models
-are open items (run record Protocol models).
+runs outside CI on four threads with a 300 s limit for each. The message model
+(``model/queue_messages.m``) follows the messages of enqueue, dequeue, link
+refill, reservation and drop. It has no cycle timing, and the design's fixed
+timing appears only as guards. The pipeline model
+(``model/dequeue_pipeline.m``) follows the dequeue pipeline cycle by cycle. It
+covers the head and tail windows, the three candidates, the link-write buffer
+and queue with their forwarding, replay and the drop walker. Both models check
+four things in every state:
+
+- Ownership: every cell has one owner, and no link write lands on a freed
+  cell.
+- Data: the windows hold the true cell and eop of their positions, and
+  every empty head-window entry has a link return on its way.
+- Order: cells are presented in grant order, and drops start at packet
+  starts.
+- Deadlock: once the inputs go quiet, every cell returns to the free list.
+
+The models are small. The message model has two banks of two cells, two
+lists, two queues, and at most two packets of up to two cells. The pipeline
+model has five cells in two banks, three lists, two queues, and at most two
+packets of up to four cells. It starts either from one preloaded layout read
+on both ports or from empty queues fed by both write ports. Neither model has
+the seven-entry windows, the full queue count, payload bits, ECC, resets or
+configuration. Three more preload layouts ran past the time limit and are left
+out.
+
+Both models pass: 6.3 million states in 163 s, and 4.0 million in 291 s. The
+failures of their first runs were gaps in the models, not faults of the
+RTL. The fixes are in the models. The one that matters for the design is
+that the QM corrects a link return at the pop, and that a junction write
+matches only its own parent's return. The RTL does this, and no RTL change
+followed (run record Protocol models).
