@@ -23,7 +23,11 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/mmu_bank_func.sdc
 
 # Floorplan
 export FLOORPLAN_UTILIZATION = 0.46
-export FLOORPLAN_ASPECT = 1.027
+# The core is wider than high, so that each pair channel is 10.8 um wide. A
+# channel carries the 406 nets of its pair's pins (256 read, 128 write, 22
+# address and control) out through its mouth on M3 and M5. At a width to
+# height of 1.027 the channels were 7.5 um and overflowed at every mouth.
+export FLOORPLAN_ASPECT = 1.20
 export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
 export IO_CONSTRAINTS = $(LEVEL_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl
@@ -33,6 +37,10 @@ export MAX_ROUTING_LAYER = M5
 # Macro placement
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 2 2
+# Shares of the width beside the data macros for the west and east margins;
+# the four channels split the rest.
+export BANK_WEST_SHARE = 0.22
+export BANK_EAST_SHARE = 0.13
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 
@@ -45,3 +53,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(COMMON_DIR)/place_repair.tcl
+
+# Global routing
+export FASTROUTE_TCL = $(LEVEL_DIR)/fastroute.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose

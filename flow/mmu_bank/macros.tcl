@@ -41,17 +41,20 @@ proc place_on_grid {inst x y orientation} {
 # Share the width left by the data macros
 # The west margin carries the write pins beside the macro row down into the
 # datapath band, the east margin the read pins, and each channel the
-# facing pins of one pair. Backs of neighbouring pairs abut.
+# facing pins of one pair.
 set data_a [lmap k {0 1 2 3} {find_macro u_data_a$k}]
 set data_b [lmap k {0 1 2 3} {find_macro u_data_b$k}]
 lassign [size_of [lindex $data_a 0]] data_width data_height
-set spare [expr {$core_right - $core_left - 8 * $data_width}]
+# Backs of neighbouring pairs stand two sites apart, since their M4 shapes
+# break the spacing rule when the macros abut.
+set back_gap 0.108
+set spare [expr {$core_right - $core_left - 8 * $data_width - 3 * $back_gap}]
 if {$spare < 40.0} {
   error [format "the core leaves %.1f um beside the data macros, under the 40 um that margins and channels need" $spare]
 }
-set west_margin [expr {0.25 * $spare}]
-set east_margin [expr {0.15 * $spare}]
-set channel [expr {0.15 * $spare}]
+set west_margin [expr {$::env(BANK_WEST_SHARE) * $spare}]
+set east_margin [expr {$::env(BANK_EAST_SHARE) * $spare}]
+set channel [expr {(1.0 - $::env(BANK_WEST_SHARE) - $::env(BANK_EAST_SHARE)) / 4.0 * $spare}]
 puts [format "Bank macros: west margin %.2f, channels %.2f, east margin %.2f um" $west_margin $channel $east_margin]
 
 # Data row along the outer (north) edge
@@ -63,7 +66,7 @@ foreach a $data_a b $data_b {
   place_on_grid $a $x $row_y MY
   set x [expr {$x + $data_width + $channel}]
   place_on_grid $b $x $row_y R0
-  set x [expr {$x + $data_width}]
+  set x [expr {$x + $data_width + $back_gap}]
 }
 
 # Check bits and link and free memories at the control corner
@@ -77,7 +80,9 @@ lassign [size_of $check_a] check_width check_height
 lassign [size_of $link] file_width file_height
 set corner_channel 5.022
 set x [expr {$core_right - $east_margin - 2 * $file_width - 2 * $check_width - 2 * $corner_channel}]
-set corner_y [expr {2.16 * ceil($core_bottom / 2.16)}]
+# Leave three rows of 2.16 um under the corner, because the control pins on
+# the south edge below it escape west and east along that strip.
+set corner_y [expr {2.16 * ceil($core_bottom / 2.16) + 3 * 2.16}]
 place_on_grid $check_a $x $corner_y MY
 set x [expr {$x + $check_width + $corner_channel}]
 place_on_grid $check_b $x $corner_y R0
@@ -86,23 +91,35 @@ place_on_grid $link $x $corner_y MY
 set x [expr {$x + $file_width + $corner_channel}]
 place_on_grid $free $x $corner_y R0
 
-# Keep cells off the macros and their edges
+# Keep cells off the macros and out of the channels
+# The halos of a facing pair meet in the middle of its channel, so rows are
+# cut there and the channel holds no cell. Cells in a channel, wherever the
+# placer put them, could reach a cell in the next channel only across the
+# strip above the macro row, because the macros close M2 to M4 and M5 runs
+# north to south: write-data drivers placed there overflowed that strip.
+# Each channel then carries only the pins of its pair down to the band.
 set halo [expr {int(2.0 * $dbu)}]
+set data_side [expr {int(ceil($channel * $dbu / 2.0)) + 1}]
+set corner_side [expr {int(ceil($corner_channel * $dbu / 2.0)) + 1}]
+set north [expr {[$core yMax] - [[[lindex $data_a 0] getBBox] yMax]}]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    odb::dbBox_create $inst $halo $halo $halo $halo
+  if {![[$inst getMaster] isBlock]} {
+    continue
   }
+  set left $halo
+  set right $halo
+  set top $halo
+  if {$inst in $data_a} {
+    set right $data_side
+    set top [expr {max($halo, $north)}]
+  } elseif {$inst in $data_b} {
+    set left $data_side
+    set top [expr {max($halo, $north)}]
+  } elseif {$inst eq $check_a || $inst eq $link} {
+    set right $corner_side
+  } elseif {$inst eq $check_b || $inst eq $free} {
+    set left $corner_side
+  }
+  odb::dbBox_create $inst $left $halo $right $top
 }
 
-# Keep the channels free at first placement
-# Left open, the placer packs them with the logic of both neighbours, and
-# the wires of the facing pins then have no room to leave. Repair may still
-# put buffers there.
-foreach a [concat $data_a [list $check_a $link]] {
-  set left [[$a getBBox] xMax]
-  set bottom [[$a getBBox] yMin]
-  set top [[$a getBBox] yMax]
-  set right [expr {$left + int(round(($a in $data_a ? $channel : $corner_channel) * $dbu))}]
-  set blockage [odb::dbBlockage_create $block $left $bottom $right $top]
-  $blockage setSoft
-}

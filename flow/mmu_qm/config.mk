@@ -38,6 +38,9 @@ export MACRO_ROWS_HALO_Y = 2
 
 # Taps and power grid
 export PDN_TCL = $(COMMON_DIR)/pdn.tcl
+# M5 straps at half the bank's pitch. At 5.4 um the static drop reached 1.97%
+# of VDD at the sampler's register files, against the partition's 1.5%.
+export PDN_STRAP_PITCH = 2.700
 
 # Placement
 export GPL_TIMING_DRIVEN = 1
