@@ -12,8 +12,19 @@ export POST_CTS_TCL = $(COMMON_DIR)/backend/cts_repair.tcl
 export LEVEL_SDC = $(SDC_FILE)
 export CTS_ARGS = -max_skew 25 -max_slew 60 -apply_ndr half \
   -buf_list "BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L"
-export HOLD_SLACK_MARGIN = 8
-export SETUP_SLACK_MARGIN = 0
+# Repair aims past zero, because routing and extraction took a further 10 to
+# 12 ps from the slack that global routing estimated (bank and QM, setup at
+# SS), and hold inside a partition reads a few ps worse in flat timing.
+export HOLD_SLACK_MARGIN = 12
+export SETUP_SLACK_MARGIN = 15
+
+# Repair on the routed layout
+# The margins are small, because extraction leaves little to estimate. A hold
+# margin of 5 ps put 75 hold buffers on the bank's write inputs, which then
+# missed setup by 13 ps, so hold is repaired to zero only.
+export POST_DETAIL_ROUTE_TCL = $(COMMON_DIR)/backend/route_eco.tcl
+export ROUTE_ECO_SETUP_MARGIN = 5
+export ROUTE_ECO_HOLD_MARGIN = 0
 
 # Reports and GDS
 # The fake memories have abstracts and no layout.
