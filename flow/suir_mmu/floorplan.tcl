@@ -192,9 +192,25 @@ source [file join [file dirname [info script]] pins.tcl]
 
 # Hold each port's ready logic at its pin
 # outN_ready reaches the hold of its output register and the replay pointers with no register of its
-# own, which makes it the tightest path of the top. The cells of its fan-out cone, up to the registers
-# and the clock gate, are held in a small region beside the pin, clear of the queue manager. The
-# region is inclusive, so other cells may stand there too.
+# own, which makes it the tightest path of the top. The cells of its fan-out cone, up to the registers,
+# are held in a small region beside the pin, clear of the queue manager. The region is inclusive, so
+# other cells may stand there too.
+# The output data registers and their enable multiplexers stay out of it, since they follow the data
+# pins along the east edge.
+proc feeds_output_data {inst} {
+    if {[string match {u_crossbar.g_port*.data*} [$inst getName]]} { return 1 }
+    set loads 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} { continue }
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal]} {
+                if {![string match {u_crossbar.g_port*.data*} [[$load getInst] getName]]} { return 0 }
+                incr loads
+            }
+        }
+    }
+    return [expr {$loads > 0}]
+}
 set size [dbu $::env(FLOORPLAN_READY_REGION)]
 set core [$block getCoreArea]
 set qm_box [$partition(u_qm) getBBox]
@@ -210,7 +226,8 @@ foreach port {0 1} {
     set cone [get_fanout -from [get_ports out${port}_ready] -flat -only_cells]
     foreach cell $cone {
         set inst [$block findInst [get_full_name $cell]]
-        if {$inst ne "NULL"} { $region addInst $inst }
+        if {$inst eq "NULL" || [feeds_output_data $inst]} { continue }
+        $region addInst $inst
     }
     puts "floorplan: region ready${port} holds [llength [$region getRegionInsts]] cells of the out${port}_ready cone"
 }

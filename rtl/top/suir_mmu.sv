@@ -520,7 +520,6 @@ module suir_mmu
   top_crossbar u_crossbar (
     .clk               (clk),
     .rst_n             (core_rst_n),
-    .scan_en           (scan_en),
     .rd_valid          (rd_valid),
     .rd_data           (rd_data),
     .rd_error          (rd_error),

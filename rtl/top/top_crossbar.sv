@@ -5,7 +5,6 @@ module top_crossbar
 (
   input  logic                                clk,
   input  logic                                rst_n,
-  input  logic                                scan_en,
 
   // Bank outputs
   input  logic [BANKS-1:0]                    rd_valid,
@@ -60,7 +59,6 @@ module top_crossbar
     logic                                    arrive;
     logic                                    complete;
     logic [CELL_W-1:0]                       head_cell;
-    logic                                    hold_clk;
     logic [DATA_W-1:0]                       data;
 
     // Follow the expected cell out of its bank
@@ -145,15 +143,13 @@ module top_crossbar
       end
     end
 
-    mmu_clock_gate u_hold_gate (
-      .clk         (clk),
-      .enable      (out_ready[n]),
-      .test_enable (scan_en),
-      .gclk        (hold_clk)
-    );
-
-    always_ff @(posedge hold_clk) begin
-      data <= rd_data[bank];
+    // Hold the data by its enable, not by a clock gate
+    // A gate for 512 flops stood 330 ps up the clock tree, which took that
+    // much from outN_ready's budget at its enable (-40 ps at SS after routing).
+    always_ff @(posedge clk) begin
+      if (out_ready[n]) begin
+        data <= rd_data[bank];
+      end
     end
 
     assign out_data[n] = data;

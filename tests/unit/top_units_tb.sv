@@ -139,7 +139,6 @@ module top_units_tb;
   top_crossbar u_crossbar (
     .clk               (clk),
     .rst_n             (core_rst_n),
-    .scan_en           (1'b0),
     .rd_valid          (rd_valid),
     .rd_data           (rd_data),
     .rd_error          (rd_error),
