@@ -660,10 +660,23 @@ module mmu_qm
 
   // Check the interfaces
 `ifndef SYNTHESIS
-  // Judge assertions only after a reset, since a random start state need not be reachable
+  // Judge assertions only after a reset of three cycles or more
+  // A random start state need not be reachable, and the random first stages of a reset
+  // synchronizer can pulse the reset for two cycles before the real one.
+  logic [1:0] reset_cycles;
   logic reset_seen;
+  initial reset_cycles = '0;
   initial reset_seen = 1'b0;
-  always @(posedge clk) if (!reset_n) reset_seen <= 1'b1;
+  always @(posedge clk) begin
+    if (reset_n) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 2'd3) begin
+      reset_cycles <= reset_cycles + 2'd1;
+    end
+    if (!reset_n && reset_cycles == 2'd2) begin
+      reset_seen <= 1'b1;
+    end
+  end
   a_alloc_with_descriptor0: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
     desc0_valid |-> alloc_valid[desc0_bank]);
   a_alloc_with_descriptor1: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)

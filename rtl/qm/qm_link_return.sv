@@ -121,10 +121,23 @@ module qm_link_return
   end
 
 `ifndef SYNTHESIS
-  // Judge assertions only after a reset, since a random start state need not be reachable
+  // Judge assertions only after a reset of three cycles or more
+  // A random start state need not be reachable, and the random first stages of a reset
+  // synchronizer can pulse the reset for two cycles before the real one.
+  logic [1:0] reset_cycles;
   logic reset_seen;
+  initial reset_cycles = '0;
   initial reset_seen = 1'b0;
-  always @(posedge clk) if (!reset_n) reset_seen <= 1'b1;
+  always @(posedge clk) begin
+    if (reset_n) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 2'd3) begin
+      reset_cycles <= reset_cycles + 2'd1;
+    end
+    if (!reset_n && reset_cycles == 2'd2) begin
+      reset_seen <= 1'b1;
+    end
+  end
   a_return_arrives: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
     missing == '0);
   a_one_buffer_forwards: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)

@@ -182,10 +182,23 @@ module top_crossbar
 
     // Queue bounds and bank answers
 `ifndef SYNTHESIS
-    // Judge assertions only after a reset, since a random start state need not be reachable
+    // Judge assertions only after a reset of three cycles or more
+    // A random start state need not be reachable, and the random first stages of a reset
+    // synchronizer can pulse the reset for two cycles before the real one.
+    logic [1:0] reset_cycles;
     logic reset_seen;
+    initial reset_cycles = '0;
     initial reset_seen = 1'b0;
-    always @(posedge clk) if (!rst_n) reset_seen <= 1'b1;
+    always @(posedge clk) begin
+      if (rst_n) begin
+        reset_cycles <= '0;
+      end else if (reset_cycles != 2'd3) begin
+        reset_cycles <= reset_cycles + 2'd1;
+      end
+      if (!rst_n && reset_cycles == 2'd2) begin
+        reset_seen <= 1'b1;
+      end
+    end
     assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       push[n] |-> POINTER_W'(tail - head) < POINTER_W'(ENTRIES));
     assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(push[n] && reread[n]));
