@@ -745,7 +745,7 @@ Partition sizes
 Each partition is sized from its synthesized netlist. The core area is the
 area of all instances, macros included, divided by the starting utilization
 (46% for the bank, 48% for the QM), and rounded to whole sites and rows at the
-set aspect ratio (width to height 1.027 for the bank, 0.667 for the QM). The
+set aspect ratio (width to height 1.20 for the bank, 0.667 for the QM). The
 die adds four rows (1.08 um) on each side for the pin escapes. Utilization is
 measured on the floorplan before scan, taps, clock tree and repair, by the
 project's own script.
@@ -758,37 +758,37 @@ project's own script.
      - bank
      - QM
    * - Run
-     - bank-place-2
-     - qm48-place-1
+     - bank-final-1
+     - qm-final-1
    * - Synthesized cells (plan's estimate)
-     - 13,315 (19,000)
-     - 54,252 (22,000)
+     - 14,615 (19,000)
+     - 54,632 (22,000)
    * - Registers
-     - 2,580
-     - 12,628
+     - 3,100
+     - 12,674
    * - Macro area (um2)
      - 13,202.1
      - 408.6
    * - Standard-cell area (um2)
-     - 1,899.8
-     - 8,698.4
+     - 2,202.1
+     - 8,756.5
    * - Utilization
-     - 45.94%
-     - 47.96%
+     - 45.97%
+     - 48.0%
    * - Core (um)
-     - 183.65 x 179.01
-     - 112.54 x 168.75
+     - 200.50 x 167.13
+     - 112.86 x 169.29
    * - Die (um)
-     - 185.81 x 181.17
-     - 114.70 x 170.91
-   * - Worst setup slack after placement, SS (ps)
-     - +13.5
-     - +51.1
+     - 202.66 x 169.29
+     - 115.02 x 171.45
+   * - Worst setup slack after routing, SS (ps)
+     - +1.9
+     - +2.1
 
 The plan's QM of about 80 x 120 um for 22,000 cells no longer holds. The
 seven-entry head and tail windows alone are 8,064 flops at 48 queues (see
-Queues). Hold is not closed in either run, because the clock tree has not been
-built.
+Queues). Both runs are routed, and their hold slack at FF is +3.7 ps (bank)
+and +0.3 ps (QM).
 
 .. list-table::
    :header-rows: 1
@@ -832,19 +832,23 @@ write data east from the west pins and the read data east to the east pins,
 because a horizontal wire cannot cross a macro (M1 to M4 are blocked and M5 is
 vertical).
 
-The data macros take 133.9 um of the 183.65 um core width, each rounded up to
-whole sites. The remaining 49.7 um is shared out as a west margin of 12.43 um
-for the write pins beside the macro row, four pair channels of 7.46 um and an
-east margin of 7.46 um. A trial with 9.74 um channels in a wider core crowded
-the band between the rows and placed at -140 ps. The planned 46% therefore
-stays (the run record Bank placement: write-select pins).
+The data macros take 133.9 um of the 200.50 um core width, each rounded up to
+whole sites, and the backs of neighbouring pairs stand two sites apart. The
+remaining 66.3 um is shared out as a west margin of 14.58 um for the write
+pins beside the macro row, four pair channels of 10.77 um and an east margin
+of 8.61 um. A channel carries the 406 nets of its pair (256 read bits, 128
+shared write bits, address and control) out through its foot on M3 and M5, so
+its width sets the bank's outline. At a width to height of 1.027 the channels
+were 7.5 um, and at 1.15 they were 10 um with cells inside them, and global
+routing failed at every channel's foot. The halos of a pair meet in the middle
+of its channel, so the channel holds no cell, and the control corner stands
+6.48 um above the south edge so that the control pins below it can escape
+(run record Bank routing: pair channels and outline).
 
 ``wr_port`` and ``wr_valid`` each reach 512 write multiplexers within the
 bank's 250 ps port budget. Their pins sit at mid-height of the west edge, where
-the write register's flops gather, which moved the placed slack from -30 ps to
-+13.5 ps (same record). An estimate of global routing on the placed bank puts
-about 2% of the die over capacity, up to 142% at the foot of word channel 1.
-Routing has not been run.
+the write register's flops gather (run record Bank placement: write-select
+pins).
 
 Queue manager
 -------------

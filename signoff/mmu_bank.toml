@@ -40,6 +40,12 @@ sdc = ["constraints/mmu_bank_func.sdc"]
 name = "shift"
 sdc = ["constraints/mmu_bank_shift.sdc"]
 
+# Inputs that the bank does not read
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the bank has no asynchronous reset or clock mux for test mode to hold, and its clock gates open in shift by scan_en; the port keeps the partitions' pin lists alike"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["macros/fakeram_256x128.v"]
