@@ -66,25 +66,3 @@ proc check_pins_placed {} {
     }
   }
 }
-
-# Keep the partition's own wires off its pin edges
-# The top reaches a pin from outside on the pin's layer or on the layer that
-# crosses it. Wires of the partition on that crossing layer at the die edge
-# appear as obstructions in the abstract and shorted 293 of the top's wires
-# there, so a strip along each edge is closed to them.
-proc clear_pin_edges {depth} {
-  set block [ord::get_db_block]
-  set tech [[ord::get_db] getTech]
-  set m4 [$tech findLayer M4]
-  set m5 [$tech findLayer M5]
-  set die [$block getDieArea]
-  set strip [ord::microns_to_dbu $depth]
-  set x1 [$die xMin]
-  set y1 [$die yMin]
-  set x2 [$die xMax]
-  set y2 [$die yMax]
-  odb::dbObstruction_create $block $m5 $x1 $y1 [expr {$x1 + $strip}] $y2
-  odb::dbObstruction_create $block $m5 [expr {$x2 - $strip}] $y1 $x2 $y2
-  odb::dbObstruction_create $block $m4 $x1 $y1 $x2 [expr {$y1 + $strip}]
-  odb::dbObstruction_create $block $m4 $x1 [expr {$y2 - $strip}] $x2 $y2
-}

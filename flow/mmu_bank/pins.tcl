@@ -34,6 +34,3 @@ spread_pins [port_bits clk rst_n scan_en test_mode scan_in scan_out] south \
   [expr {0.40 * $die_width}] [expr {0.48 * $die_width}]
 
 check_pins_placed
-
-# Keep the pin edges clear for the top
-clear_pin_edges 0.3

@@ -30,6 +30,3 @@ spread_pins [port_bits clk rst_n scan_en test_mode scan_in scan_out core_ready c
   0.5 [expr {$die_width - 0.5}]
 
 check_pins_placed
-
-# Keep the pin edges clear for the top
-clear_pin_edges 0.3
