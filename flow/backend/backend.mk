@@ -19,10 +19,14 @@ export HOLD_SLACK_MARGIN = 12
 export SETUP_SLACK_MARGIN = 15
 
 # Repair on the routed layout
-# The margins are small, because extraction leaves little to estimate. A hold
-# margin of 5 ps put 75 hold buffers on the bank's write inputs, which then
-# missed setup by 13 ps, so hold is repaired to zero only.
+# The margins are small, because extraction leaves little to estimate. Hold
+# is repaired to zero only. At 3 to 6 ps the hold buffers on the bank's write
+# inputs crowded its west margin and the control corner, and detailed routing
+# after the repair left 364 to 379 violations. Setup is repaired once more
+# after the hold buffers, because without that pass they left the bank's
+# write inputs 13 ps short.
 export POST_DETAIL_ROUTE_TCL = $(COMMON_DIR)/backend/route_eco.tcl
+export ROUTE_ECO ?= 1
 export ROUTE_ECO_SETUP_MARGIN = 5
 export ROUTE_ECO_HOLD_MARGIN = 0
 

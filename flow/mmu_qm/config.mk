@@ -48,4 +48,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(COMMON_DIR)/place_repair.tcl
+# Drivers are repaired to 80% of the slew limit. Sign-off's extraction read
+# 33 scan-enable pins of the QM up to 2% over the limit after repair to it.
+export SLEW_MARGIN = 20
 export PRE_DETAIL_PLACE_TCL = $(LEVEL_DIR)/eco_room.tcl

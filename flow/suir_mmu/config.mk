@@ -76,7 +76,10 @@ export PLACE_HEADROOM_SITES = 4
 export FAST_LIBS = $(call kit_libs,FF)
 export PARTITION_FAST_LIBS ?= $(PARTITION_VIEWS)/mmu_bank_fast.lib $(PARTITION_VIEWS)/mmu_qm_fast.lib
 export CTS_ARGS = -max_skew 25 -max_slew 60 -apply_ndr half
-export HOLD_MARGIN = 15
+# Hold repair at 15 ps put 13,600 buffers on the top's 3,200 flops (write
+# inputs and scan paths), which left the write inputs up to 48 ps short of
+# setup after routing.
+export HOLD_MARGIN = 5
 
 # Routing and fill
 export FILL_CELLS = $(foreach vt,R L,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
