@@ -64,5 +64,5 @@ the slew limit. The QM now repairs its drivers to 80% of the slew limit
 (``SLEW_MARGIN = 20``).
 
 Not tried: a driver at each write-mask pin, which would take those nets off
-the pin edge, and a repair of bank-final-2's remaining -8.3 ps of setup on its
-read-data outputs.
+the pin edge, and a repair of bank-final-2's remaining -8.3 ps of setup on two
+write-data inputs.
