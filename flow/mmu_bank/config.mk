@@ -54,6 +54,11 @@ export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(COMMON_DIR)/place_repair.tcl
 
+# Routed repair
+# The bank keeps 4 ps of hold, because sign-off read two of its write inputs
+# 3.5 ps short of hold after a repair to zero, where the flow read +3.7 ps.
+export ROUTE_ECO_HOLD_MARGIN = 4
+
 # Global routing
 export FASTROUTE_TCL = $(LEVEL_DIR)/fastroute.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
