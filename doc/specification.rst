@@ -865,8 +865,7 @@ planned changes to that logic.
 Top outline
 -----------
 
-The outline in this section is the plan's estimate and will be replaced by the
-figure of the top placement.
+The first part of this section is the plan's estimate.
 
 The height is two banks and the horizontal channel (185 + 12 + 185 = 382 um)
 plus a north strip of about 23 um, which gives about 405 um. The slice pitch
@@ -876,10 +875,11 @@ are split into the east column (about 90 um, for the QM at 80 um and the
 crossbar) and the west strip (about 36 um). The top's cells fill only a small
 part of the strips. The partitions and the aspect ratio set the top's size.
 
-The measured partitions change these terms. The banks are 185.81 x 181.17 um
-and the QM is 114.70 um wide. The bank columns, their channels and the QM
-alone then take about 510 um of the width. The top floorplan keeps the 1.3:1
-ratio with a wider outline and a taller north strip.
+The measured partitions change these terms. The banks are 202.66 x 169.29 um
+and the QM is 115.02 um wide. The bank columns, their channels and the QM
+alone then take 588.7 um of the width, so the top floorplan keeps the 1.3:1
+ratio with a taller north strip (98.7 um). The measured outline is 588.8 x
+453.6 um (267,087 um2), a ratio of 1.298 (run top-final-2).
 
 Pin edges and M6 tracks
 -----------------------
@@ -899,26 +899,26 @@ bank edge.
      - Full edge
      - Band below the macro row
    * - Edge length (um)
-     - 181.2
-     - 95.0
+     - 169.3
+     - 84.2
    * - M6 tracks at 0.064 um pitch
-     - 2,830
-     - 1,485
-   * - Left after the top's M6 power straps (about a fifth)
-     - about 2,260
-     - about 1,190
+     - 2,645
+     - 1,316
+   * - Left after the top's M6 power straps (run top-final-2)
+     - 2,433
+     - about 1,210
    * - Wires needed (1,028 write and 515 read pins)
      - 1,543
      - 1,543
    * - Use
-     - 68%
-     - 130%
+     - 63%
+     - 128%
 
 The pins are therefore spread over the whole height of each edge and not only
 along the band below the macro row, with the bits of the two write buses
 alternating. Each bank keeps an escape margin between its edges and its first
 macro column, so that pins beside the macro row are reached on M4 and then on
-M5 over the macros. The 1,028 write pins use 27% of the 3,774 M4 tracks of the
+M5 over the macros. The 1,028 write pins use 29% of the 3,527 M4 tracks of the
 edge.
 
 Partition port budgets

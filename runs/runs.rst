@@ -5,8 +5,10 @@ Suir-MMU runs
 Each row is one run of the flow. Setup slack is at SS (0.63 V, 100 C) and
 hold slack at FF, both with 5% derates, 10% on the macros, 30 ps setup and
 10 ps hold uncertainty. Before the clock tree is built the clocks are ideal,
-so hold is only indicative. Overflow and DRC count are given once routing
-has run. Area is the placed standard-cell area without taps and fill; the
+so hold is only indicative. Overflow (tracks over the adjusted capacity after the first global route)
+and DRC count (violations left after detailed routing) are given once routing
+has run. Slack of the final runs is the flow's final report at SS and FF on
+extracted wires, and the top's from a session of each corner. Area is the placed standard-cell area without taps and fill; the
 cell count includes buffers added by repair but not taps.
 
 .. list-table::
@@ -89,6 +91,72 @@ cell count includes buffers added by repair but not taps.
      -
      - 29,073
      - 158,867 (all instances, 68%)
+   * - bank-final-1
+     - 347270b
+     - mmu_bank
+     - final
+     - +1.9
+     - 0
+     - +3.7
+     - 191
+     - 0
+     - 22,214
+     - 3,113.7
+   * - qm-final-1
+     - 347270b
+     - mmu_qm
+     - final
+     - +2.1
+     - 0
+     - +0.3
+     - 199
+     - 0
+     - 64,999
+     - 10,677.2
+   * - top-final-1
+     - 0dd8127
+     - suir_mmu
+     - final
+     - -36.7
+     - -5,290
+     - +10.8
+     -
+     - 495
+     - 41,067
+     - 4,975 (top cells)
+   * - qm-final-3
+     - 0dd8127
+     - mmu_qm
+     - final
+     - +16.2
+     - 0
+     - -1.4
+     - 169
+     - 0
+     - 64,333
+     - 10,594.5
+   * - bank-final-3
+     - d7e85d5
+     - mmu_bank
+     - final
+     - -1.7
+     - -1.7
+     - +3.7
+     - 191
+     - 0
+     - 22,229
+     - 3,113.6
+   * - top-final-2
+     - ec5b2ed
+     - suir_mmu
+     - final
+     - -16.2
+     - -895
+     - +8.6
+     -
+     - 486
+     - 44,600
+     - 5,254 (top cells)
 
 Records of the runs that decided something:
 
@@ -97,4 +165,7 @@ Records of the runs that decided something:
 - ``records/mutant-baseline.rst``: the bench failing on the converted RTL
 - ``records/bank-mutants.rst``: soft errors planted in the bank's SRAM models
 - ``records/top-placement.rst``: rows in the vertical channels and repair on global routes
-- ``records/protocol-models.rst``: the first runs of the two protocol models
+- ``records/protocol-models.rst``: both protocol models, their gaps and what they leave out
+- ``records/bank-route.rst``: the bank's pair channels and outline (bank-route-1 to 5)
+- ``records/partition-route-repair.rst``: repair on the routed partitions
+- ``records/signoff-first-pass.rst``: the whole sign-off of every level

@@ -184,3 +184,31 @@ Not run
 - Every run on the bank's final netlist, which did not exist yet.
 - A four-state failure on a netlist copy. The failure was shown on the RTL
   copy only.
+
+Final netlists
+==============
+
+``make gate-simulations`` ran again on the final netlists of bank-final-3,
+qm-final-3 and top-final-1 (built from commits d7e85d5, 0dd8127 and 0dd8127).
+The top-level runs now use the top's own netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``scan-shift-mmu_bank``
+     - pass, 4 chains of 775 flops, 256 bits checked on each
+   * - ``scan-shift-mmu_qm``
+     - pass, 4 chains of 3,167 to 3,169 flops
+   * - ``scan-shift-suir_mmu``
+     - pass, the top's chains through the partitions' chains
+   * - ``four-state``
+     - pass, no control output unknown after reset over 2,000 cycles
+   * - ``gate-workload``, workload
+     - pass, 1.729 reads per cycle, latency 8 to 8 cycles
+   * - ``gate-workload``, directed
+     - pass, 2.000 reads and 2.000 writes per cycle
+
+These runs have no cell delays, so they check the netlists' function, scan
+order and reset, not their timing.
