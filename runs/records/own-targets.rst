@@ -182,3 +182,30 @@ and whether the layout tool joins the two halves has not been seen yet: with
 the top's SPEF missing, 511 boundary nets show as not joined. The aspect
 ratio of the outline is printed by the channel check but judged by the
 sign-off's own goal.
+
+Final layouts
+=============
+
+``make targets-check`` passed on the final layouts (run targets-2: bank-final-3,
+qm-final-3 and top-final-2, commits d7e85d5, 0dd8127 and ec5b2ed). The first
+run on the final layouts (targets-1, with bank-final-2 and top-final-1) had
+failed flat timing by -19.6 ps of setup at nine endpoints and -0.3 ps of hold
+at one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - targets-2
+   * - SLVT share
+     - 0% at every level (bank 22,229 cells, QM 64,333, top 44,600)
+   * - Starting utilization
+     - bank 45.97%, QM 47.97%
+   * - Channels
+     - six channels, 11.610 um vertical and 11.976 um horizontal
+   * - Clock arrival, whole chip at SS
+     - 520.2 to 599.9 ps at 28,253 flops, spread 79.8 ps
+   * - Flat setup, worst
+     - +11.6 ps (func, SS)
+   * - Flat hold, worst
+     - +8.6 ps (func, FF)
