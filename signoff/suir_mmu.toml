@@ -36,6 +36,36 @@ name = "shift"
 sdc = ["constraints/suir_mmu_shift.sdc"]
 vars = { PARTITION_CORNERS = "1" }
 
+# Clock-domain crossings between clk and ring_clk, and the asynchronous resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.u_core_sync.stage"]
+reason = "the core reset pin is asynchronous; both of its edges pass a two-flop synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_reset.u_ring_sync.stage"]
+reason = "the ring reset pin is asynchronous; both of its edges pass a two-flop synchronizer on ring_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_arbiter.core_ready", "u_ring_registers.config_toggle", "u_ring_registers.snapshot_request", "u_snapshot_crossing.acknowledge"]
+reason = "single-bit level and toggle signals between the core and the ring, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_registers.pushout_threshold", "u_ring_registers.inject", "u_ring_registers.class_factor"]
+to = ["u_config_crossing.pushout_threshold", "u_config_crossing.inject", "u_config_crossing.class_factor"]
+reason = "configuration words held in the ring registers are loaded into the core only when the synchronized update toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_snapshot_crossing.held_class_factor", "u_snapshot_crossing.held_free", "u_snapshot_crossing.held_reserved", "u_snapshot_crossing.held_threshold", "u_snapshot_crossing.held_counts"]
+to = ["u_ring_node2.out_data", "u_ring_node3.out_data"]
+reason = "the core's snapshot is held until the ring has taken it, and the ring reads it only after the synchronized acknowledge"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["macros/fakeram_256x128.v"]

@@ -1,0 +1,54 @@
+name,figure,value
+mmu_bank,bench_directed_reads_per_cycle,2
+mmu_bank,bench_directed_writes_per_cycle,2
+mmu_bank,bench_latency_max_cycles,8
+mmu_bank,bench_latency_min_cycles,8
+mmu_bank,bench_uniform_reads_per_cycle,1.729
+mmu_bank,cell_area_um2,3113.02
+mmu_bank,core_area_um2,33509.9
+mmu_bank,die_area_um2,34308.6
+mmu_bank,excepted_endpoints,0
+mmu_bank,exceptions,3
+mmu_bank,hold_slack_ns,-0.003541
+mmu_bank,period_ns,1
+mmu_bank,power_mw,74.8448
+mmu_bank,setup_slack_ns,-0.000175
+mmu_bank,synth_cells,14603
+mmu_bank,timed_endpoints,16448
+mmu_bank,wire_length_um,374663
+mmu_qm,bench_directed_reads_per_cycle,2
+mmu_qm,bench_directed_writes_per_cycle,2
+mmu_qm,bench_latency_max_cycles,8
+mmu_qm,bench_latency_min_cycles,8
+mmu_qm,bench_uniform_reads_per_cycle,1.729
+mmu_qm,cell_area_um2,10594.5
+mmu_qm,core_area_um2,19106.1
+mmu_qm,die_area_um2,19720.2
+mmu_qm,excepted_endpoints,0
+mmu_qm,exceptions,3
+mmu_qm,hold_slack_ns,0.001496
+mmu_qm,period_ns,1
+mmu_qm,power_mw,35.9171
+mmu_qm,setup_slack_ns,0.013929
+mmu_qm,synth_cells,54628
+mmu_qm,timed_endpoints,53112
+mmu_qm,wire_length_um,557034
+suir_mmu,bench_directed_reads_per_cycle,2
+suir_mmu,bench_directed_writes_per_cycle,2
+suir_mmu,bench_latency_max_cycles,8
+suir_mmu,bench_latency_min_cycles,8
+suir_mmu,bench_uniform_reads_per_cycle,1.729
+suir_mmu,cell_area_um2,5253.61
+suir_mmu,core_area_um2,262602
+suir_mmu,die_area_um2,267087
+suir_mmu,excepted_endpoints,2116
+suir_mmu,exceptions,18
+suir_mmu,hold_slack_ns,0.001969
+suir_mmu,latency_spread_cycles,0
+suir_mmu,max_delays_ns,1
+suir_mmu,period_ns,1
+suir_mmu,power_mw,76.8736
+suir_mmu,setup_slack_ns,-0.019082
+suir_mmu,synth_cells,12518
+suir_mmu,timed_endpoints,25372
+suir_mmu,wire_length_um,1.68993e+06
