@@ -79,9 +79,14 @@ load_ff = 4
 
 [[goal]]
 figure = "outline_aspect"
-value = "width_um / height_um"
+value = "die_width_um / die_height_um"
 min = 1.25
 max = 1.35
+
+# Outline at RTL freeze: 588.816 x 453.600 um
+[[goal]]
+figure = "die_area_um2"
+max = 267100
 
 [[goal]]
 figure = "bench_uniform_reads_per_cycle"
