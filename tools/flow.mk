@@ -44,7 +44,7 @@ LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN*
 
 # Scripts that report on a stage and change no layout, left out of the
 # stamps
-REPORT_SCRIPTS = report_timing.tcl write_partition_view.tcl layout_picture.tcl check_global_place.tcl
+REPORT_SCRIPTS = report_timing.tcl write_partition_view.tcl write_views_corner.tcl layout_picture.tcl check_global_place.tcl
 
 # Content stamps
 # A stamp holds the hash of a stage's inputs and is rewritten only when
