@@ -17,7 +17,10 @@ include tools/flow.mk
 include tools/top.mk
 include tools/gate.mk
 include tools/targets.mk
+include tools/views.mk
 include model/model.mk
+include eco/eco.mk
+include tools/eco_sim.mk
 
 # Early sign-off of every level; the top is placed on views of the placed
 # partitions
