@@ -82,8 +82,8 @@ set_output_delay {*}$ring -min 0 [get_ports {ring_out_valid ring_out_data*}]
 
 # Scan ports
 # The chains keep the tester's timing of shift mode. Functional mode never selects a scan input and
-# never observes a chain output, so once the layout has stitched the chains these ports are cut here
-# and timed in shift mode alone. Before that they drive nothing and need no exception.
+# never observes a chain output, so these ports are cut here and timed in shift mode alone. Before
+# the layout stitches the chains, scan_in[4] drives nothing and scan_out is tied.
 set_input_delay {*}$core -max 4000 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set_output_delay {*}$core -max 4000 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]

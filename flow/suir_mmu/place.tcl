@@ -39,10 +39,10 @@ puts "place: [llength $headroom] arbiter cells padded by $::env(PLACE_HEADROOM_S
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
 # Stitch the scan chains
-# The core clock's flops are ordered along a serpentine through bands of the core and cut into four
-# chains. Chain k then runs on through chain k of every partition, from west to east, and leaves at
-# scan_out[k]. Chain 4 holds the ring clock's flops, so no chain crosses between the clocks, and its
-# last flop is no synchronizer stage.
+# The RTL runs chain k from scan_in[k] through chain k of every partition and leaves it at the QM's
+# scan_out[k]. The core clock's flops are ordered along a serpentine through bands of the core, cut
+# into four parts, and part k is appended behind the QM ahead of scan_out[k]. Chain 4 holds the ring
+# clock's flops, so no chain crosses between the clocks, and its last flop is no synchronizer stage.
 set core [$block getCoreArea]
 set band_height [ord::microns_to_dbu 10.0]
 
@@ -91,10 +91,9 @@ proc reconnect {term net} {
     }
 }
 
-# Run a chain from its scan input through the flops and partition pins, and out at its scan output
-proc stitch {chain flops partitions} {
+# Run a chain on from a source net through the flops, and out at its scan output
+proc stitch {chain source flops} {
     global block
-    set source [lindex [port_net "scan_in\[$chain\]"] 0]
     set stitched 0
     foreach inst $flops {
         reconnect [$inst findITerm SI] $source
@@ -104,17 +103,20 @@ proc stitch {chain flops partitions} {
             [$inst findITerm QN] connect $source
         }
     }
-    foreach partition $partitions {
-        reconnect [$partition findITerm "scan_in\[$chain\]"] $source
-        set output [$partition findITerm "scan_out\[$chain\]"]
-        set source [$output getNet]
-        if {$source eq "NULL"} {
-            set source [odb::dbNet_create $block scan_chain${chain}_[$partition getName]]
-            $output connect $source
-        }
-    }
     reconnect [lindex [port_net "scan_out\[$chain\]"] 1] $source
-    puts "place: scan chain $chain, [llength $flops] flops and [llength $partitions] partition chains"
+    puts "place: scan chain $chain, [llength $flops] top flops"
+}
+
+# Return the net that leaves a partition's chain, made if the netlist leaves it open
+proc partition_chain_end {name chain} {
+    global block
+    set output [[$block findInst $name] findITerm "scan_out\[$chain\]"]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block scan_chain${chain}_$name]
+        $output connect $net
+    }
+    return $net
 }
 
 proc scan_flops {clock} {
@@ -128,21 +130,21 @@ set core_flops [serpentine [scan_flops clk]]
 set ring_flops [serpentine [scan_flops ring_clk]]
 set last [lindex [lsearch -all -not -glob [lmap inst $ring_flops { $inst getName }] *sync*] end]
 set ring_flops [concat [lreplace $ring_flops $last $last] [list [lindex $ring_flops $last]]]
-set partitions [lmap entry [lsort -integer -index 0 [lmap name {u_bank0 u_bank1 u_bank2 u_bank3 u_qm} {
-    list [[[$block findInst $name] getBBox] xMin] [$block findInst $name]
-}]] { lindex $entry 1 }]
 set length [expr {int(ceil([llength $core_flops] / 4.0))}]
 for {set chain 0} {$chain < 4} {incr chain} {
-    stitch $chain [lrange $core_flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]] $partitions
+    stitch $chain [partition_chain_end u_qm $chain] \
+        [lrange $core_flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
 }
-stitch 4 $ring_flops {}
+stitch 4 [lindex [port_net "scan_in\[4\]"] 0] $ring_flops
 
 # Read the constraints again, so that the exceptions for the stitched chains take hold
 read_sdc $::env(TOP_SDC)
 
 # Repair
+# Drivers are repaired to 80% of the slew and load limits, as in the partitions, because sign-off's
+# extraction read 13 of the top's pins up to 343.5 ps against 320 ps after a repair to the limit.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design -case_ports -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
 repair_timing -setup
 detailed_placement
 

@@ -164,13 +164,23 @@ module suir_mmu
   logic [1:0]                        ring_inject;
   logic                              snapshot_request;
 
-  // Scan is stitched in the layout, so the chains are open here
+  // Scan chains
+  // Chain k enters at scan_in[k] and runs through chain k of each partition,
+  // west to east (bank 0, bank 2, bank 1, bank 3, QM). The layout appends the
+  // top's own flops behind the QM and drives scan_out, and gives chain 4 the
+  // ring clock's flops, so those parts are open here.
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [4:0]                        scan_unused;
+  logic                              scan_unused;
   logic [BANKS:0][3:0]               partition_scan_out;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [BANKS:0][3:0]               partition_scan_in;
 
-  assign scan_unused = scan_in;
+  assign partition_scan_in[0] = scan_in[3:0];
+  assign partition_scan_in[2] = partition_scan_out[0];
+  assign partition_scan_in[1] = partition_scan_out[2];
+  assign partition_scan_in[3] = partition_scan_out[1];
+  assign partition_scan_in[BANKS] = partition_scan_out[3];
+  assign scan_unused = scan_in[4];
   assign scan_out = '0;
 
   // Resets
@@ -236,7 +246,7 @@ module suir_mmu
     .rst_n        (partition_rst_n),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
-    .scan_in      (4'd0),
+    .scan_in      (partition_scan_in[0]),
     .scan_out     (partition_scan_out[0]),
     .wr_valid     (write_valid[0]),
     .wr_port      (write_port[0]),
@@ -280,7 +290,7 @@ module suir_mmu
     .rst_n        (partition_rst_n),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
-    .scan_in      (4'd0),
+    .scan_in      (partition_scan_in[1]),
     .scan_out     (partition_scan_out[1]),
     .wr_valid     (write_valid[1]),
     .wr_port      (write_port[1]),
@@ -324,7 +334,7 @@ module suir_mmu
     .rst_n        (partition_rst_n),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
-    .scan_in      (4'd0),
+    .scan_in      (partition_scan_in[2]),
     .scan_out     (partition_scan_out[2]),
     .wr_valid     (write_valid[2]),
     .wr_port      (write_port[2]),
@@ -368,7 +378,7 @@ module suir_mmu
     .rst_n        (partition_rst_n),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
-    .scan_in      (4'd0),
+    .scan_in      (partition_scan_in[3]),
     .scan_out     (partition_scan_out[3]),
     .wr_valid     (write_valid[3]),
     .wr_port      (write_port[3]),
@@ -413,7 +423,7 @@ module suir_mmu
     .rst_n                 (partition_rst_n),
     .scan_en               (scan_en),
     .test_mode             (test_mode),
-    .scan_in               (4'd0),
+    .scan_in               (partition_scan_in[BANKS]),
     .scan_out              (partition_scan_out[BANKS]),
     .core_ready            (core_ready),
     .deq0_valid            (deq0_valid),
