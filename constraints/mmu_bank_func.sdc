@@ -44,7 +44,12 @@ set_load 10 [all_outputs]
 # wire to the pin edge, about 100 ps at the slow corner, so 250 ps leaves
 # room for the macro rows between the pins and their flops. The minimum
 # delays of zero make each side hold its own hold margin at the crossing.
-set input_budget 750
+#
+# The inputs take 20 ps more of the crossing, 270 ps in the bank and 450 ps
+# at the top. Their flops need hold buffers at FF, which cost about twice
+# their delay at SS, and the top's wires to the bank pins left at least
+# 52.7 ps of setup slack at SS.
+set input_budget 730
 set output_budget 750
 set outside [at_mean_arrival clk]
 

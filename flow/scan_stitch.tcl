@@ -76,6 +76,14 @@ proc drive_scan_port {bterm net} {
   }
   set old_net [expr {$load eq $bterm ? $port_net : [$load getNet]}]
   $load connect $net
+
+  # Keep the port buffer through repair
+  # The chain's last flop often drives logic too, and repair otherwise
+  # merged the port buffer into its own buffering, which left scan_out[1]
+  # of the bank on logic with no buffer between.
+  if {$load ne $bterm} {
+    [$load getInst] setDoNotTouch 1
+  }
   if {[llength [$old_net getBTerms]] == 0 && [llength [$old_net getITerms]] == 1} {
     set driver [[lindex [$old_net getITerms] 0] getInst]
     if {[string match TIE* [[$driver getMaster] getName]]} {

@@ -43,6 +43,9 @@ export BANK_WEST_SHARE = 0.22
 export BANK_EAST_SHARE = 0.13
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
+# M5 strip along the west and east pin edges that the top routes in; the
+# first supply straps stand 1.32 um in
+export PIN_EDGE_CLEARANCE = 1.2
 
 # Taps and power grid
 export PDN_TCL = $(COMMON_DIR)/pdn.tcl
@@ -55,10 +58,9 @@ export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(COMMON_DIR)/place_repair.tcl
 
 # Routed repair
-# The bank keeps 4 ps of hold, because sign-off read two of its write inputs
-# 3.5 ps short of hold after a repair to zero, where the flow read +3.7 ps.
-export ROUTE_ECO_HOLD_MARGIN = 4
-
-# Global routing
-export FASTROUTE_TCL = $(LEVEL_DIR)/fastroute.tcl
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
+# Sign-off read two write inputs 4.0 ps short of hold where this stage, after
+# a repair to 4 ps, read +3.4 ps. A timing session of the fast corner alone
+# reads the same +3.4 ps on the flow's extraction, so the gap does not come
+# from the corners loaded together; sign-off extracts afresh and chose a
+# reference register 11.5 ps earlier. Hold keeps 12 ps here to cover it.
+export ROUTE_ECO_HOLD_MARGIN = 12

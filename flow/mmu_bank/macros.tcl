@@ -123,3 +123,16 @@ foreach inst [$block getInsts] {
   odb::dbBox_create $inst $left $halo $right $top
 }
 
+
+# Keep M5 clear along the pin edges
+# The top reaches the M4 pins of the west and east edges with vias from M5
+# right above them, as its channels are too narrow for every pin to be
+# entered on M4. The bank leaves the outermost M5 tracks to the top. The
+# abstract does not carry these obstructions, so that the top sees the
+# strip open.
+set pin_clearance [expr {int($::env(PIN_EDGE_CLEARANCE) * $dbu)}]
+set m5 [[[ord::get_db] getTech] findLayer M5]
+set die [$block getDieArea]
+odb::dbObstruction_create $block $m5 [$die xMin] [$die yMin] [expr {[$die xMin] + $pin_clearance}] [$die yMax]
+odb::dbObstruction_create $block $m5 [expr {[$die xMax] - $pin_clearance}] [$die yMin] [$die xMax] [$die yMax]
+puts [format "Bank macros: M5 kept clear %.2f um along the west and east pin edges" $::env(PIN_EDGE_CLEARANCE)]

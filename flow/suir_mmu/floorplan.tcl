@@ -142,7 +142,8 @@ if {$ratio < $least || $ratio > $most} {
 # Each partition routes on M1 to M5, and a view written from a placed database shows few of those
 # wires yet. The top blocks these layers over every partition, so that neither its signals nor the
 # straps of its own grid land there. On a side where a layer has pins the blockage stops short of
-# them, and on the other sides it reaches a little past the edge.
+# them, and on the other sides it reaches a little past the edge. The banks keep M5 clear above their
+# M4 pin edges, and there M5 stays open to the top, which enters most of those pins from above.
 proc pin_sides {master layer} {
     set reach [ord::microns_to_dbu 1.0]
     set sides {}
@@ -165,8 +166,12 @@ set overhang [dbu 0.3]
 foreach name {u_bank0 u_bank1 u_bank2 u_bank3 u_qm} {
     set outline [$partition($name) getBBox]
     set flip [expr {[$partition($name) getOrient] eq "MX" ? {south north north south} : {}}]
+    set master [$partition($name) getMaster]
     foreach layer {M1 M2 M3 M4 M5} {
-        set sides [string map $flip [pin_sides [$partition($name) getMaster] $layer]]
+        set sides [string map $flip [pin_sides $master $layer]]
+        if {$layer eq "M5" && [$master getName] in $::env(FLOORPLAN_OPEN_M5_EDGES)} {
+            set sides [lsort -unique [concat $sides [string map $flip [pin_sides $master M4]]]]
+        }
         foreach side {west south east north} {
             set inset($side) [expr {$side in $sides ? $pin_reach : -$overhang}]
         }
