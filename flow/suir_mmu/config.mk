@@ -15,15 +15,19 @@ export TOP_SDC = constraints/suir_mmu_func.sdc
 
 # Kit views
 # Setup is closed at SS, so synthesis and placement read the slow libraries. RVT comes first, so that
-# flops and clock buffers are RVT, and LVT is free for late paths.
+# flops and clock buffers are RVT, and LVT is free for late paths. The layout also reads SLVT, which
+# only the outN_ready tree takes (SLVT_CONES); every other cell keeps off it.
 export ASAP7_VT = RVT LVT
+export LAYOUT_VT = $(ASAP7_VT) SLVT
 export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
-export SC_LEFS = $(foreach vt,$(ASAP7_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef)
-kit_libs = $(foreach vt,$(ASAP7_VT),$(foreach group,AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+export SC_LEFS = $(foreach vt,$(LAYOUT_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef)
+kit_libs = $(foreach vt,$(2),$(foreach group,AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
     OA_$(vt)_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib, \
     $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)))
-export SLOW_LIBS = $(call kit_libs,SS)
-export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHLx* DLLx*
+export SYNTH_SLOW_LIBS = $(call kit_libs,SS,$(ASAP7_VT))
+export SLOW_LIBS = $(call kit_libs,SS,$(LAYOUT_VT))
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHLx* DLLx* *_ASAP7_75t_SL
+export SLVT_CONES = out0_ready out1_ready
 export TAP_CELL = TAPCELL_ASAP7_75t_R
 export PLACE_SITE = asap7sc7p5t
 export SET_RC_TCL = $(PLATFORM_DIR)/setRC.tcl
@@ -50,6 +54,8 @@ export FLOORPLAN_HALO_X = 1.08
 export FLOORPLAN_HALO_Y = 1.08
 export TAP_DISTANCE = 25
 export FLOORPLAN_READY_REGION = 20.0
+# Partitions whose M5 stays open above their M4 pin edges, 1.0 um deep
+export FLOORPLAN_OPEN_M5_EDGES = mmu_bank
 
 # Pins
 export PIN_LAYER_SIDES = M4
@@ -69,11 +75,13 @@ export PLACE_DENSITY = 0.30
 export PLACE_WIRE_LAYERS = M6 M7
 export PLACE_HEADROOM_CELLS = u_arbiter*
 export PLACE_HEADROOM_SITES = 4
+# Drivers are repaired to 80% of the slew and load limits
+export SLEW_MARGIN = 20
 
 # Clock trees
 # Hold is repaired at FF on the partitions' fast views, with a margin for
 # the difference between these views and flat timing.
-export FAST_LIBS = $(call kit_libs,FF)
+export FAST_LIBS = $(call kit_libs,FF,$(LAYOUT_VT))
 export PARTITION_FAST_LIBS ?= $(PARTITION_VIEWS)/mmu_bank_fast.lib $(PARTITION_VIEWS)/mmu_qm_fast.lib
 export CTS_ARGS = -max_skew 25 -max_slew 60 -apply_ndr half
 # Hold repair at 15 ps put 13,600 buffers on the top's 3,200 flops (write
@@ -82,7 +90,7 @@ export CTS_ARGS = -max_skew 25 -max_slew 60 -apply_ndr half
 export HOLD_MARGIN = 5
 
 # Routing and fill
-export FILL_CELLS = $(foreach vt,R L,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
+export FILL_CELLS = $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
     DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
 export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 
@@ -90,6 +98,6 @@ export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 # The fake memories have abstracts and no layout.
 export NETLIST_REMOVE_CELLS = TAPCELL_ASAP7_75t_R $(FILL_CELLS)
 export GDS_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
-export GDS_CELLS = $(foreach vt,R L,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+export GDS_CELLS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
     build/flow/mmu_bank/final.gds build/flow/mmu_qm/final.gds
 export GDS_ALLOW_EMPTY = fake.*

@@ -21,7 +21,33 @@ foreach partition {u_bank0 u_bank1 u_bank2 u_bank3 u_qm} {
     puts [format "cts: %s/clk at %.1f ps" $partition [get_property $pin arrival_max_rise]]
 }
 
-# Repair setup and hold
+# Put the outN_ready trees on SLVT
+# outN_ready has no register of its own and reaches 512 enable multiplexers of its output register,
+# so every gate of its cone up to the registers takes its SLVT twin of the same footprint. No other
+# cell may take SLVT.
+set db [ord::get_db]
+
+set swapped 0
+foreach port $::env(SLVT_CONES) {
+    foreach cell [get_fanout -from [get_ports $port] -flat -only_cells] {
+        set inst [sta::sta_to_db_inst $cell]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        set name [[$inst getMaster] getName]
+        if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} $name] || ![regexp {^(.*_ASAP7_75t_)(R|L)$} $name -> stem]} {
+            continue
+        }
+        set twin [$db findMaster ${stem}SL]
+        if {$twin ne "NULL" && [$inst swapMaster $twin]} {
+            incr swapped
+        }
+    }
+}
+puts "cts: $swapped cells of the $::env(SLVT_CONES) cones on SLVT"
+
+# Repair slew, load, setup and hold
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
 repair_timing -setup -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement

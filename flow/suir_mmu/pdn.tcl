@@ -9,14 +9,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Top grid
 # Rails on M1 and M2 feed the top's own rows through M5 straps, which stop at the partitions. M6 crosses
 # everything and lands on the partitions' M5 straps. M7 to M9 form the mesh that the bumps feed.
+# The west strip holds the write-data flops and the drivers of the write buses, half of the top's
+# power (20.0 of 41.5 mW) on a twentieth of its area, and dropped 4.6% with M5 at 10.8 um, M7 at 21.6
+# and M8 and M9 at 43.2. M7 runs along the strip's length, and by estimate the drop built up along it between
+# the M8 straps and along M6 to the bank edges. So M5 and M7 stand twice as dense, M8 four times and
+# the M9 pins twice. M8 and M9 carry no signals.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.16
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.16
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.16
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.16 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 43.2 -offset 10.8
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 43.2 -offset 10.8
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.16 -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 10.8
 
 # Vias
 # The default V6 arrays stand closer than the kit's via spacing allows, and so do V8 arrays, so both
