@@ -27,12 +27,12 @@ mmu_qm_SCAN_CLOCKS = 0=clk 1=clk 2=clk 3=clk
 suir_mmu_SCAN_CLOCKS = 0=clk 1=clk 2=clk 3=clk 4=ring_clk
 
 # Cell models
-# The kit's combinational models serve RVT, and a copy with the LVT names serves LVT. Flops and the
+# The kit's combinational models serve RVT, and copies with the LVT and SLVT names serve those. Flops and the
 # clock gate have models of the project's own, because the kit's sequential UDPs race in zero delay.
 GATE_CELL_DIR = $(GATE_DIR)/cells
 GATE_KIT_MODELS = $(addprefix $(GATE_KIT)/verilog/stdcell/asap7sc7p5t_,AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v \
 	OA_RVT_TT_201020.v SIMPLE_RVT_TT_201020.v)
-GATE_MODELS = $(GATE_KIT)/verilog/stdcell/empty.v $(GATE_CELL_DIR)/kit_R.v $(GATE_CELL_DIR)/kit_L.v \
+GATE_MODELS = $(GATE_KIT)/verilog/stdcell/empty.v $(GATE_CELL_DIR)/kit_R.v $(GATE_CELL_DIR)/kit_L.v $(GATE_CELL_DIR)/kit_SL.v \
 	tests/gate/kit_sequential.v $(BENCH_CELLS)
 GATE_LEFS = $(GATE_KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(GATE_KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	$(GATE_KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
@@ -45,7 +45,10 @@ $(GATE_CELL_DIR)/kit_R.v: $(GATE_KIT_MODELS)
 $(GATE_CELL_DIR)/kit_L.v: $(GATE_CELL_DIR)/kit_R.v
 	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
 
-GATE_CELL_FILES = $(GATE_CELL_DIR)/kit_R.v $(GATE_CELL_DIR)/kit_L.v $(BENCH_CELLS)
+$(GATE_CELL_DIR)/kit_SL.v: $(GATE_CELL_DIR)/kit_R.v
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $< > $@
+
+GATE_CELL_FILES = $(GATE_CELL_DIR)/kit_R.v $(GATE_CELL_DIR)/kit_L.v $(GATE_CELL_DIR)/kit_SL.v $(BENCH_CELLS)
 
 # Stop with a FAIL line when a netlist is missing
 define gate_need
