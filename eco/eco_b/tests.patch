@@ -70,7 +70,7 @@
    } ready_mode_e;
  
    typedef struct packed {
-@@ -316,6 +314,17 @@
+@@ -316,6 +314,18 @@
    int conflict_losses = 0;
    int conflict_followups = 0;
    int conflict_triples = 0;
@@ -81,6 +81,7 @@
 +  int conflicts_since_reset = 0;
 +  int last_conflict_cycle = -1000;
 +  int replay_refusals = 0;
++  bit two_bank_pair [int];
 +
 +  // Granted cells of each port due at the output in recent cycles, and the start of a held cell
 +  bit due_at [2][64];
@@ -88,7 +89,7 @@
    int latency_min = 1000000;
    int latency_max = -1;
    int cells_transferred = 0;
-@@ -453,6 +462,13 @@
+@@ -453,6 +463,13 @@
        last_queue_activity[queue] = -1000;
        nonempty_zero_run[queue] = 0;
      end
@@ -102,7 +103,7 @@
      refused_bad_expected = 0;
      overflow_expected = 0;
      overflow_exact = 1'b1;
-@@ -523,9 +539,60 @@
+@@ -523,9 +540,60 @@
      return 1'b0;
    endfunction
  
@@ -163,7 +164,7 @@
      bit conflict;
      bit would_grant;
      outcome_e outcome;
-@@ -547,6 +614,7 @@
+@@ -547,6 +615,7 @@
      end
  
      for (int port = 0; port < 2; port++) begin
@@ -171,7 +172,7 @@
        if (!has_request[port]) begin
          if (judged && grant_now[port])
            fail($sformatf("deq%0d_grant high with no request three cycles before", port));
-@@ -557,7 +625,10 @@
+@@ -557,7 +626,10 @@
          model.request_resolved(queue, 1'b0);
          continue;
        end
@@ -183,7 +184,7 @@
        outcome = model.expected_outcome(port, queue, request[port].cycle,
                                         request[port].core_ready && core_phase == CORE_READY,
                                         strict_grants, conflict, replay_possible(port), SETTLE, reason);
-@@ -575,6 +646,7 @@
+@@ -575,6 +647,7 @@
          would_grant = free_outcome == OUTCOME_GRANT;
          if (would_grant) begin
            conflict_losses++;
@@ -191,7 +192,7 @@
            if (requests[port].size() > 0 && requests[port][0].cycle == request[port].cycle + 1 &&
                requests[port][0].queue == queue) begin
              conflict_followups++;
-@@ -587,6 +659,7 @@
+@@ -587,6 +660,7 @@
  
        model.request_resolved(queue, grant_now[port]);
        if (grant_now[port]) begin
@@ -199,16 +200,19 @@
          granted_cells[port].push_back('{request_cycle: request[port].cycle, queue: queue, presented: 1'b0});
          grants[port]++;
          if (request[port].cycle >= window_start && request[port].cycle < window_end)
-@@ -597,6 +670,8 @@
+@@ -597,6 +671,11 @@
            note($sformatf("deq%0d request for queue %0d in cycle %0d refused", port, queue, request[port].cycle));
        end
      end
-+    if (judged && has_request[0] && has_request[1])
++    if (judged && has_request[0] && has_request[1]) begin
++      if (two_bank_pair.exists(request[0].cycle) && grant_now != 2'b11)
++        fail($sformatf("requests of cycle %0d for cells of two banks were not both granted", request[0].cycle));
 +      follow_conflicts(request, grant_now, alone);
++    end
    endtask
  
    // Output ready
-@@ -604,6 +679,7 @@
+@@ -604,6 +683,7 @@
      for (int port = 0; port < 2; port++) begin
        case (ready_mode[port])
          READY_RANDOM: out_ready[port] = !chance(ready_low_percent);
@@ -216,7 +220,7 @@
          READY_BURSTS: begin
            if (ready_burst_left[port] > 0) begin
              ready_burst_left[port]--;
-@@ -684,6 +760,11 @@
+@@ -684,6 +764,11 @@
            fail($sformatf("out%0d: no cell %0d cycles after the granted request of cycle %0d for queue %0d",
                           port, cycle - entry.request_cycle, entry.request_cycle, entry.queue));
        end
@@ -228,7 +232,7 @@
        previous_valid[port] = valid_now[port];
        previous_ready[port] = out_ready[port];
        previous_data[port] = data_now[port];
-@@ -1550,6 +1631,8 @@
+@@ -1550,6 +1635,8 @@
        return;
      note($sformatf("%0d cells transferred, %0d and %0d grants, %0d and %0d refusals, %0d core and %0d ring resets",
                     cells_transferred, grants[0], grants[1], refusals[0], refusals[1], core_resets, ring_resets));
@@ -237,7 +241,7 @@
      finished = 1'b1;
      $display("BENCH PASS");
      $finish;
-@@ -1659,7 +1742,8 @@
+@@ -1659,7 +1746,8 @@
        int queue_b = random_port_queue(1);
        int grants_before = grants[0];
        int refusals_before = refusals[0];
@@ -247,7 +251,7 @@
        write_packet(0, queue_a, 64);
        write_packet(0, queue_b, 64);
        wait_settled(2000);
-@@ -1669,9 +1753,14 @@
+@@ -1669,9 +1757,14 @@
        focus(1, queue_b, 2);
        wait_reads_done(2000);
        wait_focus_done(2000);
@@ -265,7 +269,7 @@
      end
      wait_quiet(2000);
  
-@@ -1759,6 +1848,108 @@
+@@ -1759,6 +1852,109 @@
      end
    endtask
  
@@ -314,6 +318,7 @@
 +      request_pair(-1, -1);
 +      request_pair(queue0, queue1);
 +      request_pair(queue0, -1);
++      two_bank_pair[cycle + 1] = 1'b1;
 +      request_pair(filler0, queue1);
 +      request_pair(queue0, queue1);
 +      request_pair(-1, queue1);
@@ -374,7 +379,7 @@
    // Conflicts, back-to-back requests and the window depth
    task automatic run_conflict();
      int queue_b;
-@@ -1773,6 +1964,16 @@
+@@ -1773,6 +1969,16 @@
      int eop_a;
      int eop_b;
  
@@ -391,7 +396,7 @@
      sop_noise = 1'b1;
      queue_noise = 1'b1;
  
-@@ -2511,11 +2712,44 @@
+@@ -2511,11 +2717,44 @@
        fail("pushout dropped nothing on a credit stall with threshold 0");
    endtask
  
