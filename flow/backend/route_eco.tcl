@@ -29,8 +29,40 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-if {$::env(ROUTE_ECO) && ([sta::worst_slack -max] < $::env(ROUTE_ECO_SETUP_MARGIN) || [sta::worst_slack -min] < $::env(ROUTE_ECO_HOLD_MARGIN))} {
+# Find output ports that share their net with logic
+# Repair can merge a port buffer into its own buffering. The bank's scan_out[1]
+# then sat on the net of its chain's last flop, which also feeds logic.
+set block [ord::get_db_block]
+set shared_ports {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] eq "OUTPUT" && $net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] > 1} {
+    lappend shared_ports $bterm
+  }
+}
+puts "route_eco: [llength $shared_ports] output ports share their net with logic"
+
+if {$::env(ROUTE_ECO) && ([llength $shared_ports] || [sta::worst_slack -max] < $::env(ROUTE_ECO_SETUP_MARGIN) || [sta::worst_slack -min] < $::env(ROUTE_ECO_HOLD_MARGIN))} {
   global_route -start_incremental
+
+  # Give each such port a buffer of its own beside its pin
+  foreach bterm $shared_ports {
+    set net [$bterm getNet]
+    set name [string map {[ _ ] {}} [$bterm getName]]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] ${name}_port_buffer]
+    set output [odb::dbNet_create $block ${name}_port]
+    $bterm connect $output
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    $buffer setLocation [$pin xMin] [$pin yMin]
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_connect
   repair_timing -setup -setup_margin $::env(ROUTE_ECO_SETUP_MARGIN) -match_cell_footprint
   repair_timing -hold -hold_margin $::env(ROUTE_ECO_HOLD_MARGIN) -match_cell_footprint
 
