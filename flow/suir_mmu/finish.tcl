@@ -1,12 +1,18 @@
 # Suir-MMU top final views and GDS
 
-set ::env(STAGE_IN) 5_route
+set ::env(STAGE_IN) 5_3_eco_hold
 source [file join [file dirname [info script]] read_design.tcl]
 
+# Write the layout, netlist and GDS
+# These come ahead of extraction, which drops the router's metal patches.
+write_db $::env(TOP_OUT)/6_final.odb
+write_def $::env(TOP_OUT)/final.def
+write_verilog -remove_cells $::env(NETLIST_REMOVE_CELLS) $::env(TOP_OUT)/final.v
+write_gds -tech $::env(GDS_TECH) -cells $::env(GDS_CELLS) -allow_empty $::env(GDS_ALLOW_EMPTY) $::env(TOP_OUT)/final.gds
+
 # Extract and time the routed top
-# The top's detailed route still leaves shorts at the partitions' edges, which
-# stand as open items. Extraction keeps its result despite them, so that the
-# views, the GDS and sign-off's timing are written all the same.
+# Extraction keeps its result despite a short, so that the views are written
+# even from a route that left one; the routing check then fails on it.
 extract_parasitics -ext_model_file $::env(RCX_RULES) -allow_connection_faults
 write_spef $::env(TOP_OUT)/final.spef
 report_worst_slack -max -digits 1
@@ -15,9 +21,3 @@ report_tns -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $::env(TOP_OUT)/final_paths.txt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $::env(TOP_OUT)/final_paths.txt
-
-# Write the layout, netlist and GDS
-write_db $::env(TOP_OUT)/6_final.odb
-write_def $::env(TOP_OUT)/final.def
-write_verilog -remove_cells $::env(NETLIST_REMOVE_CELLS) $::env(TOP_OUT)/final.v
-write_gds -tech $::env(GDS_TECH) -cells $::env(GDS_CELLS) -allow_empty $::env(GDS_ALLOW_EMPTY) $::env(TOP_OUT)/final.gds

@@ -1,15 +1,20 @@
-# Read a saved top stage at both corners
+# Read a saved top stage at both corners, or at the one that SESSION_CORNER names
 
-define_corners slow fast
+set corners [expr {[info exists ::env(SESSION_CORNER)] ? $::env(SESSION_CORNER) : {slow fast}}]
+define_corners {*}$corners
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEFS) $::env(PARTITION_LEFS)] {
     read_lef $lef
 }
-foreach lib [concat $::env(SLOW_LIBS) $::env(PARTITION_SLOW_LIBS)] {
-    read_liberty -corner slow $lib
+if {"slow" in $corners} {
+    foreach lib [concat $::env(SLOW_LIBS) $::env(PARTITION_SLOW_LIBS)] {
+        read_liberty -corner slow $lib
+    }
 }
-foreach lib [concat $::env(FAST_LIBS) $::env(PARTITION_FAST_LIBS)] {
-    read_liberty -corner fast $lib
+if {"fast" in $corners} {
+    foreach lib [concat $::env(FAST_LIBS) $::env(PARTITION_FAST_LIBS)] {
+        read_liberty -corner fast $lib
+    }
 }
 read_db $::env(TOP_OUT)/$::env(STAGE_IN).odb
 
