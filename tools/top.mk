@@ -19,7 +19,7 @@ TOP_SETTINGS = $(foreach name,DESIGN_NAME TOP_OUT TOP_THREADS TOP_SDC TECH_LEF S
   PIN_LAYER_SIDES \
   PIN_LAYER_NORTH MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER PLACE_DENSITY \
   PLACE_WIRE_LAYERS PLACE_HEADROOM_CELLS PLACE_HEADROOM_SITES SLEW_MARGIN,$(name)=$($(name)))
-TOP_BACKEND_SETTINGS = $(foreach name,FAST_LIBS PARTITION_FAST_LIBS CTS_ARGS HOLD_MARGIN FILL_CELLS RCX_RULES \
+TOP_BACKEND_SETTINGS = $(foreach name,FAST_LIBS PARTITION_FAST_LIBS CTS_ARGS HOLD_MARGIN ECO_SETUP_MARGIN FILL_CELLS RCX_RULES \
   NETLIST_REMOVE_CELLS GDS_TECH GDS_CELLS GDS_ALLOW_EMPTY,$(name)=$($(name)))
 
 # laypnr runs each layout stage from the project's root, on a pinned number of threads
@@ -97,9 +97,24 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/route.stamp
 	  || { grep -E 'ERROR|Error' $(@D)/5_route.log | tail -5; exit 1; }
 	@grep -h '^route:\|GRT-0096\|Number of violations' $(@D)/5_route.log | tail -6
 
+# Routed repair, setup in a session of the slow corner and then hold in one of the fast corner
+$(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/5_route.odb FORCE
+	$(call write_stamp,$@,$(TOP_BUILD)/5_route.odb $(TOP_CONFIG) $(TOP_SCRIPTS)/route_eco.tcl $(TOP_SCRIPTS)/read_design.tcl \
+	  $(call top_path,$(TOP_SDC) $(PARTITION_LEFS) $(PARTITION_SLOW_LIBS) $(PARTITION_FAST_LIBS)),$(TOP_SETTINGS) $(TOP_BACKEND_SETTINGS))
+
+$(TOP_BUILD)/5_3_eco_hold.odb: $(TOP_BUILD)/eco.stamp
+	@echo "top: routed repair"
+	export SESSION_CORNER=slow ECO_STAGE_IN=5_route ECO_STAGE_OUT=5_2_eco_setup; \
+	  $(TOP_LAYOUT) -log $(@D)/5_2_eco_setup.log $(TOP_SCRIPTS)/route_eco.tcl > /dev/null \
+	  || { grep -E 'ERROR|Error' $(@D)/5_2_eco_setup.log | tail -5; exit 1; }
+	export SESSION_CORNER=fast ECO_STAGE_IN=5_2_eco_setup ECO_STAGE_OUT=5_3_eco_hold; \
+	  $(TOP_LAYOUT) -log $(@D)/5_3_eco_hold.log $(TOP_SCRIPTS)/route_eco.tcl > /dev/null \
+	  || { grep -E 'ERROR|Error' $(@D)/5_3_eco_hold.log | tail -5; exit 1; }
+	@grep -h '^route_eco:\|Number of violations' $(@D)/5_2_eco_setup.log $(@D)/5_3_eco_hold.log | grep -v '= [1-9][0-9]\{2,\}' | tail -8
+
 # Extraction, final views and GDS
-$(TOP_BUILD)/finish.stamp: $(TOP_BUILD)/5_route.odb FORCE
-	$(call write_stamp,$@,$(TOP_BUILD)/5_route.odb $(TOP_CONFIG) $(TOP_SCRIPTS)/finish.tcl $(TOP_SCRIPTS)/read_design.tcl \
+$(TOP_BUILD)/finish.stamp: $(TOP_BUILD)/5_3_eco_hold.odb FORCE
+	$(call write_stamp,$@,$(TOP_BUILD)/5_3_eco_hold.odb $(TOP_CONFIG) $(TOP_SCRIPTS)/finish.tcl $(TOP_SCRIPTS)/read_design.tcl \
 	  $(call top_path,$(TOP_SDC) $(PARTITION_LEFS) $(PARTITION_SLOW_LIBS) $(PARTITION_FAST_LIBS) $(filter build/%,$(GDS_CELLS))),$(TOP_SETTINGS) $(TOP_BACKEND_SETTINGS))
 
 $(TOP_BUILD)/final.def: $(TOP_BUILD)/finish.stamp
