@@ -24,8 +24,8 @@ VIEW_eco_mmu_bank_FINAL ?= $(VIEW_base_mmu_bank_FINAL)
 VIEW_eco_mmu_bank_ABSTRACT ?= $(VIEW_base_mmu_bank_ABSTRACT)
 VIEW_eco_mmu_qm_FINAL ?= $(ECO_FLOW)/eco_a/final.def
 VIEW_eco_mmu_qm_DATABASE ?= $(ECO_FLOW)/eco_a/6_final.odb
-VIEW_eco_suir_mmu_FINAL ?= $(ECO_FLOW)/eco_b/final.def
-VIEW_eco_suir_mmu_DATABASE ?= $(ECO_FLOW)/eco_b/6_final.odb
+VIEW_eco_suir_mmu_FINAL ?= $(ECO_FLOW)/eco/final.def
+VIEW_eco_suir_mmu_DATABASE ?= $(ECO_FLOW)/eco/6_final.odb
 
 # View writers
 # A partition without views of its flow gets them from the flow's own
