@@ -1,0 +1,108 @@
+include = "signoff/suir_mmu.limits.toml"
+design = "build/eco/eco/designs/suir_mmu.json"
+
+# Revision eco of the top: the base RTL and testbench with the patches of
+# eco/eco_a and eco/eco_b applied by 'make eco-sources'
+
+[[goal]]
+figure = "cells_added"
+max = 150
+
+[[goal]]
+figure = "cells_moved_or_resized"
+value = "cells_moved + cells_resized"
+max = 400
+
+# Clock and reset pins get the same driver as the data pins, and the scan
+# ports are constrained in both modes.
+[[timing.port]]
+name = ["clk", "ring_clk", "rst_n", "ring_rst_n"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[mode]]
+name = "func"
+sdc = ["constraints/suir_mmu_func.sdc"]
+vars = { PARTITION_CORNERS = "1" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/suir_mmu_shift.sdc"]
+vars = { PARTITION_CORNERS = "1" }
+
+# Clock-domain crossings between clk and ring_clk, and the asynchronous resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.u_core_sync.stage"]
+reason = "the core reset pin is asynchronous; both of its edges pass a two-flop synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_reset.u_ring_sync.stage"]
+reason = "the ring reset pin is asynchronous; both of its edges pass a two-flop synchronizer on ring_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_arbiter.core_ready", "u_ring_registers.config_toggle", "u_ring_registers.snapshot_request", "u_snapshot_crossing.acknowledge"]
+reason = "single-bit level and toggle signals between the core and the ring, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_registers.pushout_threshold", "u_ring_registers.inject", "u_ring_registers.class_factor"]
+to = ["u_config_crossing.pushout_threshold", "u_config_crossing.inject", "u_config_crossing.class_factor"]
+reason = "configuration words held in the ring registers are loaded into the core only when the synchronized update toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_snapshot_crossing.held_class_factor", "u_snapshot_crossing.held_free", "u_snapshot_crossing.held_reserved", "u_snapshot_crossing.held_threshold", "u_snapshot_crossing.held_counts"]
+to = ["u_ring_node2.out_data", "u_ring_node3.out_data"]
+reason = "the core's snapshot is held until the ring has taken it, and the ring reads it only after the synchronized acknowledge"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["macros/fakeregfile_32x46.v"]
+
+# The bank is the same in both revisions, so its views are the base revision's
+[[macro]]
+name = "mmu_bank"
+lef = "build/flow/views/mmu_bank.lef"
+gds = "build/flow/mmu_bank/final.gds"
+lib = { slow = "build/flow/views/mmu_bank_slow.lib", typical = "build/flow/views/mmu_bank_typical.lib", fast = "build/flow/views/mmu_bank_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and stitched after global placement"
+
+# Layout of the ECO revision: the views of the eco_a queue manager
+# ([[macro]] mmu_qm), the resynthesized netlist, the routed database after the
+# ECO script, and [frozen] against the base revision's final layout, added
+# with the physical ECO
