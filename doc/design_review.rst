@@ -5,7 +5,9 @@ Suir-MMU design review
 The plan of Suir-MMU was reviewed by working concrete cases through it step by
 step and recomputing its budgets. DR-1 to DR-10 were found before any design
 work. DR-11 to DR-15 were found in a second review of the corrected plan, and
-some of their fixes replace earlier ones. Each row gives the failing case, the
+some of their fixes replace earlier ones. DR-16 to DR-19 are the hazards of the
+two ECOs (Suir-MMU specification, ECO revisions), and apply to the ECO
+revision. Each row gives the failing case, the
 fix that the design now carries and the test or run that covers it. The tests
 are runs of the top-level testbench (Suir-MMU specification, Verification), and
 the pipeline model is the cycle-by-cycle Murphi model of the queue protocol.
@@ -186,3 +188,60 @@ the pipeline model is the cycle-by-cycle Murphi model of the queue protocol.
        minimum length in mid-traffic. ``+test=reset_crossing``, core reset in
        each cycle of a configuration write and a snapshot. Every run from
        random register contents. Four-state run of ``+test=directed``.
+   * - DR-16
+     - minor
+     - ECO A. A packet opens in the cycle in which a reservation is made or
+       released. In the base revision the reserved count enters admission one
+       cycle after the head window shows the packet, falls as the walker frees
+       cells, and each freed cell enters the free count only once its bank
+       reports it, so a decision can count a cell as free or not depending on
+       the cycle.
+     - Admission in the ECO revision reads the banks' free-cell reports alone,
+       from the same register stage as before, so a reservation changes no
+       decision and a freed cell counts once it is reported.
+     - QM unit testbench: packets opened in 150 consecutive cycles across a
+       release and a new reservation, at one free cell below the queue's limit,
+       all refused, and the four free counts around the limit at every factor
+       with 7, 4 and 1 cells reserved. Passes on ``eco_a`` and ``eco``, and
+       fails on the base RTL (run record ECO revisions: function).
+   * - DR-17
+     - minor
+     - ECO A. The sampler reads stale copies, and a lossless queue can hold the
+       most unreserved cells in the cycle in which the walker releases and the
+       next round starts. A filter applied to the winner alone would waste
+       every round that a lossless queue wins, and one applied to the table
+       check would depend on the copy's age.
+     - The sampler drops a lossless candidate before it picks the largest. A
+       queue's class follows from its number, so no copy age or round timing
+       can let a lossless queue win.
+     - ``+test=pushout``: lossless queues with the most cells, every other
+       packet dropped and no lossless packet. QM unit testbench: victims with
+       the lossless queues holding the most cells. Both fail on the base RTL
+       and on a mutant that makes only class 5 lossless.
+   * - DR-18
+     - minor
+     - ECO B. A conflict in the first cycle after a core reset. The turn flop
+       holds the value from before the reset, or a random one after power-up,
+       unless the reset clears it.
+     - ``conflict_winner`` takes the core reset with the rest of the arbiter,
+       so port 0 wins the first conflict. No request is granted during the
+       reset and the 128-cycle initialization, so no conflict can come in the
+       first cycle after the reset.
+     - ``+test=reset_core``: a conflict lost by port 1, a core reset while port
+       0 requests, and the first conflict after it, won by port 0. Top unit
+       testbench, the same after a core reset. Both fail on a mutant without
+       the flop's reset.
+   * - DR-19
+     - minor
+     - ECO B. An output stall or a replay during conflicts. A port whose cells
+       wait for a replay has its requests refused, and a turn kept on lookups
+       rather than on requests that would be granted would hand the turn over
+       in cycles without a real conflict.
+     - The turn changes only when both ports' requests would be granted.
+       A replaying port takes part in no conflict, and a stall without a
+       replay refuses nothing, so those conflicts take turns as usual.
+     - ``+test=conflict``: conflicts while ``outN_ready`` is low with no cell
+       due, then five same-bank pairs while each port in turn replays, and the
+       turn from before afterwards. Top unit testbench, the same with an
+       invalid candidate and with ``core_ready`` low. Both fail on a mutant
+       that keeps the turn on lookups.

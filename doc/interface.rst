@@ -10,6 +10,12 @@ ports but the ring and scan pins are timed by ``clk``, and N is the port number
 (0 or 1). The cycle numbers below count from cycle 0 of the write path or of the
 dequeue path in the Suir-MMU specification.
 
+The ports, registers and timing are the same in both revisions of the block
+(Suir-MMU specification, ECO revisions). Three rules differ, and each is given
+below for the base revision and for the ECO revision: the free cells that
+admission counts, the queues that pushout may drop from, and the port that wins
+a same-bank conflict.
+
 Top-level ports
 ===============
 
@@ -168,7 +174,9 @@ Queue numbers
 
 The block has 48 queues (``NUM_QUEUES``), six classes for each of eight
 egress ports. Queue q belongs to egress port q / 6 and has class q mod 6, and
-classes 4 and 5 are the lossless classes. Read port 0 serves queues 0 to 23 and
+classes 4 and 5 are the lossless classes. In the ECO revision pushout never
+drops a packet of a lossless class, and in the base revision it treats them like
+the others. Read port 0 serves queues 0 to 23 and
 read port 1 serves queues 24 to 47. A code of 48 or more is out of range. A
 write port may write to any queue in range.
 
@@ -198,10 +206,12 @@ that cell. The packet is kept when the queue's count is below the free cells
 shifted left by k (for k of 0 or more) or right by -k (for k below 0), where k
 is the class factor of the queue's class. The shift is an integer shift. The
 count is the number of cells of the queue's appended packets that have not
-been dequeued, and the free cells are FREE_CELLS plus RESERVED_CELLS, because
-reserved cells count as free in this revision. For example, with k = -4 and
-1,928 free cells the limit is 1,928 >> 4 = 120, and a packet for a queue that
-holds 120 cells is refused.
+been dequeued. The free cells are FREE_CELLS plus RESERVED_CELLS in the base
+revision, where cells reserved for eviction count as free, and FREE_CELLS alone
+in the ECO revision. For example, with k = -4, FREE_CELLS at 1,915 and
+RESERVED_CELLS at 7, the limit is 1,922 >> 4 = 120 in the base revision and
+1,915 >> 4 = 119 in the ECO revision. A packet for a queue that holds 119 cells
+is then kept by the base revision and refused by the ECO revision.
 
 A packet refused by admission is counted in DROPPED_ADMISSION, and a packet
 whose queue is out of range is dropped and counted in DROPPED_BAD_QUEUE. The
@@ -226,8 +236,8 @@ outcome is free. A request is refused (``deqN_grant`` = 0) when:
 
 - the queue holds no cell of an appended packet that is not yet granted
 - the queue's head packet is reserved for eviction
-- the request loses a same-bank conflict to the other port (port 0 wins in this
-  revision)
+- the request loses a same-bank conflict to the other port (see Requests that
+  meet for the port that wins)
 - the port has cells to replay
 - the queue belongs to the other port or is out of range (counted in
   REFUSED_BAD_QUEUE)
@@ -420,6 +430,11 @@ resource.
    * - A packet ends on a queue in the cycle of a lookup of that queue
      - The order is free. The lookup sees the queue with or without the new
        packet, and either result is correct.
+   * - A packet opens in the cycle in which a reservation is made or released
+     - Base revision: the reserved cells count as free from one cycle after the
+       head window shows them until the drop walker frees them, and a freed
+       cell counts again once its bank reports it. ECO revision: the
+       reservation plays no part in the decision.
    * - A dequeue and a reservation on one queue
      - A queue that has a lookup in this cycle or had one in the last three
        cycles is not reserved in this cycle. One packet at a time is reserved.
@@ -433,7 +448,13 @@ resource.
      - The write is discarded, and the child cell goes straight into the head
        window.
    * - Both ports request cells in one bank
-     - Port 0 is granted and port 1 is refused in this revision.
+     - Base revision: port 0 is granted and port 1 is refused. ECO revision:
+       the port that lost the last such conflict is granted and the other is
+       refused, and port 0 is granted in the first conflict after a core reset.
+       A conflict is a pair of requests that would both be granted otherwise.
+       A cycle without one leaves the turn as it was, also when a request is
+       refused for another cause, such as cells of its port waiting for a
+       replay.
    * - A read and a write on one bank half
      - The write goes to the other half. Both halves of a bank chosen for a
        write have a free cell, so no write waits or is dropped.

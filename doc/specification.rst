@@ -35,8 +35,9 @@ Queues
 The number of queues ``NUM_QUEUES`` is the design's sizing parameter, accepted
 from 48 to 96 in steps of 8. It is 48 in this design. With six classes per
 egress port (NUM_QUEUES / 8), queue q belongs to egress port q / 6 and has
-class q mod 6. Classes 4 and 5 are the lossless classes, which admission and
-pushout treat like the others in this revision. Read port 0 serves egress ports
+class q mod 6. Classes 4 and 5 are the lossless classes. Pushout never drops
+their packets in the ECO revision, and treats them like the others in the base
+revision (see ECO revisions). Read port 0 serves egress ports
 0 to 3 (queues 0 to 23) and read port 1 serves ports 4 to 7 (queues 24 to 47).
 A queue is therefore dequeued on one port only. A queue holds fewer than 2,048
 cells, and the QM keeps each position in a queue as a 12-bit wrapping counter.
@@ -448,7 +449,8 @@ Enqueue and admission
 The packet framing and the admission rule are given in the Suir-MMU interface
 specification, Write ports. The QM decides admission at the packet's first
 cell, taking the free cells as the registered sum of the banks' free-cell
-reports plus the reserved count. A refused packet and a packet whose queue is
+reports. The base revision adds the reserved count to that sum, and the ECO
+revision does not. A refused packet and a packet whose queue is
 out of range are written as usual, and the QM frees each of their cells as it
 arrives.
 
@@ -562,11 +564,13 @@ Refusals
 --------
 
 The causes of a refusal are listed in the Suir-MMU interface specification,
-Dequeue ports. Port 0 wins a same-bank conflict in this revision. Under uniform
-random traffic the two reads hit one bank in one cycle of four, which leaves
-1.75 reads per cycle, and all other causes together must stay well under 0.05
-reads per cycle to hold the required 1.7. The uniform random workload measured
-1.729 reads per cycle (``+test=workload``, see Verification).
+Dequeue ports. Port 0 wins every same-bank conflict in the base revision, and
+the two ports take turns in the ECO revision. Under uniform random traffic the
+two reads hit one bank in one cycle of four, which leaves 1.75 reads per cycle,
+and all other causes together must stay well under 0.05 reads per cycle to hold
+the required 1.7. The uniform random workload measured 1.729 reads per cycle in
+the base revision and 1.747 in the ECO revision (``+test=workload``, see
+Verification).
 
 Output hold and replay
 ----------------------
@@ -639,7 +643,8 @@ walker is idle and pushout runs, the sampler reads a random word of each of the
 four occupancy copies in every cycle and takes one of the word's two queues. A
 draw of an unused word (24 to 31 at 48 queues) gives no candidate. For each
 candidate it takes the unreserved occupancy (count less reserved count, 0 when
-that is negative) and picks the largest. It reserves the winner's head packet
+that is negative) and picks the largest. In the ECO revision a queue of a
+lossless class gives no candidate. It reserves the winner's head packet
 only when the head is the first cell of a packet, the queue has no lookup in
 the current cycle and had none in the last three cycles, and nothing else is
 reserved.
@@ -999,6 +1004,144 @@ east, and chains 0 to 3 leave at ``scan_out[3:0]``. The ring domain has chain 4
 to itself because it shifts on ``ring_clk``. In test mode the reset
 synchronizers are bypassed and ``scan_en`` enables the clock gates.
 
+ECO revisions
+=============
+
+The block has two revisions. The base revision is the one that the sections
+above describe, and it stays in use until the customer approves the lossless
+profile. The ECO revision adds two late changes, ECO A in the QM and ECO B in
+the top. The bank is the same in both revisions, and so are all ports and ring
+registers (ID reads 0x534D3001 in both).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 24 40 12
+
+   * - Rule
+     - Base revision
+     - ECO revision
+     - Change
+   * - Free cells for admission
+     - FREE_CELLS plus RESERVED_CELLS
+     - FREE_CELLS
+     - ECO A
+   * - Pushout victims
+     - every queue
+     - every queue but those of the lossless classes
+     - ECO A
+   * - Same-bank conflict
+     - port 0 wins
+     - the port that lost the last conflict wins, port 0 the first after a core
+       reset
+     - ECO B
+
+The RTL stays frozen, so that ``make`` rebuilds the base revision. Each change
+is a patch of the RTL and a patch of the testbenches and the reference model in
+``eco/``, and ``make eco-sources`` applies them to copies of the sources.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 36 24
+
+   * - Revision
+     - Levels
+     - Patches, in order
+     - Copy
+   * - ``eco_a``
+     - ``mmu_qm``
+     - ``eco/eco_a/rtl.patch``, ``eco/eco_a/tests.patch``
+     - ``build/eco/eco_a``
+   * - ``eco``
+     - ``suir_mmu`` with the ``eco_a`` QM
+     - those of ``eco_a``, then ``eco/eco_b/rtl.patch`` and
+       ``eco/eco_b/tests.patch``
+     - ``build/eco/eco``
+
+Admission (ECO A)
+-----------------
+
+A packet reserved for eviction keeps its cells until the drop walker has freed
+them, and the ECO revision no longer counts them as free. A packet is kept when
+its queue's count is below the cells in the free lists shifted by the class
+factor. The admission register keeps its place in the pipeline, so the decision
+uses the free cells of the same cycle as in the base revision. A reservation
+that is made or released therefore changes no decision, and a cell that the
+walker frees counts once its bank reports it.
+
+Victim selection (ECO A)
+------------------------
+
+The sampler discards a candidate of a lossless class (queue q with q mod
+``CLASSES`` of ``CLASSES`` - 2 or more) before it picks the largest, so a
+lossless queue is never reserved, even when it holds the most unreserved cells.
+The class follows from the queue number alone, and a stale occupancy copy
+cannot make a lossless queue a victim. When only lossless queues hold complete
+packets, pushout reserves nothing. The credits then stay held until the egress
+scheduler reads cells, and the class factors must keep the lossless queues
+from filling the buffer.
+
+Same-bank conflicts (ECO B)
+---------------------------
+
+A same-bank conflict is a cycle in which both ports have a request that would
+otherwise be granted and the two cells lie in one bank. The arbiter keeps one
+flop, ``conflict_winner``, which names the port that wins the next conflict. A
+conflict grants that port's request, refuses the other's and hands the turn to
+the loser. The core reset clears the flop, so port 0 wins the first conflict
+after the reset. No request is granted during the reset and the 128-cycle
+initialization, so that conflict comes well after the reset ends.
+
+Every other cycle leaves the flop as it is. That covers a cycle with one
+request or none, two requests on two banks, and a request that is refused for
+another cause: no cell ready, a reserved queue, a port with cells to replay, a
+queue of the other port, or the core not ready. A low ``outN_ready`` refuses
+nothing by itself, so requests made during a stall take turns as usual until
+cells of that port wait for a replay. Replay reads and drop link reads take the
+banks that the new grants leave, as in the base revision, and play no part in
+the turn.
+
+The uniform random workload measured 1.747 reads per cycle in the ECO
+revision, against 1.729 in the base revision, and 8 cycles of latency for every
+cell in both.
+
+RTL changes
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 50 18
+
+   * - Change
+     - Module
+     - Signals
+     - Flops
+   * - ECO A
+     - ``qm_admission``
+     - ``admission_free`` takes ``free_total`` alone, and the input
+       ``reserved_total`` is removed
+     - ``admission_free`` narrowed from 13 to 12 bits
+   * - ECO A
+     - ``mmu_qm``
+     - the reserved count no longer goes to ``qm_admission``
+     - none
+   * - ECO A
+     - ``qm_pushout_sampler``
+     - ``candidate_ok`` is low for a queue of a lossless class
+     - none
+   * - ECO B
+     - ``top_arbiter``
+     - ``conflict`` (new), ``grant[0]`` and ``grant[1]`` by the turn
+     - ``conflict_winner`` (new), synchronous reset to 0
+
+Each revision has a sign-off configuration of its own (``signoff/mmu_qm_eco_a.toml``
+and ``signoff/suir_mmu_eco.toml``), with the locked limits of its base and the
+goals of an ECO: at most 150 cells added and at most 400 moved or resized.
+
+Each module synthesized alone with the project's synthesis script changes by
+-51 cells (``qm_admission``), +33 cells (``qm_pushout_sampler``) and +5 cells
+with one flop (``top_arbiter``). These are estimates for the 150-cell limit of
+an ECO. The count on the routed database comes from the ECO script.
+
 Verification
 ============
 
@@ -1094,3 +1237,54 @@ RTL. The fixes are in the models. The one that matters for the design is
 that the QM corrects a link return at the pop, and that a junction write
 matches only its own parent's return. The RTL does this, and no RTL change
 followed (run record Protocol models).
+
+ECO revisions
+-------------
+
+``make eco-test`` lints each patched copy, runs the three unit testbenches on
+it, and runs the ten runs of the patched top-level testbench. The patched
+reference model takes the free cells for admission as FREE_CELLS alone, fails
+when a lossless queue loses a packet that admission is known to have kept, and
+follows the turn of same-bank conflicts. A refusal next to a grant of the other
+port that nothing else explains is a lost conflict, and the model fails when
+the port whose turn it was loses. A refusal that a replay may explain leaves
+the turn unknown until the next such conflict. The bench cannot see banks, so
+it writes one-cell packets from one write port into an empty buffer. The
+steering then takes the banks in turn, and every fourth cell lies in one bank.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Run or testbench
+     - Checks added for the ECO revisions
+   * - every run
+     - the turn of every same-bank conflict that the bench can judge
+   * - ``+test=conflict``
+     - both ports requesting cells of one bank in every cycle, conflicts apart
+       with idle cycles, one-port cycles and pairs on two banks between them,
+       conflicts while ``outN_ready`` is low and no cell of that port is due,
+       and a replay of each port during same-bank requests, after which the
+       turn is the one from before
+   * - ``+test=reset_core``
+     - a conflict lost by port 1, a core reset while port 0 requests, and the
+       first conflict after the reset, which port 0 must win
+   * - ``+test=pushout``
+     - lossless queues with 40 cells and the others with one 6-cell packet at a
+       pushout threshold of 2,040: every other packet is dropped, no lossless
+       packet is, and DROPPED_PUSHOUT counts exactly the others
+   * - QM unit testbench
+     - admission at the four free counts around the limit of each factor (-4
+       to 3) with 7, 4 and 1 cells reserved, packets opened in 150 consecutive
+       cycles across a release and a new reservation, and victims while the
+       lossless queues hold the most cells
+   * - top unit testbench
+     - turns in a row and across idle, one-port, two-bank, invalid-candidate,
+       not-ready and replay cycles, and the first conflict after a core reset
+
+The top-level testbench does not decide admission while a reservation is held,
+because the pins can hold a reservation only by granting the owner's port in
+every cycle, and each grant frees a cell, so the free count does not stay
+still. The QM's unit testbench covers that case. ``make eco-test
+ECO_REVISIONS="eco_a_tests eco_tests"`` runs the patched tests on the base RTL,
+where each new check fails (run record ECO revisions: function).
