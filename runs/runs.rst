@@ -9,7 +9,9 @@ so hold is only indicative. Overflow (tracks over the adjusted capacity after th
 and DRC count (violations left after detailed routing) are given once routing
 has run. Slack of the final runs is the flow's final report at SS and FF on
 extracted wires, and the top's from a session of each corner. Area is the placed standard-cell area without taps and fill; the
-cell count includes buffers added by repair but not taps.
+cell count includes buffers added by repair but not taps. Rows of RTL tests
+and of the sign-off's function checks name what ran as their stage, and leave
+the layout columns empty.
 
 .. list-table::
    :header-rows: 1
@@ -157,6 +159,72 @@ cell count includes buffers added by repair but not taps.
      - 486
      - 44,600
      - 5,254 (top cells)
+   * - eco-size-1
+     - 46faa02
+     - ECO modules alone
+     - synthesis of the changed modules
+     -
+     -
+     -
+     -
+     -
+     - -51 (qm_admission), +33 (qm_pushout_sampler), +5 (top_arbiter)
+     -
+   * - eco-function-1
+     - 46faa02
+     - mmu_qm (eco_a), suir_mmu (eco)
+     - RTL tests (make eco-test), all pass
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - eco-base-1
+     - 46faa02
+     - suir_mmu (ECO tests, base RTL)
+     - RTL tests, every ECO check fails
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - eco-mutants-1
+     - 46faa02
+     - suir_mmu (six mutants of the ECO RTL)
+     - RTL tests, every mutant caught
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - signoff-eco_a-1
+     - 46faa02
+     - mmu_qm (eco_a)
+     - sign-off lock, design, bench, mutants: pass
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - signoff-eco-1
+     - 46faa02
+     - suir_mmu (eco)
+     - sign-off lock, design, bench, mutants: mutants fail, 25 of 30
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records of the runs that decided something:
 
@@ -169,3 +237,4 @@ Records of the runs that decided something:
 - ``records/bank-route.rst``: the bank's pair channels and outline (bank-route-1 to 5)
 - ``records/partition-route-repair.rst``: repair on the routed partitions
 - ``records/signoff-first-pass.rst``: the whole sign-off of every level
+- ``records/eco-function.rst``: tests of both ECO revisions, their failures on the base RTL and on mutants
