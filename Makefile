@@ -21,6 +21,7 @@ include tools/views.mk
 include model/model.mk
 include eco/eco.mk
 include tools/eco_sim.mk
+include tools/eco_flow.mk
 
 # Early sign-off of every level; the top is placed on views of the placed
 # partitions

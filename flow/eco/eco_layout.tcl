@@ -1,0 +1,417 @@
+# Functional ECO on a routed layout
+
+# Read the routed layout at both corners
+define_corners slow fast
+foreach lef $env(LEFS) {
+  read_lef $lef
+}
+foreach lib $env(SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $env(FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+read_db $env(START)
+set ::clock_tree_built 1
+read_sdc $env(SDC)
+set_propagated_clock [all_clocks]
+source $env(RC_SETTINGS)
+source $env(FASTROUTE_TCL)
+set_dont_use $env(DONT_USE)
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set fillers [split $env(FILL_CELLS)]
+
+# Open an incremental global route, which reroutes every net that the
+# edits below change
+global_route -start_incremental
+
+# Apply the netlist edits
+set new_cells {}
+set new_registers {}
+set patched_pins {}
+set removed 0
+set edits [open $env(EDITS)]
+while {[gets $edits line] >= 0} {
+  set words [split $line " "]
+  lassign $words action first second third
+  switch $action {
+    net {
+      odb::dbNet_create $block $first
+    }
+    cell {
+      lappend new_cells [odb::dbInst_create $block [$db findMaster $second] $first]
+    }
+    register {
+      set register [odb::dbInst_create $block [$db findMaster $second] $first]
+      lappend new_registers [list $register $third [lrange $words 4 end]]
+    }
+    connect {
+      set net [$block findNet $third]
+      if {$net eq "NULL"} {
+        error "no net $third"
+      }
+      [[$block findInst $first] findITerm $second] connect $net
+      lappend patched_pins "$first/$second"
+    }
+    disconnect {
+      [[$block findInst $first] findITerm $second] disconnect
+    }
+    port {
+      set bterm [$block findBTerm $first]
+      $bterm disconnect
+      $bterm connect [$block findNet $second]
+    }
+    remove {
+      set inst [$block findInst $first]
+      set nets {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+          lappend nets [$iterm getNet]
+        }
+      }
+      odb::dbInst_destroy $inst
+      foreach net $nets {
+        if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+          odb::dbNet_destroy $net
+        }
+      }
+      incr removed
+    }
+    default {
+      error "unknown edit: $line"
+    }
+  }
+}
+close $edits
+puts "eco: [llength $new_cells] cells and [llength $new_registers] registers added, $removed cells removed"
+
+# Walk a clock pin up through buffers to the port or gate that drives it
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  while {1} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return "port [$bterm getName]"
+      }
+    }
+    set driver NULL
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver $term
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set inputs {}
+    foreach term [$inst getITerms] {
+      if {[$term isInputSignal]} {
+        lappend inputs $term
+      }
+    }
+    if {[llength $inputs] != 1 || [[$inst getMaster] isSequential]} {
+      return "pin [$inst getName] [[$driver getMTerm] getName]"
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# The scan input that a flop's output feeds directly, if any
+proc scan_successor {flop} {
+  set net [[$flop findITerm QN] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Aim each new cell at the centre of the placed cells and aims that it
+# connects to
+proc aim {cells targets fixed} {
+  for {set pass 0} {$pass < 4} {incr pass} {
+    foreach inst $cells {
+      set name [$inst getName]
+      if {[dict exists $fixed $name]} {
+        dict set targets $name [dict get $fixed $name]
+        continue
+      }
+      set x 0
+      set y 0
+      set count 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        foreach other [$net getITerms] {
+          set neighbour [$other getInst]
+          if {$neighbour eq $inst} continue
+          if {[dict exists $targets [$neighbour getName]]} {
+            lassign [dict get $targets [$neighbour getName]] px py
+          } elseif {[$neighbour isPlaced]} {
+            lassign [center $neighbour] px py
+          } else {
+            continue
+          }
+          set x [expr {$x + $px}]
+          set y [expr {$y + $py}]
+          incr count
+        }
+      }
+      if {$count} {
+        dict set targets $name [list [expr {$x / $count}] [expr {$y / $count}]]
+      }
+    }
+  }
+  return $targets
+}
+
+set registers [lmap entry $new_registers {lindex $entry 0}]
+set targets [aim [concat $new_cells $registers] {} {}]
+
+# Hang each new register on the leaf net of the nearest flop with the same
+# clock root, and put it into that flop's scan chain behind it
+set fixed {}
+foreach entry $new_registers {
+  lassign $entry register clock_pin root
+  lassign [dict get $targets [$register getName]] x y
+  set best ""
+  set best_distance 0
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]] || $inst eq $register} continue
+    lassign [center $inst] fx fy
+    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+    if {$best ne "" && $distance >= $best_distance} continue
+    if {[clock_root [$inst findITerm CLK]] ne $root} continue
+    if {[scan_successor $inst] eq ""} continue
+    set best $inst
+    set best_distance $distance
+  }
+  if {$best eq ""} {
+    error "no flop on clock root $root for [$register getName]"
+  }
+  set successor [scan_successor $best]
+  [$register findITerm $clock_pin] connect [[$best findITerm CLK] getNet]
+  [$register findITerm SE] connect [[$best findITerm SE] getNet]
+  set chain_net [[$best findITerm QN] getNet]
+  $successor disconnect
+  $successor connect [[$register findITerm QN] getNet]
+  [$register findITerm SI] connect $chain_net
+  dict set fixed [$register getName] [center $best]
+  puts "eco: register [$register getName] on [[[$best findITerm CLK] getNet] getName], scan behind [$best getName]"
+}
+set new_cells [concat $new_cells $registers]
+set targets [aim $new_cells $targets $fixed]
+
+# Index the rows and what stands in them
+set rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend rows [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient] [$row getSite]]
+}
+set site_width [[lindex [lindex $rows 0] 4] getWidth]
+set row_height [[lindex [lindex $rows 0] 4] getHeight]
+array set row_cells {}
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced] || [[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend row_cells([$box yMin]) [list [$box xMin] [$box xMax] $inst]
+}
+
+# Put each new cell into the nearest gap that only fillers take up, with a
+# margin for the padding of its neighbours, and take those fillers out
+set margin [expr {$env(PAD_SITES) * $site_width}]
+set filler_removed 0
+foreach inst $new_cells {
+  set name [$inst getName]
+  if {![dict exists $targets $name]} {
+    error "no place for $name"
+  }
+  lassign [dict get $targets $name] tx ty
+  set width [[$inst getMaster] getWidth]
+  set need [expr {$width + 2 * $margin}]
+  set best ""
+  set best_cost 0
+  foreach row $rows {
+    lassign $row ry rx0 rx1 orient
+    set dy [expr {abs($ry + $row_height / 2 - $ty)}]
+    if {$best ne "" && $dy >= $best_cost} continue
+    set occupied {}
+    if {[info exists row_cells($ry)]} {
+      foreach item $row_cells($ry) {
+        lassign $item x0 x1 other
+        if {$x1 > $rx0 && $x0 < $rx1 && [lsearch -exact $fillers [[$other getMaster] getName]] < 0} {
+          lappend occupied [list $x0 $x1]
+        }
+      }
+    }
+    set occupied [lsort -integer -index 0 $occupied]
+    lappend occupied [list $rx1 $rx1]
+    set start $rx0
+    foreach span $occupied {
+      lassign $span x0 x1
+      if {$x0 - $start >= $need} {
+        set x [expr {max($start + $margin, min($tx - $width / 2, $x0 - $margin - $width))}]
+        set x [expr {$rx0 + (($x - $rx0 + $site_width - 1) / $site_width) * $site_width}]
+        if {$x + $width + $margin <= $x0} {
+          set cost [expr {$dy + abs($x + $width / 2 - $tx)}]
+          if {$best eq "" || $cost < $best_cost} {
+            set best [list $x $ry $orient]
+            set best_cost $cost
+          }
+        }
+      }
+      set start [expr {max($start, $x1)}]
+    }
+  }
+  if {$best eq ""} {
+    error "no gap for $name"
+  }
+  lassign $best x y orient
+  set kept {}
+  foreach item $row_cells($y) {
+    lassign $item x0 x1 other
+    if {$x0 < $x + $width + $margin && $x1 > $x - $margin} {
+      odb::dbInst_destroy $other
+      incr filler_removed
+    } else {
+      lappend kept $item
+    }
+  }
+  set row_cells($y) [lappend kept [list $x [expr {$x + $width}] $inst]]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+puts "eco: [llength $new_cells] cells placed, $filler_removed fillers taken out"
+
+# Legalize the new cells alone
+proc legalize {movable} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $movable [$inst getName]] || ![$inst isPlaced]} continue
+    if {[$inst getPlacementStatus] ni {LOCKED FIRM COVER}} {
+      lappend held [list $inst [$inst getPlacementStatus]]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach entry $held {
+    [lindex $entry 0] setPlacementStatus [lindex $entry 1]
+  }
+  check_placement -verbose
+}
+set movable {}
+foreach inst $new_cells {
+  dict set movable [$inst getName] 1
+}
+legalize $movable
+
+# Worst setup and hold slack on the pins that the patch connected
+proc patch_pins {} {
+  set pins {}
+  foreach name $::patched_pins {
+    lappend pins {*}[get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  }
+  return $pins
+}
+
+proc report_slack {stage} {
+  set setup 1e9
+  set hold 1e9
+  foreach pin [patch_pins] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $setup} {
+      set setup $slack
+    }
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack < $hold} {
+      set hold $slack
+    }
+  }
+  puts [format "eco: %s, setup WNS %.1f ps (slow), hold WNS %.1f ps (fast); through the patch %.1f ps and %.1f ps" \
+    $stage [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast] $setup $hold]
+  return $setup
+}
+
+# Route the changed nets
+global_route -end_incremental
+detailed_route -output_drc $env(OUT_DIR)/route_drc.rpt -droute_end_iter 64 -verbose 1
+extract_parasitics -ext_model_file $env(RCX_RULES) -for_timing
+set patch_setup [report_slack routed]
+
+# Size the new cells and the cells that drive them where the patch is short
+# of setup
+# Every other cell is held. The resized cells are legalized again, and only
+# their nets are routed again.
+set sizable {}
+foreach inst $new_cells {
+  dict set sizable [$inst getName] 1
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        dict set sizable [[$other getInst] getName] 1
+      }
+    }
+  }
+}
+if {$patch_setup < $env(SETUP_MARGIN)} {
+  set held {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $sizable [$inst getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  set masters {}
+  dict for {name _} $sizable {
+    dict set masters $name [[[$block findInst $name] getMaster] getName]
+  }
+  global_route -start_incremental
+  repair_timing -setup -sequence "size vt_swap" -skip_last_gasp -setup_margin $env(SETUP_MARGIN)
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
+  set resized $movable
+  dict for {name master} $masters {
+    if {[[[$block findInst $name] getMaster] getName] ne $master} {
+      dict set resized $name 1
+      puts "eco: $name resized from $master to [[[$block findInst $name] getMaster] getName]"
+    }
+  }
+  legalize $resized
+  global_route -end_incremental
+  detailed_route -output_drc $env(OUT_DIR)/route_drc.rpt -droute_end_iter 64 -verbose 1
+  extract_parasitics -ext_model_file $env(RCX_RULES) -for_timing
+  report_slack sized
+}
+check_antennas
+
+# Fill the rows again
+filler_placement $fillers
+check_placement
+
+# Report the timing of the layout
+report_checks -path_delay max -corner slow -group_path_count 5 -digits 1 > $env(OUT_DIR)/final_paths.txt
+report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 >> $env(OUT_DIR)/final_paths.txt
+report_checks -path_delay max -corner slow -through [patch_pins] -digits 1 > $env(OUT_DIR)/patch_paths.txt
+report_checks -path_delay min -corner fast -through [patch_pins] -digits 1 >> $env(OUT_DIR)/patch_paths.txt
+
+# Write the layout, netlist and parasitics
+write_db $env(OUT_DIR)/6_final.odb
+write_def $env(OUT_DIR)/eco.def
+write_verilog -remove_cells $env(NETLIST_REMOVE) $env(OUT_DIR)/final.v
+write_spef $env(OUT_DIR)/final.spef
