@@ -3,71 +3,234 @@ Suir-MMU integration notes
 ===========================
 
 Suir-MMU is the shared cell buffer of one egress slice, delivered as one hard
-block in ASAP7. It takes cells from the slice's ingress pipeline on its west
-edge and serves the slice's egress scheduler on its east edge. The ring, the
-clocks, the resets and the scan pins are on its north edge. Inside it holds four
-bank partitions and the queue-manager partition, which you see only through the
-block's views. The outline of about 530 x 405 um is the plan's estimate and
-will be replaced by the figure of the top placement.
+block in ASAP7 with an outline of 588.816 x 453.600 um. It takes cells from
+the slice's ingress pipeline at its west edge and serves the slice's egress
+scheduler at its east edge. The ring, the clocks, the resets and the scan pins
+are on its north edge, and the south edge has no pins. Inside it holds four
+bank partitions (``mmu_bank``) and the queue-manager partition (``mmu_qm``),
+each delivered with views of its own. The block comes in two revisions, base
+and ECO, with the same outline, pins, power grid and clock tree (see
+Revisions).
+
+The behaviour at the pins is specified in the Suir-MMU interface
+specification, and the design in the Suir-MMU specification. This guide gives
+what you need to place the block in the chip. The block is not yet signed off,
+and the open items stand in ``signoff/pending``.
 
 Hand-off views
 ==============
 
+``make views`` builds the views of every level in both revisions. ``make
+views-base`` and ``make views-eco`` build one revision, and ``make
+views-REVISION-LEVEL`` builds one level of one revision (for example ``make
+views-eco-mmu_qm``). The files are written to ``build/views/REVISION/LEVEL/``.
+Each target ends with ``scripts/check_views.py``, which fails when a file below
+is missing, empty or does not name its level, and prints the clock insertion
+delays of each timing view.
+
 .. list-table::
    :header-rows: 1
-   :widths: 14 56 30
+   :widths: 26 44 30
 
-   * - View
+   * - File
      - Content
-     - Corners or modes
-   * - GDS
-     - the block merged with its partitions, macros and cells
-     -
-   * - LEF
-     - outline, pins, routing obstructions and supply pins of the block
-     -
-   * - Liberty
-     - timing model of the block's pins, clock insertion delay included
-     - SS (0.63 V, 100 C), FF (0.77 V, 0 C)
-   * - Netlist
-     - routed netlist of the top and the partitions, macros as instances
-     -
-   * - SPEF
-     - extracted parasitics of the top and of each partition
-     -
-   * - SDC
-     - the block's clocks, port budgets and exceptions
-     - func, shift
+     - Use
+   * - ``LEVEL.gds``
+     - layout with its standard cells, and at the top with the partitions
+     - GDS merge of the chip
+   * - ``LEVEL.lef``
+     - abstract with the outline, signal and supply pins and obstructions
+     - floorplan and routing of the chip
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - timing model of the pins at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and
+       FF (0.77 V, 0 C)
+     - timing of the chip
+   * - ``LEVEL.v``
+     - routed netlist without tap and fill cells
+     - netlist of the chip, equivalence and gate-level simulation
+   * - ``LEVEL.spef``
+     - parasitics of the level's own routed nets
+     - timing of the block with its wires
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - constraints of the functional and the scan shift mode
+     - timing of the block itself
 
-The macros have typical timing views only and are derated by 10%, so every
-figure in the Liberty model that passes through a macro is an estimate. The
-block routes signals on M1 to M7 and its power grid on M6 to M9.
+The views are copied or written from the final databases. The partitions'
+abstracts and timing models are those that their flows write for the top, and
+the top's are written from its final database, one corner in each session. No
+view target runs a layout stage again. The ECO revision reads the databases
+that the ECO scripts write under ``build/eco-flow/``. You can name other
+databases on the command line with ``VIEW_REVISION_LEVEL_FINAL`` (a final DEF,
+with ``final.gds``, ``final.v`` and ``final.spef`` beside it) and
+``VIEW_REVISION_LEVEL_DATABASE``.
 
-Clocks and resets
-=================
+Note the following when you use the views:
 
-``clk`` runs at 1.0 GHz in the functional mode and at 100 MHz in scan shift.
-``ring_clk`` runs at 100 MHz in both modes and is asynchronous to ``clk``. The
-block needs no phase relation between them. The port budgets below are referred
-to each clock at the block's pin, and the Liberty model carries the block's
-insertion delay.
+- The SRAM macros of the kit (``fakeram_256x128``, ``fakeram_256x64``,
+  ``fakeregfile_128x64`` and ``fakeregfile_32x46``) have an abstract and no
+  layout, so their cells are empty in the GDS. You must merge the memories'
+  own layouts under these names.
+- The kit's extraction rules hold one model and no RC corners, so one
+  extraction serves all three corners and each level has one SPEF.
+- The top's netlist and SPEF hold the top's own nets, with the partitions as
+  instances (``u_bank0`` to ``u_bank3`` and ``u_qm``). For flat timing, read
+  each partition's netlist, and its SPEF at each of its instances, as ``make
+  flat-timing`` does.
+- The SDC files source the sign-off command's SDC helper, whose
+  ``at_mean_arrival`` refers each port delay to the register whose clock
+  arrives nearest the mean of the level's registers.
+- The top's SDC derates the partitions by 10% unless ``PARTITION_CORNERS=1``
+  is set in the environment. Set it whenever you read the partitions' views of
+  each corner, as the view targets do.
+- Keep chip wires off the block. The abstract gives the obstructions in
+  detail, so a router could use free tracks over the block, but no wire above
+  the block was counted in its extraction.
+
+Pins
+====
+
+Every signal pin of the top is on M4 at the west and east edges and on M5 at
+the north edge. The table lists the pins along each edge, with their place
+measured from the die's south-west corner on the base top's final DEF (run
+views-1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 52 30
+
+   * - Edge
+     - Layer
+     - Pins
+     - Place (um)
+   * - west
+     - M4
+     - ``wr0_data[511:0]``, ``wr1_data[511:0]``
+     - y 2.3 to 451.2
+   * - west
+     - M4
+     - ``wrN_valid``, ``wrN_sop``, ``wrN_eop``, ``wrN_queue[6:0]``,
+       ``wrN_credit`` (22 pins)
+     - y 171.8 to 183.2
+   * - east
+     - M4
+     - ``out0_data[511:0]``, ``out1_data[511:0]``, bit k of both ports side by
+       side
+     - y 2.2 to 451.3
+   * - east
+     - M4
+     - ``out1_valid``, ``out1_eop``, ``out1_error``, ``out1_ready``
+     - y 85.5 to 90.0
+   * - east
+     - M4
+     - ``deq0_valid``, ``deq0_queue[6:0]``, ``deq0_grant``
+     - y 91.3 to 110.2
+   * - east
+     - M4
+     - ``deq1_valid``, ``deq1_queue[6:0]``, ``deq1_grant``
+     - y 112.9 to 131.8
+   * - east
+     - M4
+     - ``qstat_nonempty[47:0]``
+     - y 134.6 to 261.7
+   * - east
+     - M4
+     - ``out0_valid``, ``out0_eop``, ``out0_error``, ``out0_ready``
+     - y 262.9 to 267.4
+   * - north
+     - M5
+     - ``ring_in_data[39:0]``, ``ring_in_valid``
+     - x 29.1 to 282.5
+   * - north
+     - M5
+     - ``ring_rst_n``, ``scan_in[4:0]``, ``ring_clk``, ``clk``,
+       ``scan_out[4:0]``, ``scan_en``, ``test_mode``, ``rst_n``
+     - x 286.5 to 308.9
+   * - north
+     - M5
+     - ``ring_out_data[39:0]``, ``ring_out_valid``
+     - x 312.9 to 566.3
+
+The west edge has 1,046 pins, the east edge 1,098 and the north edge 98. The
+write data pins of each bit are placed as far from the middle of the edge as
+the bank pins that they feed, so both data buses span the whole height of the
+edge, and the east edge does the same for the read data. The descriptor and
+credit pins sit at the height of the horizontal channel between the bank rows,
+where the descriptor path leaves for the queue manager. The dequeue and
+``qstat_nonempty`` pins face the queue manager's own pins.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 20 14 14 14
+
+   * - Clock
+     - Period
+     - Registers
+     - Insertion at SS (ps)
+     - at TT (ps)
+     - at FF (ps)
+   * - ``clk``
+     - 1.0 ns (func), 10 ns (shift)
+     - everything but the ring
+     - 536.4 to 653.7
+     - 410.8 to 472.1
+     - 328.1 to 374.6
+   * - ``ring_clk``
+     - 10 ns, asynchronous to ``clk``
+     - ring nodes and ring-side registers
+     - 248.7 to 268.6
+     - 178.6 to 193.3
+     - 138.6 to 150.3
+
+The insertion delays are the earliest and latest arrival of the rising clock
+edge at a register of the block, the partitions' registers included, as the
+top's timing models give them (minimum and maximum clock-tree path at 0 ps
+input transition, without derates) in run views-1. The models carry these
+delays in their arcs, so you need not add them. The block needs no phase
+relation between the two clocks. Every path between them ends at a two-stage
+synchronizer or at held data qualified by a synchronized toggle.
+
+.. list-table:: Insertion delays of the partitions alone, from their own views (ps)
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Level
+     - SS
+     - TT
+     - FF
+   * - ``mmu_bank``
+     - 232.9 to 275.2
+     - 183.3 to 211.8
+     - 152.5 to 180.4
+   * - ``mmu_qm``
+     - 240.7 to 285.4
+     - 186.7 to 217.8
+     - 155.4 to 179.6
+
+Resets
+======
 
 ``rst_n`` (core) and ``ring_rst_n`` (ring) are active low and asynchronous.
-Each is synchronized inside on both edges, and you need not time either of them
-to a clock. Hold ``rst_n`` low for at least 8 ``clk`` cycles and
-``ring_rst_n`` for at least 4 ``ring_clk`` cycles, with both clocks running.
-The Suir-MMU specification, Clocks, resets and modes, derives these lengths and
-gives what each reset does. Reset the ingress pipeline and the egress scheduler
-with the same core reset, because the block clears its credit state with it. In
-test mode the synchronizers are bypassed, and both reset pins must then stay
-high during shift.
+Each passes a two-stage synchronizer in its own clock domain before it reaches
+any logic, so you need not time either pin to a clock. Hold ``rst_n`` low for
+at least 8 ``clk`` cycles and ``ring_rst_n`` for at least 4 ``ring_clk``
+cycles, with both clocks running. The Suir-MMU specification, Clocks, resets
+and modes, derives these lengths and says what each reset does.
+
+Reset the ingress pipeline with the same core reset, because the block clears
+its credit counts with it. In scan shift the synchronizers are bypassed and each
+reset pin drives its domain's registers directly, so both pins must stay high
+while the chains shift.
 
 Port budgets
 ============
 
 The budgets are external delays against the clock at the block's pin. The
 time left inside the block is the period less the external delay and the 30 ps
-setup uncertainty. The hold uncertainty is 10 ps.
+setup uncertainty. The hold uncertainty is 10 ps, and every minimum external
+delay is 0.
 
 .. list-table::
    :header-rows: 1
@@ -110,85 +273,156 @@ setup uncertainty. The hold uncertainty is 10 ps.
 
 In shift mode every other port is timed with the same 4 ns against its clock.
 The west budgets assume that the ingress pipeline is placed next to the west
-edge. The east budgets assume that the egress scheduler sits across a channel.
+edge, and the east budgets that the egress scheduler sits across a channel.
 ``outN_ready`` is the one input that is not registered at the pin, so drive it
 from a flop close to the east edge.
 
-Egress scheduler and ingress pipeline
-=====================================
+Timing views and derates
+========================
 
-The block relies on the slice for the following.
+The block closes setup at SS and hold at FF, both with 5% on-chip variation
+(0.95 early and 1.05 late, on cells and wires) and an uncertainty of 30 ps for
+setup and 10 ps for hold. The kit's SRAM macros have typical views only, so the
+partitions derate them by a further 10%, and every figure that rests on them is
+an estimate.
 
-Requests
---------
+The timing models are written with the block's own derates in force, and they
+take them up in part. The setup and hold checks of the input pins carry the
+derates of the paths inside the block, while the clock-to-output arcs and the
+clock-tree paths are nominal delays of their corner. No arc carries the clock
+uncertainty (run views-1). Derate the block's arcs in your analysis as you
+derate your own cells, so that the variation reaches its outputs and its clock
+tree, and apply your own uncertainty. The macros' derate acts only inside the
+partitions, because every partition pin is registered or driven from a flop,
+and their own sign-off covers it.
 
-- Send at most one request per port and cycle, and name only queues of that
-  port (queues 0 to 23 for port 0 and 24 to 47 for port 1). Other requests are
-  refused and counted as errors.
-- Expect the result on ``deqN_grant`` three cycles after the request and a
-  granted cell eight cycles after it. Plan the egress port's use of the cell
-  from the grant, because the latency is fixed while ``outN_ready`` stays high.
-- You can request one queue in consecutive cycles without waiting for the
-  grants. A request beyond the queue's last complete packet is refused and has
-  no effect.
-- Repeat refused requests as needed. Under uniform random traffic with a
-  request on each port in every cycle the block grants about 1.73 reads per
-  cycle (``+test=workload``), and most refusals are bank conflicts, all lost
-  by port 1 in the base revision and shared by the ports in turn in the ECO
-  revision.
-- Treat ``qstat_nonempty`` as a hint, which can lag a queue by up to 20
-  cycles.
-- Decide what the slice does with a cell presented with ``outN_error``. The
-  block counts it, and the cell's data is not reliable.
-
-Output ready
-------------
-
-- Keep ``outN_ready`` high in normal operation, also while no cell is
-  presented. A low ``outN_ready`` holds the output register, and a cell that
-  arrives then is read again later (Suir-MMU interface specification, Dequeue
-  ports).
-- While a port has such cells to replay, its new requests are refused. Only
-  requests made while ``outN_ready`` stays high keep the eight-cycle latency.
-
-Credits
--------
-
-- Keep a credit count per write port, cleared by the core reset. Add one for
-  each ``wrN_credit`` pulse and subtract one for each cell sent. Send a cell only
-  while the count is above zero. A cell sent without a credit is discarded and
-  counted.
-- The block returns four credits per port once it is ready after a reset. Two
-  credits sustain one cell per cycle when you send a cell in the cycle after you
-  register a credit. The other two allow your pipeline two more cycles between
-  registering a credit and sending.
-- Expect credits to be held back for any number of cycles while the buffer or a
-  link-write queue is nearly full. Pushout frees cells and the credits then
-  resume.
-- Send a packet's cells in order on one write port, with no other packet between
-  them on that port. The first cell names the queue.
-
-Scan
-====
-
-The block has five scan chains. Chains 0 to 3 hold the core flops on ``clk``,
-stitched by location inside each partition and joined at the top. Chain 4 holds
-the ring-domain flops on ``ring_clk``. In shift you set ``scan_en`` and
-``test_mode`` to 1 and run both clocks at 10 ns. ``scan_en`` also enables the
-clock gates, and ``test_mode`` bypasses the reset synchronizers. The chains are
-independent, so the two clocks need no phase relation in shift. The chain
-lengths are given once scan has been inserted.
+The models are written from constraints without ``set_driving_cell``, because a
+driving cell would be counted into every arc. Give the block's inputs the
+drivers of your own design. Each model is written in a session that reads only
+its own corner's libraries, so the fast model has the fast clock-to-output
+delays that hold at the chip depends on.
 
 Power
 =====
 
-The block has one supply, ``VDD`` (0.7 V nominal) and ``VSS``, with no power
-switching. The static IR-drop limit is 3% per rail (21 mV), counted from the
-block's supply pins. The top grid takes 1.5% of it and each partition 1.5%.
-The drop of the chip's grid up to the block's pins must come out of the chip's
-own budget.
+The block has one supply, ``VDD`` and ``VSS``, at 0.63 V (SS), 0.70 V (TT) or
+0.77 V (FF), with no power switching. Its supply pins are 27 ``VDD`` and 27
+``VSS`` stripes on M9, 1.6 um wide and running north to south from y = 2.151
+um to y = 451.449 um. The ``VDD`` stripes stand at x = 14.76 um and then every
+21.6 um, and each ``VSS`` stripe lies 2.6 um west of a ``VDD`` stripe. The
+stripes stand for the bumps that feed the slice.
 
-At full rate the macros are taken as 20.0 mW per bank and 1.6 mW in the queue
-manager, 81.6 mW in all. These are estimates from the macros' stated figures.
-The standard-cell power follows from the activity of the sustained workload run
-once the block is routed.
+The static IR-drop limit of the block is 3% of the supply per rail (21 mV at
+0.70 V). The drops of the levels add, so the limit is shared out as 1.5% for
+the top, from the M9 pins to the partitions' pins, and 1.5% inside each
+partition. The block's analysis holds every M9 stripe at the supply over its
+whole length. You must therefore connect each of the 54 stripes along its
+length, with bumps on every stripe or a chip grid strapped to it, and the drop
+from the chip's supply to the stripes is part of the chip's own budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 40 24
+
+   * - Level
+     - Limit
+     - Measured static drop
+     - Run
+   * - ``mmu_bank``
+     - 1.5%
+     - within 1.5%
+     - bank-final-3
+   * - ``mmu_qm``
+     - 1.5%
+     - within 1.5%
+     - qm-final-3
+   * - ``suir_mmu``
+     - 1.5%
+     - 5.16% of ``VDD``, 4.87% of ``VSS``, an open item
+     - top-final-2
+
+The top-final-2 grid had 14 stripes a rail. The present grid, with 27, has not
+had a drop analysis yet. Macro power
+at full rate is taken as 20.0 mW per bank and 1.6 mW in the queue manager,
+81.6 mW in all, from the macros' stated figures, so it is an estimate.
+
+Scan
+====
+
+The block has five scan chains. Chains 0 to 3 shift on ``clk`` and chain 4 on
+``ring_clk``, so no chain crosses between the clocks. In shift you set
+``scan_en`` and ``test_mode`` to 1 and run both clocks at 10 ns. ``scan_en``
+also opens the clock gates, and ``test_mode`` bypasses the reset
+synchronizers. Chain k of 0 to 3 enters at ``scan_in[k]``, runs through chain k
+of bank 0, bank 2, bank 1, bank 3 and the queue manager, then through a share
+of the top's own flops, and leaves at ``scan_out[k]``. Chain 4 holds the ring
+domain's flops.
+
+.. list-table:: Chain lengths in flops (run views-1)
+   :header-rows: 1
+   :widths: 16 16 16 16 16 20
+
+   * - Chain
+     - Clock
+     - Banks (4 x)
+     - Queue manager
+     - Top
+     - Total
+   * - 0, 1, 2
+     - ``clk``
+     - 775
+     - 3,169
+     - 795
+     - 7,064
+   * - 3
+     - ``clk``
+     - 775
+     - 3,167
+     - 794
+     - 7,061
+   * - 4
+     - ``ring_clk``
+     -
+     -
+     - 224
+     - 224
+
+The scan flops of the kit have only an inverting output, so a value is
+inverted at every flop it passes. Your test patterns must allow for it.
+
+Revisions
+=========
+
+The ECO revision changes the queue manager (ECO A) and the top (ECO B). The
+bank is the same in both revisions, and so are the outline, the pins, the ring
+registers, the power grid and the clock tree. Each ECO adds at most 150 cells
+and moves or resizes at most 400.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - Level
+     - ECO revision
+     - Change at the pins
+   * - ``mmu_bank``
+     - as base
+     - none
+   * - ``mmu_qm``
+     - ECO A
+     - admission no longer counts cells reserved for eviction as free, and
+       pushout never takes a victim from the two lossless classes
+   * - ``suir_mmu``
+     - ECO B, with the ECO A queue manager
+     - a same-bank read conflict goes to the port that lost the last one,
+       where port 0 always wins in the base revision
+
+Under uniform random traffic most refusals are bank conflicts. In the base
+revision port 1 loses all of them, and in the ECO revision the ports take
+turns. The Suir-MMU specification, ECO revisions, gives the rules. Build and
+deliver the views of one revision together, because the ECO top's models and
+netlist assume the ECO A queue manager.
+
+The ECO views are provisional. The ECO top of views-2 misses setup at SS by
+200.8 ps, and the ECO revision's parasitics hold no coupling capacitance, so
+its timing models are optimistic.

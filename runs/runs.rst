@@ -225,6 +225,28 @@ the layout columns empty.
      -
      -
      -
+   * - views-1
+     - 88ce81b
+     - suir_mmu
+     - hand-off views, base
+     - -0.1
+     -
+     - +6.8
+     -
+     -
+     -
+     -
+   * - views-2
+     - db6a0e0
+     - suir_mmu (eco)
+     - hand-off views, ECO
+     - -200.8
+     -
+     - +5.6
+     -
+     -
+     -
+     -
 
 Records of the runs that decided something:
 
@@ -238,3 +260,4 @@ Records of the runs that decided something:
 - ``records/partition-route-repair.rst``: repair on the routed partitions
 - ``records/signoff-first-pass.rst``: the whole sign-off of every level
 - ``records/eco-function.rst``: tests of both ECO revisions, their failures on the base RTL and on mutants
+- ``records/views.rst``: the hand-off views of both revisions, and the derates that their timing models carry
