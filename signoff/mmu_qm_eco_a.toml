@@ -88,6 +88,17 @@ files = ["build/eco/eco_a/tests/unit/mmu_qm_tb.sv"]
 plusargs = ["+seed=1"]
 timescale = "1ns/1ps"
 
-# Layout of the ECO revision: the resynthesized netlist, the routed database
-# after the ECO script, and [frozen] against the base revision's final layout,
-# added with the physical ECO
+# Layout of the ECO revision: the resynthesized netlist of the patched RTL and
+# the routed database after the ECO script
+[files]
+synth = "build/eco-flow/eco_a/synth.v"
+def = "build/eco-flow/eco_a/final.def"
+gds = "build/eco-flow/eco_a/final.gds"
+
+# The ECO starts from a copy of the base revision's routed database, whose DEF
+# is written beside it
+[frozen]
+start = "build/eco-flow/eco_a/start.def"
+keep = ["pins", "outline", "clock_tree"]
+except = ["u_admission.admission_free[12]$_SDFF_PP0_"]
+reason = "ECO A narrows admission_free to the 12 bits of free_total, so its carry register leaves the clock tree and its scan chain"

@@ -102,7 +102,24 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after global placement"
 
-# Layout of the ECO revision: the views of the eco_a queue manager
-# ([[macro]] mmu_qm), the resynthesized netlist, the routed database after the
-# ECO script, and [frozen] against the base revision's final layout, added
-# with the physical ECO
+# Layout of the ECO revision: the views of the eco_a queue manager, the
+# resynthesized netlist of the patched RTL and the routed database after the
+# ECO script
+[[macro]]
+name = "mmu_qm"
+lef = "build/views/eco/mmu_qm/mmu_qm.lef"
+gds = "build/eco-flow/eco_a/final.gds"
+lib = { slow = "build/views/eco/mmu_qm/mmu_qm_slow.lib", typical = "build/views/eco/mmu_qm/mmu_qm_typical.lib", fast = "build/views/eco/mmu_qm/mmu_qm_fast.lib" }
+
+[files]
+synth = "build/eco-flow/eco/synth.v"
+def = "build/eco-flow/eco/final.def"
+gds = "build/eco-flow/eco/final.gds"
+
+# The ECO starts from a copy of the base revision's routed database, whose DEF
+# is written beside it
+[frozen]
+start = "build/eco-flow/eco/start.def"
+keep = ["pins", "outline", "clock_tree"]
+except = ["u_arbiter.conflict_winner$_DFFE_PP_"]
+reason = "ECO B adds the arbiter's conflict_winner register, which hangs on an existing leaf net of the clock tree"
