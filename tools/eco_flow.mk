@@ -41,6 +41,7 @@ eco_a_ROUTING = MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M5 MIN_CLK_ROUTING_LAYER=
 eco_a_CLOCKS = 'clk'
 eco_a_EQUIVALENCE_RULES =
 eco_a_NEEDS =
+eco_a_SIGNOFF_NEEDS =
 eco_a_SCAN_NETLISTS = QM_NETLIST=$(eco_a_DIR)/final.v
 eco_a_SCAN_LEVELS = mmu_qm
 eco_a_CONFIG = signoff/mmu_qm_eco_a.toml
@@ -72,6 +73,7 @@ eco_CLOCKS = 'clk', 'ring_clk'
 # Glitches on the two clocks and their crossings are not judged here
 eco_EQUIVALENCE_RULES = control_rule: off
 eco_NEEDS = $(ECO_QM_VIEWS)/mmu_qm.lef $(ECO_QM_VIEWS)/mmu_qm_slow.lib $(ECO_QM_VIEWS)/mmu_qm_fast.lib
+eco_SIGNOFF_NEEDS = $(ECO_QM_VIEWS)/mmu_qm_typical.lib
 eco_SCAN_NETLISTS = TOP_NETLIST=$(eco_DIR)/final.v QM_NETLIST=$(eco_a_DIR)/final.v
 eco_SCAN_LEVELS = suir_mmu
 eco_CONFIG = signoff/suir_mmu_eco.toml
@@ -164,7 +166,7 @@ eco-equivalence-$(1): $$($(1)_DIR)/final.def
 	  $$($(1)_SOURCES) > $$($(1)_EQUIVALENCE)/reference.log 2>&1 \
 	  || { tail -20 $$($(1)_EQUIVALENCE)/reference.log; exit 1; }
 	@cp -r $$($(1)_DIR)/synth/stages $$($(1)_EQUIVALENCE)/inputs/stages
-	$$(call equivalence_job,$$($(1)_EQUIVALENCE),$$($(1)_LEVEL),$$($(1)_SYNTH_LIBS))
+	$$(call equivalence_job,$$($(1)_EQUIVALENCE),$$($(1)_LEVEL),$$($(1)_SLOW_LIBS))
 	@sed -i "s/^clock: .*/clock: [$$($(1)_CLOCKS)]/" $$($(1)_EQUIVALENCE)/job.yaml
 	@$$(if $$($(1)_EQUIVALENCE_RULES),echo '$$($(1)_EQUIVALENCE_RULES)' >> $$($(1)_EQUIVALENCE)/job.yaml,true)
 	@cd $$($(1)_EQUIVALENCE) && $(EQUIVALENCE_TOOL) --config job.yaml > eqcheck.out 2>&1 && status=0 || status=$$$$?; \
@@ -176,7 +178,7 @@ eco-scan-shift-$(1): $$($(1)_DIR)/final.def
 	  $$($(1)_SCAN_NETLISTS) GATE_DIR=$(ECO_GATE)/$(1)
 
 # Sign-off of the patch: equivalence, the frozen parts and slack
-eco-signoff-$(1): $$($(1)_DIR)/final.def
+eco-signoff-$(1): $$($(1)_DIR)/final.def $$($(1)_SIGNOFF_NEEDS)
 	cd $(PROJECT_DIR) && signoff run $$($(1)_CONFIG) --only equiv,frozen,slack --out $(ECO_SIGNOFF)-$(1)
 
 .PHONY: eco-synth-$(1) eco-layout-$(1) eco-equivalence-$(1) eco-scan-shift-$(1) eco-signoff-$(1)
