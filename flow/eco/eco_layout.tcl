@@ -23,6 +23,11 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set fillers [split $env(FILL_CELLS)]
 
+# Time the routed layout as it stands
+extract_parasitics -ext_model_file $env(RCX_RULES) -for_timing
+puts [format "eco: start, setup WNS %.1f ps (slow), hold WNS %.1f ps (fast)" \
+  [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
+
 # Open an incremental global route, which reroutes every net that the
 # edits below change
 global_route -start_incremental
@@ -404,7 +409,19 @@ check_antennas
 filler_placement $fillers
 check_placement
 
-# Report the timing of the layout
+# Report the size and timing of the layout
+set cells 0
+set area 0.0
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP CORE_SPACER}} continue
+  incr cells
+  set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+puts [format "eco: final, %d cells, %.1f um2 of cells, setup WNS %.1f ps, TNS %.1f ps (slow), hold WNS %.1f ps, TNS %.1f ps (fast)" \
+  $cells $area [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
+  [sta::worst_slack -min -corner fast] [sta::total_negative_slack -min -corner fast]]
 report_checks -path_delay max -corner slow -group_path_count 5 -digits 1 > $env(OUT_DIR)/final_paths.txt
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 >> $env(OUT_DIR)/final_paths.txt
 report_checks -path_delay max -corner slow -through [patch_pins] -digits 1 > $env(OUT_DIR)/patch_paths.txt
