@@ -42,26 +42,29 @@ set_load 10 [all_outputs]
 #
 # Inside the bank each port path holds one flop, a buffer or two and the
 # wire to the pin edge, about 100 ps at the slow corner, so 250 ps leaves
-# room for the macro rows between the pins and their flops. The minimum
-# delays of zero make each side hold its own hold margin at the crossing.
+# room for the macro rows between the pins and their flops.
 #
-# The inputs take 20 ps more of the crossing, 270 ps in the bank and 450 ps
-# at the top. Their flops need hold buffers at FF, which cost about twice
-# their delay at SS, and the top's wires to the bank pins left at least
-# 52.7 ps of setup slack at SS.
-set input_budget 730
+# Hold is shared at the inputs. The top drives every bank input from a
+# flop through its clock-to-output and a wire across a channel or a bank,
+# at least 40 ps at FF, so the inputs hold for 40 ps after the reference.
+# With no share, the bank's input flops, which the tree clocks late at FF
+# and early at SS, took hold buffers at FF that cost twice their delay at
+# SS and 81 ps of the top's setup at the write pins of banks 1 and 3. The
+# top times the real crossing on the bank's timing views.
+set input_budget 750
+set input_hold 40
 set output_budget 750
 set outside [at_mean_arrival clk]
 
 # Write interface (west edge)
 set write_inputs [get_ports {wr_valid wr_port wr_inject* wr_data0* wr_data1*}]
 set_input_delay {*}$outside -max $input_budget $write_inputs
-set_input_delay {*}$outside -min 0 $write_inputs
+set_input_delay {*}$outside -min $input_hold $write_inputs
 
 # Read command and read data (east edge)
 set command_inputs [get_ports {rc_valid rc_cell* rc_data rc_link}]
 set_input_delay {*}$outside -max $input_budget $command_inputs
-set_input_delay {*}$outside -min 0 $command_inputs
+set_input_delay {*}$outside -min $input_hold $command_inputs
 set read_outputs [get_ports {rd_valid rd_data* rd_error rd_corrected}]
 set_output_delay {*}$outside -max $output_budget $read_outputs
 set_output_delay {*}$outside -min 0 $read_outputs
@@ -69,7 +72,7 @@ set_output_delay {*}$outside -min 0 $read_outputs
 # Allocation and free lists
 set free_inputs [get_ports {ft0_* ft1_* fq0_* fq1_*}]
 set_input_delay {*}$outside -max $input_budget $free_inputs
-set_input_delay {*}$outside -min 0 $free_inputs
+set_input_delay {*}$outside -min $input_hold $free_inputs
 set status_outputs [get_ports {alloc_valid alloc_cell* free_a* free_b* init_done lwq_hold}]
 set_output_delay {*}$outside -max $output_budget $status_outputs
 set_output_delay {*}$outside -min 0 $status_outputs
@@ -77,7 +80,7 @@ set_output_delay {*}$outside -min 0 $status_outputs
 # Link memory
 set link_inputs [get_ports {lw0_* lw1_*}]
 set_input_delay {*}$outside -max $input_budget $link_inputs
-set_input_delay {*}$outside -min 0 $link_inputs
+set_input_delay {*}$outside -min $input_hold $link_inputs
 set link_outputs [get_ports {lr_valid lr_value*}]
 set_output_delay {*}$outside -max $output_budget $link_outputs
 set_output_delay {*}$outside -min 0 $link_outputs
@@ -85,6 +88,6 @@ set_output_delay {*}$outside -min 0 $link_outputs
 # Reset and scan
 set control_inputs [get_ports {rst_n test_mode scan_in*}]
 set_input_delay {*}$outside -max $input_budget $control_inputs
-set_input_delay {*}$outside -min 0 $control_inputs
+set_input_delay {*}$outside -min $input_hold $control_inputs
 set_output_delay {*}$outside -max $output_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

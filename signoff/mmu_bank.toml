@@ -16,10 +16,12 @@ output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# The top holds every bank input for 40 ps, as the constraints derive, and
+# times the crossing on the bank's views.
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.75]
+input_ns = [0.04, 0.75]
 output_ns = [0.0, 0.75]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
