@@ -88,8 +88,6 @@ export CTS_ARGS = -max_skew 25 -max_slew 60 -apply_ndr half
 # inputs and scan paths), which left the write inputs up to 48 ps short of
 # setup after routing.
 export HOLD_MARGIN = 5
-# The routed repair aims 5 ps past zero for setup at SS
-export ECO_SETUP_MARGIN = 5
 
 # Routing and fill
 export FILL_CELLS = $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
