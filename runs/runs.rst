@@ -247,6 +247,28 @@ the layout columns empty.
      -
      -
      -
+   * - qm-eco-a-1
+     - de0c67b
+     - mmu_qm, ECO A
+     - ECO layout
+     - +9.6
+     - 0
+     - -0.1
+     -
+     - 0
+     - 64,338
+     - 10,593.2
+   * - top-eco-b-1
+     - de0c67b
+     - suir_mmu, ECO B
+     - ECO layout
+     - -193.2
+     - -10,950
+     - +5.8
+     -
+     - 0
+     - 45,128
+     - 4,823.3 (top cells)
 
 Records of the runs that decided something:
 
@@ -259,5 +281,6 @@ Records of the runs that decided something:
 - ``records/bank-route.rst``: the bank's pair channels and outline (bank-route-1 to 5)
 - ``records/partition-route-repair.rst``: repair on the routed partitions
 - ``records/signoff-first-pass.rst``: the whole sign-off of every level
+- ``records/eco-layout.rst``: the ECO A and ECO B patches on the routed layouts
 - ``records/eco-function.rst``: tests of both ECO revisions, their failures on the base RTL and on mutants
 - ``records/views.rst``: the hand-off views of both revisions, and the derates that their timing models carry
