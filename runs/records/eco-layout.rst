@@ -120,9 +120,9 @@ The same path in the layout tool after sizing::
           -193.2   slack (VIOLATED)
 
 The new grant logic takes three levels after the comparison, because it
-keeps the structure of the patched synthesis. Sizing the new cells and their
-drivers (five cells, to LVT or larger) took the patch from -332.6 to
--193.2 ps. New cells are made in LVT. A grant built in two levels after the
+keeps the structure of the patched synthesis. Sizing, which may change the new
+cells and their drivers, resized five new cells and took the patch from
+-332.6 to -193.2 ps. New cells are made in LVT. A grant built in two levels after the
 comparison would save about 150 ps, but that needs the patch logic to be
 mapped again for its inputs' arrival times, which was not tried.
 
