@@ -43,10 +43,12 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # Functional ports
 # They keep three quarters of the period as in functional mode, so that
-# every input and output stays timed while the chains shift.
+# every input and output stays timed while the chains shift. The inputs
+# hold for 40 ps after the reference, as in functional mode, because the
+# top drives them from the same flops.
 set functional_inputs [get_ports {wr_* rc_* ft0_* ft1_* fq0_* fq1_* lw0_* lw1_* rst_n}]
 set_input_delay {*}$outside -max 7500 $functional_inputs
-set_input_delay {*}$outside -min 0 $functional_inputs
+set_input_delay {*}$outside -min 40 $functional_inputs
 set functional_outputs [get_ports {rd_* alloc_* free_a* free_b* init_done lwq_hold lr_*}]
 set_output_delay {*}$outside -max 7500 $functional_outputs
 set_output_delay {*}$outside -min 0 $functional_outputs

@@ -29,7 +29,7 @@ load_ff = 10
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 7.5]
+input_ns = [0.04, 7.5]
 output_ns = [0.0, 7.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10

@@ -29,18 +29,30 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-# Find output ports that share their net with logic
+# Find ports that share their net with logic
 # Repair can merge a port buffer into its own buffering. The bank's scan_out[1]
-# then sat on the net of its chain's last flop, which also feeds logic.
+# then sat on the net of its chain's last flop, which also feeds logic, and
+# eight of its write inputs drove their flops directly.
 set block [ord::get_db_block]
 set shared_ports {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {[$bterm getIoType] eq "OUTPUT" && $net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] > 1} {
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set terms [$net getITerms]
+  if {[$bterm getIoType] eq "OUTPUT" && [llength $terms] > 1} {
     lappend shared_ports $bterm
+  } elseif {[$bterm getIoType] eq "INPUT"} {
+    foreach term $terms {
+      if {[regexp {^(SDF|DFF)} [[[$term getInst] getMaster] getName]]} {
+        lappend shared_ports $bterm
+        break
+      }
+    }
   }
 }
-puts "route_eco: [llength $shared_ports] output ports share their net with logic"
+puts "route_eco: [llength $shared_ports] ports share their net with logic"
 
 if {$::env(ROUTE_ECO) && ([llength $shared_ports] || [sta::worst_slack -max] < $::env(ROUTE_ECO_SETUP_MARGIN) || [sta::worst_slack -min] < $::env(ROUTE_ECO_HOLD_MARGIN))} {
   global_route -start_incremental
@@ -50,10 +62,15 @@ if {$::env(ROUTE_ECO) && ([llength $shared_ports] || [sta::worst_slack -max] < $
     set net [$bterm getNet]
     set name [string map {[ _ ] {}} [$bterm getName]]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] ${name}_port_buffer]
-    set output [odb::dbNet_create $block ${name}_port]
-    $bterm connect $output
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
+    set port_net [odb::dbNet_create $block ${name}_port]
+    $bterm connect $port_net
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $port_net
+    } else {
+      [$buffer findITerm A] connect $port_net
+      [$buffer findITerm Y] connect $net
+    }
     set pin [[lindex [$bterm getBPins] 0] getBBox]
     $buffer setLocation [$pin xMin] [$pin yMin]
     $buffer setPlacementStatus PLACED
