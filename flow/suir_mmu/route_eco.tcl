@@ -12,17 +12,55 @@ extract_parasitics -ext_model_file $::env(RCX_RULES) -allow_connection_faults
 puts [format "route_eco: %s corner, routed, setup WNS %.1f ps, hold WNS %.1f ps" $::env(SESSION_CORNER) \
     [sta::worst_slack -max] [sta::worst_slack -min]]
 
-# Repair the routed slew at SS, and hold at FF
-# Slew is repaired on the extracted wires with the placement's margin, since
-# long wires over the partitions came out up to 381 ps against the 320 ps
-# limit. Setup is left as routed: a repair with buffers on the routed top
-# turned +41.7 ps into -25.1 ps, and one by sizing alone downsized 14,397
-# cells and turned -17.0 ps into -19.6 ps. Hold
-# repair leaves the SLVT cells of the outN_ready cones alone: it cannot see
-# setup at FF, and the ready paths came out of it 56 ps worse at SS.
+# Buffer ports at SS, and repair hold at FF
+# Setup and slew are left as routed. Setup repair on the routed top made it
+# worse each time (+41.7 to -25.1 ps with buffers, -17.0 to -19.6 ps by
+# sizing alone), and slew repair at global-route estimates raised the pins
+# over the limit from 9 to 25. Ports that repair left on logic get a buffer
+# of their own beside their pin. Hold repair leaves the SLVT cells of the
+# outN_ready cones alone: it cannot see setup at FF, and the ready paths
+# came out of it 56 ps worse at SS.
 global_route -start_incremental
 if {$::env(SESSION_CORNER) eq "slow"} {
-    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
+    set block [ord::get_db_block]
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set logic 0
+        foreach term [$net getITerms] {
+            if {[regexp {^(SDF|DFF)} [[[$term getInst] getMaster] getName]]} {
+                set logic 1
+            }
+        }
+        if {[$bterm getIoType] eq "OUTPUT" && [llength [$net getITerms]] > 1} {
+            set logic 1
+        }
+        if {!$logic} {
+            continue
+        }
+        set name [string map {[ _ ] {}} [$bterm getName]]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] ${name}_port_buffer]
+        set port_net [odb::dbNet_create $block ${name}_port]
+        $bterm connect $port_net
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $port_net
+        } else {
+            [$buffer findITerm A] connect $port_net
+            [$buffer findITerm Y] connect $net
+        }
+        set pin [[lindex [$bterm getBPins] 0] getBBox]
+        $buffer setLocation [$pin xMin] [$pin yMin]
+        $buffer setPlacementStatus PLACED
+        $buffer setDoNotTouch 1
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        puts "route_eco: port [$bterm getName] buffered"
+    }
+    global_connect
 } else {
     foreach port $::env(SLVT_CONES) {
         foreach cell [get_fanout -from [get_ports $port] -flat -only_cells] {
