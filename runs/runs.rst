@@ -159,6 +159,138 @@ the layout columns empty.
      - 486
      - 44,600
      - 5,254 (top cells)
+   * - bank-final-4
+     - working tree after 8a72632
+     - mmu_bank
+     - final, hold to 12 ps
+     - -4.6
+     - -5.0
+     - +7.2
+     - -
+     - 0
+     - -
+     - -
+   * - bank-final-6
+     - working tree after 8a72632
+     - mmu_bank
+     - final, M5 strip, write inputs 270 ps
+     - -2.7
+     - -13.7
+     - +8.3
+     - -
+     - 0
+     - 22,527
+     - 3,115.0
+   * - bank-final-7
+     - ff686cd
+     - mmu_bank
+     - final, every input 270 ps
+     - -3.1
+     - -15.7
+     - +15.0
+     - -
+     - 0
+     - 22,324
+     - 3,123.9
+   * - bank-final-8
+     - working tree after 387f3ca
+     - mmu_bank
+     - final, scan port buffers at stitching (dropped)
+     - -8.2
+     - -1,364.2
+     - +14.5
+     - -
+     - 0
+     - -
+     - -
+   * - bank-final-9
+     - 72461eb
+     - mmu_bank
+     - final, routed port buffers
+     - -1.0
+     - -8.7
+     - +15.1
+     - -
+     - 0
+     - -
+     - -
+   * - bank-final-10
+     - 4aba211
+     - mmu_bank
+     - final, inputs hold 40 ps
+     - +1.3
+     - 0
+     - +15.1
+     - -
+     - 0
+     - -
+     - -
+   * - qm-final-4
+     - 72461eb
+     - mmu_qm
+     - final, routed port buffers
+     - +9.6
+     - 0
+     - -0.1
+     - -
+     - 0
+     - -
+     - -
+   * - top-3
+     - working tree after 8a72632
+     - suir_mmu
+     - final, scan chains in the RTL
+     - -19.6 (SS session)
+     - -
+     - -
+     - -
+     - 357
+     - -
+     - -
+   * - top-4
+     - 0c8f941
+     - suir_mmu
+     - detailed route, M5 open over bank pin edges, SLVT ready cones
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+   * - top-6
+     - 88ce81b
+     - suir_mmu
+     - final, routed repair one corner a session
+     - -14.7 (SS session)
+     - -
+     - +7.1 (FF session)
+     - -
+     - 0
+     - -
+     - -
+   * - top-7
+     - working tree after 88ce81b
+     - suir_mmu
+     - final, compact output pin groups (dropped)
+     - -81.4 (SS session)
+     - -
+     - +9.9 (FF session)
+     - -
+     - 0
+     - -
+     - -
+   * - top-8
+     - e610fb1
+     - suir_mmu
+     - final, bank inputs hold 40 ps
+     - +5.4 (SS session)
+     - -
+     - +9.7 (FF session)
+     - -
+     - 0
+     - -
+     - -
    * - eco-size-1
      - 46faa02
      - ECO modules alone

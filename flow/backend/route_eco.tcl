@@ -32,7 +32,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 # Find ports that share their net with logic
 # Repair can merge a port buffer into its own buffering. The bank's scan_out[1]
 # then sat on the net of its chain's last flop, which also feeds logic, and
-# eight of its write inputs drove their flops directly.
+# eight of its inputs drove flops or gates directly.
 set block [ord::get_db_block]
 set shared_ports {}
 foreach bterm [$block getBTerms] {
@@ -45,7 +45,7 @@ foreach bterm [$block getBTerms] {
     lappend shared_ports $bterm
   } elseif {[$bterm getIoType] eq "INPUT"} {
     foreach term $terms {
-      if {[regexp {^(SDF|DFF)} [[[$term getInst] getMaster] getName]]} {
+      if {![regexp {^(BUF|HB|INV)} [[[$term getInst] getMaster] getName]]} {
         lappend shared_ports $bterm
         break
       }
@@ -62,14 +62,19 @@ if {$::env(ROUTE_ECO) && ([llength $shared_ports] || [sta::worst_slack -max] < $
     set net [$bterm getNet]
     set name [string map {[ _ ] {}} [$bterm getName]]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] ${name}_port_buffer]
-    set port_net [odb::dbNet_create $block ${name}_port]
-    $bterm connect $port_net
     if {[$bterm getIoType] eq "OUTPUT"} {
+      set inner [odb::dbNet_create $block ${name}_port]
+      $bterm connect $inner
       [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $port_net
+      [$buffer findITerm Y] connect $inner
     } else {
-      [$buffer findITerm A] connect $port_net
-      [$buffer findITerm Y] connect $net
+      # The port keeps its own net, since the netlist names that net after it
+      set inner [odb::dbNet_create $block ${name}_buffered]
+      foreach term [$net getITerms] {
+        $term connect $inner
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $inner
     }
     set pin [[lindex [$bterm getBPins] 0] getBBox]
     $buffer setLocation [$pin xMin] [$pin yMin]
@@ -82,6 +87,17 @@ if {$::env(ROUTE_ECO) && ([llength $shared_ports] || [sta::worst_slack -max] < $
   global_connect
   repair_timing -setup -setup_margin $::env(ROUTE_ECO_SETUP_MARGIN) -match_cell_footprint
   repair_timing -hold -hold_margin $::env(ROUTE_ECO_HOLD_MARGIN) -match_cell_footprint
+
+  # Repair hold in shift mode too
+  # The functional constraints hold scan_en low, so the scan inputs' first
+  # flops are timed in shift mode alone (bank scan_in[1], -20.9 ps at FF).
+  if {[info exists ::env(LEVEL_SHIFT_SDC)]} {
+    read_sdc $::env(LEVEL_SHIFT_SDC)
+    set_propagated_clock [all_clocks]
+    repair_timing -hold -hold_margin $::env(ROUTE_ECO_HOLD_MARGIN) -match_cell_footprint
+    read_sdc $::env(LEVEL_SDC)
+    set_propagated_clock [all_clocks]
+  }
 
   # Take back setup that the hold buffers cost, by sizing alone
   # With buffers allowed, this pass took on 412 endpoints of the bank and its

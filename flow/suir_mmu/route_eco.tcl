@@ -42,14 +42,19 @@ if {$::env(SESSION_CORNER) eq "slow"} {
         }
         set name [string map {[ _ ] {}} [$bterm getName]]
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] ${name}_port_buffer]
-        set port_net [odb::dbNet_create $block ${name}_port]
-        $bterm connect $port_net
         if {[$bterm getIoType] eq "OUTPUT"} {
+            set inner [odb::dbNet_create $block ${name}_port]
+            $bterm connect $inner
             [$buffer findITerm A] connect $net
-            [$buffer findITerm Y] connect $port_net
+            [$buffer findITerm Y] connect $inner
         } else {
-            [$buffer findITerm A] connect $port_net
-            [$buffer findITerm Y] connect $net
+            # The port keeps its own net, since the netlist names that net after it
+            set inner [odb::dbNet_create $block ${name}_buffered]
+            foreach term [$net getITerms] {
+                $term connect $inner
+            }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $inner
         }
         set pin [[lindex [$bterm getBPins] 0] getBBox]
         $buffer setLocation [$pin xMin] [$pin yMin]
