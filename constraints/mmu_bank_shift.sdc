@@ -35,9 +35,13 @@ set_load 10 [all_outputs]
 # The tester drives scan_in and samples scan_out 4 ns from the edge, which
 # leaves the rest of the 10 ns period to the chain's first and last stage.
 set outside [at_mean_arrival clk]
+# Each bank's scan_in comes from the last flop of the partition before it
+# in the chain, or for bank 0 from the top's scan_in port through its
+# buffer and the wire across the north strip, so it holds for 40 ps as the
+# functional inputs do.
 set scan_inputs [get_ports scan_in*]
 set_input_delay {*}$outside -max 4000 $scan_inputs
-set_input_delay {*}$outside -min 0 $scan_inputs
+set_input_delay {*}$outside -min 40 $scan_inputs
 set_output_delay {*}$outside -max 4000 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 

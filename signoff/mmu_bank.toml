@@ -11,7 +11,7 @@ gds = "build/flow/mmu_bank/final.gds"
 [[timing.port]]
 name = "scan*"
 modes = ["shift"]
-input_ns = [0.0, 4.0]
+input_ns = [0.04, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10

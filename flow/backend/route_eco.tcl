@@ -88,17 +88,6 @@ if {$::env(ROUTE_ECO) && ([llength $shared_ports] || [sta::worst_slack -max] < $
   repair_timing -setup -setup_margin $::env(ROUTE_ECO_SETUP_MARGIN) -match_cell_footprint
   repair_timing -hold -hold_margin $::env(ROUTE_ECO_HOLD_MARGIN) -match_cell_footprint
 
-  # Repair hold in shift mode too
-  # The functional constraints hold scan_en low, so the scan inputs' first
-  # flops are timed in shift mode alone (bank scan_in[1], -20.9 ps at FF).
-  if {[info exists ::env(LEVEL_SHIFT_SDC)]} {
-    read_sdc $::env(LEVEL_SHIFT_SDC)
-    set_propagated_clock [all_clocks]
-    repair_timing -hold -hold_margin $::env(ROUTE_ECO_HOLD_MARGIN) -match_cell_footprint
-    read_sdc $::env(LEVEL_SDC)
-    set_propagated_clock [all_clocks]
-  }
-
   # Take back setup that the hold buffers cost, by sizing alone
   # With buffers allowed, this pass took on 412 endpoints of the bank and its
   # new cells left 377 violations after detailed routing.

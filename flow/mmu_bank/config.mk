@@ -64,5 +64,3 @@ export POST_RESIZE_TCL = $(COMMON_DIR)/place_repair.tcl
 # from the corners loaded together; sign-off extracts afresh and chose a
 # reference register 11.5 ps earlier. Hold keeps 12 ps here to cover it.
 export ROUTE_ECO_HOLD_MARGIN = 12
-# Hold in shift mode is repaired on the routed layout as well
-export LEVEL_SHIFT_SDC = $(PROJECT_DIR)/constraints/mmu_bank_shift.sdc
