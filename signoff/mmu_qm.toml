@@ -1,6 +1,10 @@
 include = "signoff/mmu_qm.limits.toml"
 design = "designs/mmu_qm.json"
 
+# The constraint audit of a full-size level ran past 60 minutes while other
+# runs shared the machine, so every time-out is doubled.
+patience = 2
+
 [files]
 synth = "build/flow/mmu_qm/synth.v"
 def = "build/flow/mmu_qm/final.def"

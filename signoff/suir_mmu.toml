@@ -1,6 +1,10 @@
 include = "signoff/suir_mmu.limits.toml"
 design = "designs/suir_mmu.json"
 
+# The constraint audit of a full-size level ran past 60 minutes while other
+# runs shared the machine, so every time-out is doubled.
+patience = 2
+
 [files]
 synth = "build/flow/suir_mmu/synth.v"
 def = "build/flow/suir_mmu/final.def"
