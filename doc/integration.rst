@@ -92,7 +92,7 @@ Pins
 Every signal pin of the top is on M4 at the west and east edges and on M5 at
 the north edge. The table lists the pins along each edge, with their place
 measured from the die's south-west corner on the base top's final DEF (run
-views-1).
+views-3).
 
 .. list-table::
    :header-rows: 1
@@ -174,20 +174,20 @@ Clocks
    * - ``clk``
      - 1.0 ns (func), 10 ns (shift)
      - everything but the ring
-     - 536.4 to 653.7
-     - 410.8 to 472.1
-     - 328.1 to 374.6
+     - 484.1 to 582.9
+     - 374.3 to 432.7
+     - 294.7 to 354.5
    * - ``ring_clk``
      - 10 ns, asynchronous to ``clk``
      - ring nodes and ring-side registers
-     - 248.7 to 268.6
-     - 178.6 to 193.3
-     - 138.6 to 150.3
+     - 224.2 to 242.6
+     - 165.8 to 179.7
+     - 131.6 to 143.2
 
 The insertion delays are the earliest and latest arrival of the rising clock
 edge at a register of the block, the partitions' registers included, as the
 top's timing models give them (minimum and maximum clock-tree path at 0 ps
-input transition, without derates) in run views-1. The models carry these
+input transition, without derates) in run views-3. The models carry these
 delays in their arcs, so you need not add them. The block needs no phase
 relation between the two clocks. Every path between them ends at a two-stage
 synchronizer or at held data qualified by a synchronized toggle.
@@ -201,9 +201,9 @@ synchronizer or at held data qualified by a synchronized toggle.
      - TT
      - FF
    * - ``mmu_bank``
-     - 232.9 to 275.2
-     - 183.3 to 211.8
-     - 152.5 to 180.4
+     - 202.4 to 251.8
+     - 167.2 to 194.2
+     - 137.7 to 166.7
    * - ``mmu_qm``
      - 240.7 to 285.4
      - 186.7 to 217.8
@@ -290,7 +290,8 @@ The timing models are written with the block's own derates in force, and they
 take them up in part. The setup and hold checks of the input pins carry the
 derates of the paths inside the block, while the clock-to-output arcs and the
 clock-tree paths are nominal delays of their corner. No arc carries the clock
-uncertainty (run views-1). Derate the block's arcs in your analysis as you
+uncertainty (run record Hand-off views, Derates in the timing
+models). Derate the block's arcs in your analysis as you
 derate your own cells, so that the variation reaches its outputs and its clock
 tree, and apply your own uncertainty. The macros' derate acts only inside the
 partitions, because every partition pin is registered or driven from a flop,
@@ -358,7 +359,7 @@ of bank 0, bank 2, bank 1, bank 3 and the queue manager, then through a share
 of the top's own flops, and leaves at ``scan_out[k]``. Chain 4 holds the ring
 domain's flops.
 
-.. list-table:: Chain lengths in flops (run views-1)
+.. list-table:: Chain lengths in flops (run views-3)
    :header-rows: 1
    :widths: 16 16 16 16 16 20
 
@@ -423,6 +424,7 @@ turns. The Suir-MMU specification, ECO revisions, gives the rules. Build and
 deliver the views of one revision together, because the ECO top's models and
 netlist assume the ECO A queue manager.
 
-The ECO views are provisional. The ECO top of views-2 misses setup at SS by
-200.8 ps, and the ECO revision's parasitics hold no coupling capacitance, so
-its timing models are optimistic.
+The ECO views are provisional. The ECO top of views-4 misses setup at SS by
+193.2 ps, it was patched on an earlier base top than that of views-3, and the
+ECO revision's parasitics hold no coupling capacitance, so its timing models
+are optimistic.

@@ -401,6 +401,28 @@ the layout columns empty.
      - 0
      - 45,128
      - 4,823.3 (top cells)
+   * - views-3
+     - 2e0e26e
+     - suir_mmu
+     - hand-off views, base
+     - +28.2
+     -
+     - +8.7
+     -
+     -
+     -
+     -
+   * - views-4
+     - de0c67b
+     - suir_mmu (eco)
+     - hand-off views, ECO
+     - -193.2
+     -
+     - +5.8
+     -
+     -
+     -
+     -
 
 Records of the runs that decided something:
 

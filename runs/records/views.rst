@@ -15,21 +15,23 @@ target ends with ``scripts/check_views.py``.
 Runs
 ====
 
-views-1 read the base databases built from commit 88ce81b: the bank and QM
-final layouts and partition views, and the top's final layout written after
-them. views-2 read the ECO databases that the ECO flow built after commit db6a0e0,
-the ECO A QM and the ECO B top, together with the base bank. Both ran with all nine files checked at
-every level.
+views-1 read the base databases built from commit 88ce81b, and views-2 the
+ECO databases that the ECO flow built after commit db6a0e0 (the ECO A QM and
+the ECO B top) with the base bank. The base was then built again several
+times. views-3 read the base databases built from commit 2e0e26e, and views-4
+the ECO databases built after commit de0c67b. The integration notes give the
+figures of views-3 and views-4. Every run checked all nine files at every
+level and passed.
 
 .. code-block:: text
 
-   views: suir_mmu at slow, 180 cell types, each with a timing view
-   views: suir_mmu at slow, setup WNS -0.1 ps, hold WNS 13.9 ps
-   views: suir_mmu at fast, setup WNS 138.2 ps, hold WNS 6.8 ps
+   views: suir_mmu at slow, 177 cell types, each with a timing view
+   views: suir_mmu at slow, setup WNS 28.2 ps, hold WNS 15.6 ps
+   views: suir_mmu at fast, setup WNS 166.1 ps, hold WNS 8.7 ps
    views: checking suir_mmu in build/views/base/suir_mmu
      ok   suir_mmu_slow.lib (5.9 MB)
-          clk insertion 536.4 to 653.7 ps at 0 ps input transition
-          ring_clk insertion 248.7 to 268.6 ps at 0 ps input transition
+          clk insertion 484.1 to 582.9 ps at 0 ps input transition
+          ring_clk insertion 224.2 to 242.6 ps at 0 ps input transition
    views: PASS, all 9 views of suir_mmu
 
 .. list-table:: Timing sessions of the top's views (setup at SS, hold at FF, without set_driving_cell)
@@ -53,18 +55,37 @@ every level.
      - +5.6
      - 525.4 to 609.8
      - 189.9 to 206.2
+   * - views-3
+     - base
+     - +28.2
+     - +8.7
+     - 484.1 to 582.9
+     - 224.2 to 242.6
+   * - views-4
+     - ECO
+     - -193.2
+     - +5.8
+     - 497.2 to 609.8
+     - 189.9 to 206.2
 
 These slacks are not the sign-off's, which times the ports with the
 constraints' drivers. The ECO top's setup slack is the one that the ECO flow
-reports after its sizing step (-200.8 ps through the patch), so the ECO top's
-models carry a database that does not yet meet timing.
+reports after its sizing step, so the ECO top's models carry a database that
+does not yet meet timing. The ECO top of views-4 was patched on the base top of
+23:44, not on the one that views-3 read.
+
+The base top of views-3 was floorplanned on the bank abstract that the bank's
+flow wrote before its last build, and its GDS merges the bank of that last
+build. The 1,694 signal pin shapes and the outline of ``mmu_bank`` in the top's
+database were compared with the bank abstract of views-3 and are the same. The
+obstructions were not compared.
 
 Derates in the timing models
 ============================
 
 The views are written with the constraints' derates in force, and the
 integration notes had to say whether the models carry them. A bank model at SS
-was written three times from the final bank database: with the constraints as
+was written three times from the bank database of views-1: with the constraints as
 they are, without the ``set_timing_derate`` lines, and without the
 ``set_clock_uncertainty`` lines.
 
@@ -114,10 +135,11 @@ What was not checked
 ====================
 
 - The ECO revision's SPEF files hold no coupling capacitance, where the base
-  top's holds 2.78 million coupling capacitors beside 0.94 million grounded
-  ones. The ECO top's ``ring_clk`` insertion is 59 ps below the base's
-  although the ECO keeps the clock tree, and the missing coupling is the likely
-  cause. The ECO views were written from these files as they are, and their
+  top's of views-3 holds 2.76 million coupling capacitors beside 0.93 million
+  grounded ones. The ECO top's ``ring_clk`` insertion is 34 ps below the
+  base's of views-3 although the ECO keeps the clock tree. The missing
+  coupling is the likely cause, and the older base top under the ECO may add
+  to it. The ECO views were written from these files as they are, and their
   figures are provisional until the ECO extraction matches the base's.
 - No view was read back into another tool. The abstracts and models were not
   used to place or time a chip, and the GDS files were not merged or checked
