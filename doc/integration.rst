@@ -76,7 +76,7 @@ Note the following when you use the views:
   instances (``u_bank0`` to ``u_bank3`` and ``u_qm``). For flat timing, read
   each partition's netlist, and its SPEF at each of its instances, as ``make
   flat-timing`` does.
-- The SDC files source the sign-off command's SDC helper, whose
+- The SDC files source the sign-off command's SDC procedures, whose
   ``at_mean_arrival`` refers each port delay to the register whose clock
   arrives nearest the mean of the level's registers.
 - The top's SDC derates the partitions by 10% unless ``PARTITION_CORNERS=1``
