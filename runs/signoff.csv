@@ -4,7 +4,7 @@ mmu_bank,bench_directed_writes_per_cycle,2
 mmu_bank,bench_latency_max_cycles,8
 mmu_bank,bench_latency_min_cycles,8
 mmu_bank,bench_uniform_reads_per_cycle,1.729
-mmu_bank,cell_area_um2,3113.02
+mmu_bank,cell_area_um2,2951.53
 mmu_bank,core_area_um2,33509.9
 mmu_bank,die_area_um2,34308.6
 mmu_bank,excepted_endpoints,0
