@@ -214,17 +214,6 @@ the layout columns empty.
      - 0
      - -
      - -
-   * - bank-final-10
-     - 4aba211
-     - mmu_bank
-     - final, inputs hold 40 ps
-     - +1.3
-     - 0
-     - +15.1
-     - -
-     - 0
-     - -
-     - -
    * - qm-final-4
      - 72461eb
      - mmu_qm
@@ -291,6 +280,61 @@ the layout columns empty.
      - 0
      - -
      - -
+   * - bank-final-10
+     - 4aba211
+     - mmu_bank
+     - final, inputs hold 40 ps
+     - +1.3
+     - 0
+     - +15.1
+     - -
+     - 0
+     - 20,266
+     - 2,948.6
+   * - bank-final-11
+     - 1c94e21
+     - mmu_bank
+     - final, input ports moved onto new nets (dropped)
+     - +1.3
+     - 0
+     - +15.1
+     - -
+     - 0
+     - -
+     - -
+   * - bank-final-12
+     - 1c94e21 with shift-mode hold repair
+     - mmu_bank
+     - final, shift-mode hold repaired in the layout (dropped)
+     - -566.3
+     - -484,088
+     - +14.5
+     - -
+     - 0
+     - -
+     - -
+   * - bank-final-13
+     - 2e0e26e
+     - mmu_bank
+     - final, scan inputs hold 40 ps
+     - -16.5
+     - -75.7
+     - +15.1
+     - -
+     - 0
+     - 20,313
+     - 2,951.5
+   * - top-final-3
+     - 2e0e26e
+     - suir_mmu
+     - final, on bank-final-13 and qm-final-4
+     - +12.9 (SS session)
+     - 0
+     - +8.3 (FF session)
+     - -
+     - 0
+     - 36,145 (top cells)
+     - 4,668.4 (top cells)
    * - eco-size-1
      - 46faa02
      - ECO modules alone

@@ -70,6 +70,12 @@ from = ["u_snapshot_crossing.held_class_factor", "u_snapshot_crossing.held_free"
 to = ["u_ring_node2.out_data", "u_ring_node3.out_data"]
 reason = "the core's snapshot is held until the ring has taken it, and the ring reads it only after the synchronized acknowledge"
 
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_bank0.scan_in"]
+reason = "the scan inputs enter bank 0's chains; functional mode holds scan_en low, so no flop of those chains samples its scan input, and shift mode times scan_in against clk"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["macros/fakeram_256x128.v"]

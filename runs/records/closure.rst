@@ -32,7 +32,17 @@ buffers inside the bank moved onto the top's budget.
 The fix shares hold at the crossing. The top drives every bank input from
 a flop across a channel or a bank, at least 40 ps at FF, so the inputs now
 hold for 40 ps after the reference, keep their full 750 ps budget, and need
-few hold buffers. The top times the real crossing on the bank's views.
+few hold buffers. The top times the real crossing on the bank's views, and
+its whole run on top-final-3 passed hold and setup there. The scan inputs
+hold for 40 ps in shift mode too, since repairing shift-mode hold in the
+layout (bank-final-12) put delay on nets that the functional paths share
+and left setup 566 ps short.
+
+The bank's final layout (bank-final-13) misses setup by 12.1 ps at six write
+inputs. Repair had removed their port buffers, so they drove their flops
+directly and failed the electrical check. The BUFx2 that the routed repair
+now puts at each such pin drives the long wire to the flop too slowly. A
+stronger buffer there is the next step, and was not tried.
 
 .. list-table::
    :header-rows: 1
@@ -61,6 +71,14 @@ few hold buffers. The top times the real crossing on the bank's views.
      - and routed port buffers
      - +8.8
      - +6.9
+   * - bank-final-10
+     - inputs hold 40 ps, 250 ps budget again
+     - +25.1
+     - -26.7 in shift mode
+   * - bank-final-13
+     - scan inputs hold 40 ps, eight input ports buffered
+     - -12.1
+     - +13.3
 
 Bank-final-7 also failed the electrical check: repair had merged the port
 buffer of ``scan_out[1]`` into its own buffering, so the port sat on the net
@@ -165,3 +183,28 @@ The RTL now runs chain k from ``scan_in[k]`` through chain k of bank 0,
 bank 2, bank 1, bank 3 and the QM, and the layout appends the top's own
 flops behind the QM. The partitions' pins then agree between netlist and
 RTL.
+
+Whole runs on the final layouts
+===============================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and run
+     - Verdict
+     - Failed checks
+   * - ``mmu_bank``, bank-final-13 (2e0e26e)
+     - fail, 27 passed
+     - slack (setup -12.1 ps), record (the cell area moved from 3,113 to 2,951.5 um2; renewed since)
+   * - ``mmu_qm``, qm-final-4 (72461eb)
+     - fail, 24 passed
+     - clocks, sdc, constrained and exceptions stopped unjudged at the 60 minute time-out of the constraint audit while four other runs shared the machine, and record then missed their figures
+   * - ``suir_mmu``, top-final-3 (2e0e26e)
+     - see below
+     - equiv, rtl, slack, bench, gatesim, coverage, clocks, sdc and mutants passed; crossings found four scan-input crossings unlisted; electrical failed on slew (16 pins up to 352.2 ps)
+
+The own scripts passed on the final data (targets-3): flat timing +12.0 ps
+setup and +8.7 ps hold, SLVT 0% in the partitions and 1.05% at the top,
+utilization 45.97% and 47.97%, channels at most 11.976 um, and clock
+insertion of 525.0 to 594.9 ps at the flops at SS. The gate-level
+simulations (``make gate-simulations``) were not rerun on these netlists.
