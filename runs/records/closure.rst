@@ -201,7 +201,7 @@ Whole runs on the final layouts
      - clocks, sdc, constrained and exceptions stopped unjudged at the 60 minute time-out of the constraint audit while four other runs shared the machine, and record then missed their figures
    * - ``suir_mmu``, top-final-3 (2e0e26e)
      - see below
-     - equiv, rtl, slack, bench, gatesim, coverage, clocks, sdc and mutants passed; crossings found four scan-input crossings unlisted; electrical failed on slew (16 pins up to 352.2 ps)
+     - equiv, rtl, slack, bench, gatesim, coverage, clocks, sdc and mutants passed; crossings found four scan-input crossings unlisted, which a crossings-only run passes since they are listed; electrical failed on slew (16 pins up to 352.2 ps)
 
 The own scripts passed on the final data (targets-3): flat timing +12.0 ps
 setup and +8.7 ps hold, SLVT 0% in the partitions and 1.05% at the top,
