@@ -140,6 +140,14 @@ at 43.2 um, and rails that ran up to 10 um past their last M5 strap to the
 bank edges. M5 and M7 now stand twice as dense, M8 four times and the M9
 pins twice, which left 1.19% at the top (top-6), against 1.5%.
 
+That run, however, loaded the partitions with no power, because their own
+whole runs had not yet given a power figure. The whole run on top-final-3
+loaded them at their own runs' power (74.2 mW a bank, 35.9 mW the QM) and
+read 4.85% of VDD and 4.87% of VSS, worst at the middle of bank 2 and bank 0
+(130.6, 88.7 um). The top's M6 straps over the banks, 0.288 um wide at
+10.8 um, carry each bank's current from the M7 and M8 mesh to the bank's M5
+straps, and were not sized for it. This is open.
+
 Setup on outN_ready
 ===================
 
@@ -201,7 +209,7 @@ Whole runs on the final layouts
      - clocks, sdc, constrained and exceptions stopped unjudged at the 60 minute time-out of the constraint audit while four other runs shared the machine, and record then missed their figures
    * - ``suir_mmu``, top-final-3 (2e0e26e)
      - see below
-     - equiv, rtl, slack, bench, gatesim, coverage, clocks, sdc and mutants passed; crossings found four scan-input crossings unlisted, which a crossings-only run passes since they are listed; electrical failed on slew (16 pins up to 352.2 ps)
+     - equiv, rtl, slack, bench, gatesim, coverage, clocks, sdc and mutants passed; ir failed (4.85% over the banks); crossings found four scan-input crossings unlisted, which a crossings-only run passes since they are listed; electrical failed on slew (16 pins up to 352.2 ps)
 
 The own scripts passed on the final data (targets-3): flat timing +12.0 ps
 setup and +8.7 ps hold, SLVT 0% in the partitions and 1.05% at the top,
