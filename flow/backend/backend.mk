@@ -29,6 +29,7 @@ export POST_DETAIL_ROUTE_TCL = $(COMMON_DIR)/backend/route_eco.tcl
 export ROUTE_ECO ?= 1
 export ROUTE_ECO_SETUP_MARGIN = 5
 export ROUTE_ECO_HOLD_MARGIN ?= 0
+export ROUTE_ECO_INPUT_BUFFER ?= BUFx2_ASAP7_75t_R
 
 # Reports and GDS
 # The fake memories have abstracts and no layout.

@@ -58,10 +58,18 @@ if {$::env(ROUTE_ECO) && ([llength $shared_ports] || [sta::worst_slack -max] < $
   global_route -start_incremental
 
   # Give each such port a buffer of its own beside its pin
+  # An input's buffer drives the wire to the flops that the port drove. In the
+  # bank that wire is long, and a BUFx2 there missed setup by 12.1 ps at SS
+  # (bank-final-13): the level names a stronger cell for its inputs.
   foreach bterm $shared_ports {
     set net [$bterm getNet]
     set name [string map {[ _ ] {}} [$bterm getName]]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] ${name}_port_buffer]
+    if {[$bterm getIoType] eq "INPUT"} {
+      set master $::env(ROUTE_ECO_INPUT_BUFFER)
+    } else {
+      set master BUFx2_ASAP7_75t_R
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_port_buffer]
     if {[$bterm getIoType] eq "OUTPUT"} {
       set inner [odb::dbNet_create $block ${name}_port]
       $bterm connect $inner

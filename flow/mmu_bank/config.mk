@@ -64,3 +64,6 @@ export POST_RESIZE_TCL = $(COMMON_DIR)/place_repair.tcl
 # from the corners loaded together; sign-off extracts afresh and chose a
 # reference register 11.5 ps earlier. Hold keeps 12 ps here to cover it.
 export ROUTE_ECO_HOLD_MARGIN = 12
+# The write inputs' port buffers drive the long wire to their flops
+# (24 fF at wr_data1[395]); a BUFx2 there was 12.1 ps short of setup at SS.
+export ROUTE_ECO_INPUT_BUFFER = BUFx6f_ASAP7_75t_R
