@@ -241,7 +241,11 @@ early-$(1): $$($(1)_RESULTS)/3_3_place_gp.odb
 # set_driving_cell, since a driving cell would be counted into every arc.
 # The netlist and the extracted wires go with them.
 VIEWS_DIR = $(FLOW_BUILD)/views
-$$(VIEWS_DIR)/$(1).lef: $$($(1)_BUILD)/final.def
+$$(VIEWS_DIR)/$(1).stamp: $$($(1)_BUILD)/final.def FORCE
+	$$(call write_stamp,$$@,$$($(1)_BUILD)/final.def $$($(1)_BUILD)/final.spef $$($(1)_SDC) \
+	  $(PROJECT_DIR)/flow/write_partition_view.tcl $$(call macro_libs,$(1)),$(LAYOUT_TOOL) $(THREADS))
+
+$$(VIEWS_DIR)/$(1).lef: $$(VIEWS_DIR)/$(1).stamp
 	@echo "$(1): views"
 	@mkdir -p $$(VIEWS_DIR)
 	@grep -v '^set_driving_cell' $$($(1)_SDC) > $$(VIEWS_DIR)/$(1)_views.sdc
