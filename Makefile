@@ -33,6 +33,22 @@ early-suir_mmu: partition-views
 
 early: early-mmu_bank early-mmu_qm early-suir_mmu
 
+# Release sign-off
+# Build every level of both revisions from the sources, then run the whole
+# sign-off of each, one at a time. Every run goes on when one fails, and the
+# target fails if any did.
+SIGNOFF_CONFIGS = mmu_bank mmu_qm suir_mmu mmu_qm_eco_a suir_mmu_eco
+
+signoff:
+	$(MAKE) --no-print-directory final-mmu_bank final-mmu_qm partition-views
+	$(MAKE) --no-print-directory top-final
+	$(MAKE) --no-print-directory eco-sources eco-layout views
+	@status=0; for config in $(SIGNOFF_CONFIGS); do \
+	  echo "signoff: $$config"; \
+	  signoff run signoff/$$config.toml > $(BUILD)/signoff-$$config.log 2>&1 || status=1; \
+	  tail -1 $(BUILD)/signoff-$$config.log; \
+	done; exit $$status
+
 # Regenerate the design descriptions
 designs:
 	python3 scripts/write_design_json.py
