@@ -324,6 +324,17 @@ the layout columns empty.
      - 0
      - 20,313
      - 2,951.5
+   * - bank-final-14
+     - 7f705a5
+     - mmu_bank
+     - final, BUFx6f input port buffers
+     - +1.3
+     - 0
+     - +15.1
+     - -
+     - 0
+     - 20,275
+     - 2,949.9
    * - top-final-3
      - 2e0e26e
      - suir_mmu
