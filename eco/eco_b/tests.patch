@@ -269,10 +269,56 @@
      end
      wait_quiet(2000);
  
-@@ -1759,6 +1852,109 @@
+@@ -1715,6 +1808,7 @@
+     $display("FIGURE directed_writes_per_cycle %0.3f", writes_per_cycle);
+     drain(4000);
+     directed_link_bursts();
++    directed_link_queue();
+     check_counters_quiet(no_baseline, 0);
+   endtask
+ 
+@@ -1759,6 +1853,147 @@
      end
    endtask
  
++  // Both lanes into the link-write queue of bank 0. From a settled empty buffer the steering sends every
++  // fourth cell of write port 0 to bank 0, so the last LISTS cells of each tail queue lie there, and every
++  // cell of the packets appended next writes its link into bank 0.
++  task automatic directed_link_queue();
++    int tails [4];
++    int filler = PORT_QUEUES - 1;
++    note("directed: link writes from both write ports into bank 0");
++    read_mode[0] = READ_IDLE;
++    read_mode[1] = READ_IDLE;
++    if (cells_in_buffer() != 0)
++      fail("bench meant to fill the link-write queue of bank 0 from an empty buffer");
++    foreach (tails[index])
++      tails[index] = index * (PORT_QUEUES / 4 + 1);
++
++    // Let the frees of the last drain reach the steering
++    wait_cycles(LINK_PAUSE);
++
++    // Build the tails from write port 0 alone
++    for (int step = 0; step < 4 * LISTS * $size(tails); step++)
++      write_script[0].push_back('{queue: (step % 4 == 0) ? tails[(step / 4) % $size(tails)] : filler, length: 1});
++    write_mode[0] = WRITE_SCRIPT;
++    write_mode[1] = WRITE_IDLE;
++    wait_writes_done(2000);
++
++    // Append a packet of LISTS cells to each tail, two from each write port
++    foreach (tails[index])
++      write_script[index % 2].push_back('{queue: tails[index], length: LISTS});
++    write_mode[0] = WRITE_SCRIPT;
++    write_mode[1] = WRITE_SCRIPT;
++    wait_writes_done(2000);
++    write_mode[0] = WRITE_IDLE;
++    write_mode[1] = WRITE_IDLE;
++
++    // Read only after the pause, so that every link comes from the register file
++    wait_cycles(LINK_PAUSE);
++    drain(4000);
++  endtask
++
 +  // Write one-cell packets from write port 0 alone, one in each cycle from an empty buffer. The steering
 +  // then takes the banks in turn, so the cells of the two queues, every fourth cell, share one bank.
 +  // The fillers take the other banks.
@@ -379,7 +425,7 @@
    // Conflicts, back-to-back requests and the window depth
    task automatic run_conflict();
      int queue_b;
-@@ -1773,6 +1969,16 @@
+@@ -1773,6 +2008,16 @@
      int eop_a;
      int eop_b;
  
@@ -396,7 +442,7 @@
      sop_noise = 1'b1;
      queue_noise = 1'b1;
  
-@@ -2511,11 +2717,44 @@
+@@ -2511,11 +2756,44 @@
        fail("pushout dropped nothing on a credit stall with threshold 0");
    endtask
  
