@@ -15,6 +15,9 @@ write_gds -tech $::env(GDS_TECH) -cells $::env(GDS_CELLS) -allow_empty $::env(GD
 # even from a route that left one; the routing check then fails on it.
 extract_parasitics -ext_model_file $::env(RCX_RULES) -allow_connection_faults
 write_spef $::env(TOP_OUT)/final.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(TOP_OUT)/final.spef
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
