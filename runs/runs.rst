@@ -412,6 +412,17 @@ the layout columns empty.
      -
      -
      -
+   * - signoff-eco-2
+     - 696cc0d
+     - suir_mmu (eco)
+     - sign-off mutants: 26 of 30 caught (at least 85%), with a directed test that fills bank 0's link-write queue
+     -
+     -
+     -
+     -
+     -
+     -
+     -
    * - views-1
      - 88ce81b
      - suir_mmu
