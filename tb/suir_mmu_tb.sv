@@ -2664,6 +2664,47 @@ module suir_mmu_tb;
     check_counters_quiet(no_baseline, 0);
   endtask
 
+  // Six tail queues whose last LISTS cells lie in bank 0, each given one packet of LISTS cells, three from
+  // each write port. Every append sends LISTS junction writes into bank 0 at once, and both lanes then
+  // write it in the same cycles. The run is left out of the default runs, because it overflows the
+  // link-write queue of bank 0 in the base and ECO RTL.
+  task automatic run_link_queue_overflow();
+    int tails [6];
+    int filler = PORT_QUEUES - 1;
+    foreach (tails[index])
+      tails[index] = index * (PORT_QUEUES / 4 + 1);
+    read_mode[0] = READ_IDLE;
+    read_mode[1] = READ_IDLE;
+    if (cells_in_buffer() != 0)
+      fail("bench meant to fill the link-write queue of bank 0 from an empty buffer");
+
+    // Build the tails from write port 0 alone, so that the steering takes the banks in turn
+    note($sformatf("link_queue_overflow: %0d tail queues of %0d cells in bank 0, built from write port 0",
+                   $size(tails), LISTS));
+    for (int step = 0; step < 4 * LISTS * $size(tails); step++)
+      write_script[0].push_back('{queue: (step % 4 == 0) ? tails[(step / 4) % $size(tails)] : filler, length: 1});
+    write_mode[0] = WRITE_SCRIPT;
+    write_mode[1] = WRITE_IDLE;
+    wait_writes_done(2000);
+
+    // Append a packet of LISTS cells to each tail, alternating write ports
+    note($sformatf("link_queue_overflow: %0d packets of %0d cells appended, %0d from each write port",
+                   $size(tails), LISTS, $size(tails) / 2));
+    foreach (tails[index])
+      write_script[index % 2].push_back('{queue: tails[index], length: LISTS});
+    write_mode[0] = WRITE_SCRIPT;
+    write_mode[1] = WRITE_SCRIPT;
+    wait_writes_done(2000);
+    write_mode[0] = WRITE_IDLE;
+    write_mode[1] = WRITE_IDLE;
+
+    // Read only after the pause, so that every link comes from the register file
+    wait_cycles(LINK_PAUSE);
+    note("link_queue_overflow: drain and compare every cell with the model");
+    drain(4000);
+    check_counters_quiet(no_baseline, 0);
+  endtask
+
   // Test selection
   initial begin : sequencer
     int unsigned mixed;
@@ -2688,6 +2729,7 @@ module suir_mmu_tb;
       "reset_core": watchdog_cycles = 60000;
       "reset_crossing": watchdog_cycles = 120000;
       "reset_ring": watchdog_cycles = 120000;
+      "link_queue_overflow": watchdog_cycles = 30000;
       default: ;
     endcase
     power_up();
@@ -2702,6 +2744,7 @@ module suir_mmu_tb;
       "reset_core": run_reset_core();
       "reset_crossing": run_reset_crossing();
       "reset_ring": run_reset_ring();
+      "link_queue_overflow": run_link_queue_overflow();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_pass();
