@@ -88,6 +88,8 @@ export CTS_ARGS = -max_skew 25 -max_slew 60 -apply_ndr half
 # inputs and scan paths), which left the write inputs up to 48 ps short of
 # setup after routing.
 export HOLD_MARGIN = 5
+# Setup margin of the routed repair at SS
+export ROUTE_SETUP_MARGIN = 5
 
 # Routing and fill
 export FILL_CELLS = $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \

@@ -7,17 +7,19 @@ source [file join [file dirname [info script]] read_design.tcl]
 # With both corners loaded, the clock latencies of one corner leak into the
 # other, so setup is repaired in a session of the slow corner alone and hold
 # in one of the fast corner.
+# Extraction hands its result to the timer only with -for_timing. Without it, every routed repair
+# up to top-final-4 was judged on ideal wires (13 ps of slew where sign-off read 415 ps).
 remove_fillers
-extract_parasitics -ext_model_file $::env(RCX_RULES) -allow_connection_faults
+extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 puts [format "route_eco: %s corner, routed, setup WNS %.1f ps, hold WNS %.1f ps" $::env(SESSION_CORNER) \
     [sta::worst_slack -max] [sta::worst_slack -min]]
 
-# Buffer ports at SS, and repair hold at FF
-# Setup and slew are left as routed. Setup repair on the routed top made it
-# worse each time (+41.7 to -25.1 ps with buffers, -17.0 to -19.6 ps by
-# sizing alone), and slew repair at global-route estimates raised the pins
-# over the limit from 9 to 25. Ports that repair left on logic get a buffer
-# of their own beside their pin. Hold repair leaves the SLVT cells of the
+# Buffer ports, drive long nets and repair setup at SS, and repair hold at FF
+# The earlier trials of setup repair here (+41.7 to -25.1 ps with buffers,
+# -17.0 to -19.6 ps by sizing alone) ran on ideal wires, before extraction
+# reached the timer. On extracted wires the routed top read -41.7 ps at SS
+# (top-final-5), so setup is repaired here. Ports that repair left on logic
+# get a buffer of their own beside their pin. Hold repair leaves the SLVT cells of the
 # outN_ready cones alone: it cannot see setup at FF, and the ready paths
 # came out of it 56 ps worse at SS.
 global_route -start_incremental
@@ -65,6 +67,156 @@ if {$::env(SESSION_CORNER) eq "slow"} {
         }
         puts "route_eco: port [$bterm getName] buffered"
     }
+
+    # Put the outN_ready cones on SLVT again
+    # Repair after the tree added RVT and LVT buffers to the cones, up to eight in a row, and the
+    # routed top missed setup on them by 67.6 ps (top-final-6). Each takes its SLVT twin of the
+    # same footprint, which needs no new wiring.
+    set swapped 0
+    foreach port $::env(SLVT_CONES) {
+        foreach cell [get_fanout -from [get_ports $port] -flat -only_cells] {
+            set inst [sta::sta_to_db_inst $cell]
+            if {$inst eq "NULL"} {
+                continue
+            }
+            set name [[$inst getMaster] getName]
+            if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} $name] || ![regexp {^(.*_ASAP7_75t_)(R|L)$} $name -> stem]} {
+                continue
+            }
+            set twin [[ord::get_db] findMaster ${stem}SL]
+            if {$twin ne "NULL" && [$inst swapMaster $twin]} {
+                incr swapped
+            }
+        }
+    }
+    puts "route_eco: $swapped cells of the $::env(SLVT_CONES) cones on SLVT"
+
+    # Drive the long nets that miss the slew limit
+    # Sign-off read 16 pins over the kit's 320 ps at SS on top-final-3, all on nets that run
+    # 100 to 140 um along the channels beside the partitions, driven by a BUFx3 that repair
+    # placed for setup or by a bank's rd_data pin. Most of their slew comes from the wire's
+    # resistance: a BUFx6f in place of the BUFx3 still left 346 ps at the far end (top-final-5).
+    # So a buffer that drives such a net is made stronger, a partition pin that drives one gets
+    # a BUFx6f beside it, and a net that reaches more than 60 um gets a BUFx6f halfway to its
+    # loads, whatever drives it. This session read up to 16 ps more than sign-off, so the target
+    # keeps half the placement's margin: 288 ps.
+    set slew_target [expr {320.0 * (1.0 - $::env(SLEW_MARGIN) / 200.0)}]
+    set_max_transition $slew_target [current_design]
+    with_output_to_variable text { report_check_types -max_slew -violators }
+    set slow_nets {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+            set net [get_full_name [get_nets -of_objects [get_pins $name]]]
+            if {[lsearch -exact $slow_nets $net] < 0} {
+                lappend slow_nets $net
+            }
+        }
+    }
+    set stronger {BUFx2 BUFx6f BUFx3 BUFx6f BUFx4 BUFx6f BUFx4f BUFx6f BUFx5 BUFx6f BUFx6f BUFx12f
+        BUFx8 BUFx12f BUFx10 BUFx12f}
+    set buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
+    set reach_limit [ord::microns_to_dbu 60.0]
+    set resized 0
+    set partition_buffers 0
+    set halfway_buffers 0
+    foreach name $slow_nets {
+        set net [$block findNet $name]
+        set driver NULL
+        set loads {}
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver $term
+            } else {
+                lappend loads $term
+            }
+        }
+        if {$driver eq "NULL" || [llength $loads] == 0} {
+            continue
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        set source [$driver getBBox]
+        set source_x [expr {([$source xMin] + [$source xMax]) / 2}]
+        set source_y [expr {([$source yMin] + [$source yMax]) / 2}]
+        if {[[$inst getMaster] isBlock]} {
+            # Buffer the partition pin beside it
+            set buffer [odb::dbInst_create $block $buffer_master slew_pin_buffer_$partition_buffers]
+            set outer [odb::dbNet_create $block slew_pin_net_$partition_buffers]
+            foreach term $loads {
+                $term connect $outer
+            }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $outer
+            $buffer setLocation [$source xMin] [$source yMin]
+            $buffer setPlacementStatus PLACED
+            incr partition_buffers
+            set driven $outer
+        } elseif {[regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(.)$} $master -> size flavour] && [dict exists $stronger $size]} {
+            # Swap the driving buffer for a stronger one
+            set new [[ord::get_db] findMaster [dict get $stronger $size]_ASAP7_75t_$flavour]
+            if {$new ne "NULL"} {
+                $inst swapMaster $new
+                incr resized
+                set input [[$inst findITerm A] getNet]
+                if {$input ne "NULL" && [$input getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$input getWire]
+                }
+            }
+            set driven $net
+        } else {
+            # A logic gate, or a buffer of the largest size, keeps its cell
+            set driven $net
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+
+        # Buffer a long net halfway to its loads
+        set load_x 0
+        set load_y 0
+        set reach 0
+        foreach term $loads {
+            set box [[$term getInst] getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            set load_x [expr {$load_x + $x}]
+            set load_y [expr {$load_y + $y}]
+            set reach [expr {max($reach, abs($x - $source_x) + abs($y - $source_y))}]
+        }
+        if {$reach > $reach_limit} {
+            set count [llength $loads]
+            set buffer [odb::dbInst_create $block $buffer_master slew_halfway_buffer_$halfway_buffers]
+            set far [odb::dbNet_create $block slew_halfway_net_$halfway_buffers]
+            foreach term $loads {
+                $term connect $far
+            }
+            [$buffer findITerm A] connect $driven
+            [$buffer findITerm Y] connect $far
+            $buffer setLocation [expr {int(($source_x + $load_x / $count) / 2)}] [expr {int(($source_y + $load_y / $count) / 2)}]
+            $buffer setPlacementStatus PLACED
+            incr halfway_buffers
+        }
+    }
+    puts "route_eco: [llength $slow_nets] nets over $slew_target ps, $resized drivers made stronger,\
+        $partition_buffers partition pins buffered, $halfway_buffers long nets buffered halfway"
+
+    # Repair setup on the extracted wires
+    # The repair weighs the area it adds against the slack it gains. With the router's default
+    # weight it stopped after two cells (top-final-6); the settings that the tool include names
+    # let it go on, since 95,600 um2 of rows are free.
+    # The paths that still missed were the outN_ready cones (43.2 ps at SS, top-final-9), so the
+    # repair may take SLVT cells too, within the level's 35% share; the cones' SLVT cells stay
+    # untouched by the hold repair at FF.
+    if {[info exists ::env(ROUTE_REPAIR_SETTINGS)]} {
+        source $::env(ROUTE_REPAIR_SETTINGS)
+    }
+    foreach cell [get_lib_cells *_ASAP7_75t_SL] {
+        set name [get_name $cell]
+        if {![regexp {x1p|xp|^SDF|^ICG|^DFF|^DHL|^DLL} $name]} {
+            unset_dont_use $cell
+        }
+    }
+    repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
     global_connect
 } else {
     foreach port $::env(SLVT_CONES) {
@@ -89,6 +241,6 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 write_db $::env(TOP_OUT)/$::env(ECO_STAGE_OUT).odb
 
-extract_parasitics -ext_model_file $::env(RCX_RULES) -allow_connection_faults
+extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 puts [format "route_eco: %s corner, repaired, setup WNS %.1f ps, hold WNS %.1f ps" $::env(SESSION_CORNER) \
     [sta::worst_slack -max] [sta::worst_slack -min]]
