@@ -36,11 +36,69 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 # Partition grids
 # Each partition brings its supplies up to M5 straps, and the top's M6 straps meet them there. The
 # halo, as wide as the rows' halo, keeps the top's M5 straps off the partitions' edges.
-define_pdn_grid -name partitions -macro -cells {mmu_bank mmu_qm} -grid_over_boundary -voltage_domains CORE \
-    -halo [list $::env(FLOORPLAN_HALO_X) $::env(FLOORPLAN_HALO_Y)]
-add_pdn_connect -grid partitions -layers {M5 M6}
+# The drop analysis loads each of a partition's supply pins at one point, the middle of its M5
+# strap, with the partition's whole current (2.9 mA a bank strap). With M6 at 10.8 um that current
+# ran up to 6.5 um along the partition's 0.12 um strap to the next M6 crossing, and through that
+# crossing's two V5 cuts: 24 and 8 mV of the banks' 34 mV (top-final-3). So a band of M6 straps
+# crosses every partition's straps at their middle, as close as the kit's spacing allows, and M8
+# straps lie over the band, so that M7 carries the band's current up over a micron or two rather
+# than to the mesh's M8 straps up to 7 um away. The band spans the supply pins only, which leaves
+# the open M5 strips along the pin edges to the top's signal routing. Offsets place a strap's
+# centre above the partition's lower edge; the check below confirms them.
+foreach {grid cell} {bank_grid mmu_bank qm_grid mmu_qm} {
+    define_pdn_grid -name $grid -macro -cells $cell -grid_over_pg_pins -voltage_domains CORE \
+        -halo [list $::env(FLOORPLAN_HALO_X) $::env(FLOORPLAN_HALO_Y)]
+}
+# Banks: four VDD and VSS pairs centred on the straps' middle, 84.645 um up the bank, and an M8
+# pair over them
+add_pdn_stripe -grid bank_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 0.768 -offset 83.301 \
+    -number_of_straps 4 -starts_with POWER
+add_pdn_stripe -grid bank_grid -layer M8 -width 2.0 -spacing 1.0 -pitch 10.8 -offset 83.2 -number_of_straps 1 \
+    -starts_with POWER
+# Queue manager: its middle, 85.725 um up, lies 0.7 um below one of the mesh's M6 pairs, so three
+# pairs fill in below it, and two M8 VDD straps lie between the mesh's M8 straps; the mesh's M8
+# VSS strap lies 1.2 um above the middle.
+add_pdn_stripe -grid qm_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 0.768 -offset 84.096 \
+    -number_of_straps 3 -starts_with GROUND
+add_pdn_stripe -grid qm_grid -layer M8 -width 2.0 -spacing 1.0 -nets VDD -pitch 3.0 -offset 81.2 -number_of_straps 2
+foreach grid {bank_grid qm_grid} {
+    add_pdn_connect -grid $grid -layers {M5 M6}
+    add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch {0.078 0.078}
+    add_pdn_connect -grid $grid -layers {M7 M8}
+    add_pdn_connect -grid $grid -layers {M8 M9} -cut_pitch {0.114 0.114}
+}
 
 pdngen
+
+# Check the bands
+# Each partition's middle, where the drop analysis loads its straps, needs a VDD and a VSS strap of
+# its band within 0.3 um.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach net {VDD VSS} {
+        set nearest 1e9
+        foreach swire [[$block findNet $net] getSWires] {
+            foreach wire [$swire getWires] {
+                if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M6" || [$wire xMin] < [$box xMin]
+                    || [$wire xMax] > [$box xMax]} {
+                    continue
+                }
+                set distance [expr {abs(([$wire yMin] + [$wire yMax]) / 2 - $middle)}]
+                set nearest [expr {min($nearest, $distance)}]
+            }
+        }
+        set nearest [ord::dbu_to_microns $nearest]
+        puts [format "pdn: %s %s band strap %.3f um from the middle" [$inst getName] $net $nearest]
+        if {$nearest > 0.3} {
+            error "pdn: the $net band of [$inst getName] misses the middle of its straps by $nearest um"
+        }
+    }
+}
 
 # Check the grid
 # M8 and M9 have no resistance in the platform's RC settings, which the drop analysis needs.
