@@ -211,7 +211,8 @@ def is_scan_flop(cell):
 def buffer_kind(cell):
     if re.match(r"(BUF|HB)", cell):
         return 0
-    if cell.startswith("INV"):
+    # Repair also uses the kit's clock inverters on data nets
+    if cell.startswith(("INV", "CKINV")):
         return 1
     return None
 
