@@ -324,6 +324,17 @@ the layout columns empty.
      - 0
      - 20,313
      - 2,951.5
+   * - signoff-qm-final-4
+     - 1110592 (layout of 72461eb)
+     - mmu_qm
+     - whole sign-off with --record: SIGNOFF PASS, setup +4.3 ps, hold +2.8 ps, drop 0.70%
+     -
+     -
+     -
+     -
+     -
+     -
+     -
    * - bank-final-14
      - 7f705a5
      - mmu_bank
@@ -346,6 +357,83 @@ the layout columns empty.
      - 0
      - 36,145 (top cells)
      - 4,668.4 (top cells)
+   * - top-final-4
+     - 1110592 with the band and windows of 0.06 um
+     - suir_mmu
+     - final; router's repair still on ideal wires (dropped)
+     - -14.4 (slow session)
+     - 
+     - +9.4 (FF session)
+     - -
+     - 193
+     - -
+     - -
+   * - top-final-5
+     - 1110592 with extraction in the timer
+     - suir_mmu
+     - final; stronger drivers of slow nets (dropped)
+     - -41.7
+     - -179
+     - +9.9
+     - -
+     - 1
+     - -
+     - -
+   * - top-final-6
+     - 1110592 with windows of 0.15 um
+     - suir_mmu
+     - final; setup repair at the default area weight (dropped)
+     - -67.6
+     - -15,904
+     - +11.2
+     - -
+     - 0
+     - -
+     - -
+   * - top-final-9
+     - 1110592 with the SLVT cones, halfway buffers and setup repair
+     - suir_mmu
+     - final (dropped)
+     - -43.2
+     - -4,694
+     - +10.2
+     - -
+     - 0
+     - -
+     - -
+   * - top-final-10
+     - 1110592, halfway buffers on every slow net
+     - suir_mmu
+     - final (dropped)
+     - -43.2
+     - -4,758
+     - +10.2
+     - -
+     - 0
+     - -
+     - -
+   * - top-final-11
+     - 7ef4aea
+     - suir_mmu
+     - final, setup repair may take SLVT
+     - -32.3 (slow session)
+     - -5,126
+     - +10.0 (FF session)
+     - -
+     - 0
+     - -
+     - -
+   * - top-final-12
+     - 7ef4aea with the crossbar's registers clocked later
+     - suir_mmu
+     - final (dropped: hold repair undid it)
+     - -87.7 (slow session)
+     - 
+     - +11.8
+     - -
+     - 0
+     - -
+     - -
    * - eco-size-1
      - 46faa02
      - ECO modules alone
@@ -504,3 +592,4 @@ Records of the runs that decided something:
 - ``records/eco-layout.rst``: the ECO A and ECO B patches on the routed layouts
 - ``records/eco-function.rst``: tests of both ECO revisions, their failures on the base RTL and on mutants
 - ``records/views.rst``: the hand-off views of both revisions, and the derates that their timing models carry
+- ``records/closure-2.rst``: the bank's input buffers, the top's routed repair on extracted wires, the supply bands over the partitions and the abstracts' pin windows

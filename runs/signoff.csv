@@ -21,18 +21,18 @@ mmu_qm,bench_directed_writes_per_cycle,2
 mmu_qm,bench_latency_max_cycles,8
 mmu_qm,bench_latency_min_cycles,8
 mmu_qm,bench_uniform_reads_per_cycle,1.729
-mmu_qm,cell_area_um2,10594.5
+mmu_qm,cell_area_um2,10593.5
 mmu_qm,core_area_um2,19106.1
 mmu_qm,die_area_um2,19720.2
 mmu_qm,excepted_endpoints,0
 mmu_qm,exceptions,3
-mmu_qm,hold_slack_ns,0.001496
+mmu_qm,hold_slack_ns,0.00283
 mmu_qm,period_ns,1
-mmu_qm,power_mw,35.9171
-mmu_qm,setup_slack_ns,0.013929
+mmu_qm,power_mw,35.914
+mmu_qm,setup_slack_ns,0.004287
 mmu_qm,synth_cells,54628
 mmu_qm,timed_endpoints,53112
-mmu_qm,wire_length_um,557034
+mmu_qm,wire_length_um,557040
 suir_mmu,bench_directed_reads_per_cycle,2
 suir_mmu,bench_directed_writes_per_cycle,2
 suir_mmu,bench_latency_max_cycles,8
