@@ -219,16 +219,23 @@ if {$::env(SESSION_CORNER) eq "slow"} {
     repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
     global_connect
 } else {
+    set kept {}
     foreach port $::env(SLVT_CONES) {
         foreach cell [get_fanout -from [get_ports $port] -flat -only_cells] {
             if {![string match *_SL [get_property $cell ref_name]]} {
                 continue
             }
             set_dont_touch $cell
+            lappend kept $cell
         }
     }
     if {[sta::worst_slack -min] < $::env(HOLD_MARGIN)} {
         repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    }
+
+    # Free the cones again, since the database keeps the flag and a later ECO must edit them
+    foreach cell $kept {
+        unset_dont_touch $cell
     }
 }
 detailed_placement
