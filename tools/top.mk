@@ -100,10 +100,11 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/route.stamp
 # Routed repair, setup in a session of the slow corner and then hold in one of the fast corner
 # The slow session sources the router's own repair settings from tools/route_repair_settings.tcl.
 ROUTE_AREA_PER_PERIOD ?= 20
+HOLD_SESSION_CORNERS ?= slow fast
 ROUTE_REPAIR_SETTINGS = $(PROJECT_DIR)/tools/route_repair_settings.tcl
 $(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/5_route.odb FORCE
 	$(call write_stamp,$@,$(TOP_BUILD)/5_route.odb $(TOP_CONFIG) $(TOP_SCRIPTS)/route_eco.tcl $(TOP_SCRIPTS)/read_design.tcl \
-	  $(ROUTE_REPAIR_SETTINGS) $(call top_path,$(TOP_SDC) $(PARTITION_LEFS) $(PARTITION_SLOW_LIBS) $(PARTITION_FAST_LIBS)),$(TOP_SETTINGS) $(TOP_BACKEND_SETTINGS) $(ROUTE_AREA_PER_PERIOD))
+	  $(ROUTE_REPAIR_SETTINGS) $(call top_path,$(TOP_SDC) $(PARTITION_LEFS) $(PARTITION_SLOW_LIBS) $(PARTITION_FAST_LIBS)),$(TOP_SETTINGS) $(TOP_BACKEND_SETTINGS) $(ROUTE_AREA_PER_PERIOD) $(HOLD_SESSION_CORNERS))
 
 $(TOP_BUILD)/5_3_eco_hold.odb: $(TOP_BUILD)/eco.stamp
 	@echo "top: routed repair"
@@ -111,7 +112,7 @@ $(TOP_BUILD)/5_3_eco_hold.odb: $(TOP_BUILD)/eco.stamp
 	  ROUTE_AREA_PER_PERIOD=$(ROUTE_AREA_PER_PERIOD); \
 	  $(TOP_LAYOUT) -log $(@D)/5_2_eco_setup.log $(TOP_SCRIPTS)/route_eco.tcl > /dev/null \
 	  || { grep -E 'ERROR|Error' $(@D)/5_2_eco_setup.log | tail -5; exit 1; }
-	export SESSION_CORNER=fast ECO_STAGE_IN=5_2_eco_setup ECO_STAGE_OUT=5_3_eco_hold; \
+	export SESSION_CORNER='$(HOLD_SESSION_CORNERS)' ECO_STAGE_IN=5_2_eco_setup ECO_STAGE_OUT=5_3_eco_hold; \
 	  $(TOP_LAYOUT) -log $(@D)/5_3_eco_hold.log $(TOP_SCRIPTS)/route_eco.tcl > /dev/null \
 	  || { grep -E 'ERROR|Error' $(@D)/5_3_eco_hold.log | tail -5; exit 1; }
 	@grep -h '^route_eco:\|Number of violations' $(@D)/5_2_eco_setup.log $(@D)/5_3_eco_hold.log | grep -v '= [1-9][0-9]\{2,\}' | tail -8
