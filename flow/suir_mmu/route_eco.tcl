@@ -4,13 +4,26 @@ set ::env(STAGE_IN) $::env(ECO_STAGE_IN)
 source [file join [file dirname [info script]] read_design.tcl]
 
 # Time the routed wires
-# With both corners loaded, the clock latencies of one corner leak into the
-# other, so setup is repaired in a session of the slow corner alone and hold
-# in one of the fast corner.
-# Extraction hands its result to the timer only with -for_timing. Without it, every routed repair
-# up to top-final-4 was judged on ideal wires (13 ps of slew where sign-off read 415 ps).
+# Setup is repaired in a session of the slow corner alone. Hold is repaired in
+# the session that SESSION_CORNER names, the fast corner alone or both.
+# Extraction hands its result to the timer only with -for_timing, or through a
+# SPEF read back for each corner. Without it, every routed repair up to
+# top-final-4 was judged on ideal wires (13 ps of slew where sign-off read
+# 415 ps).
+proc time_extracted {} {
+    if {[llength $::env(SESSION_CORNER)] == 1} {
+        extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+        return
+    }
+    extract_parasitics -ext_model_file $::env(RCX_RULES) -allow_connection_faults
+    set spef $::env(TOP_OUT)/$::env(ECO_STAGE_OUT).spef
+    write_spef $spef
+    foreach corner $::env(SESSION_CORNER) {
+        read_spef -corner $corner $spef
+    }
+}
 remove_fillers
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+time_extracted
 puts [format "route_eco: %s corner, routed, setup WNS %.1f ps, hold WNS %.1f ps" $::env(SESSION_CORNER) \
     [sta::worst_slack -max] [sta::worst_slack -min]]
 
@@ -248,6 +261,6 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 write_db $::env(TOP_OUT)/$::env(ECO_STAGE_OUT).odb
 
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+time_extracted
 puts [format "route_eco: %s corner, repaired, setup WNS %.1f ps, hold WNS %.1f ps" $::env(SESSION_CORNER) \
     [sta::worst_slack -max] [sta::worst_slack -min]]
