@@ -49,15 +49,22 @@ foreach {grid cell} {bank_grid mmu_bank qm_grid mmu_qm} {
     define_pdn_grid -name $grid -macro -cells $cell -grid_over_pg_pins -voltage_domains CORE \
         -halo [list $::env(FLOORPLAN_HALO_X) $::env(FLOORPLAN_HALO_Y)]
 }
+# A macro grid takes the place of the top grid's straps on its own layers over the partition, so
+# each also repeats the top's M6 and M8 mesh at 10.8 um, with its pairs moved clear of the band:
+# the band alone left the partitions' straps fed at one row (top-final-13).
 # Banks: four VDD and VSS pairs centred on the straps' middle, 84.645 um up the bank, and an M8
 # pair over them
+add_pdn_stripe -grid bank_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 3.453
+add_pdn_stripe -grid bank_grid -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.345
 add_pdn_stripe -grid bank_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 0.768 -offset 83.301 \
     -number_of_straps 4 -starts_with POWER
 add_pdn_stripe -grid bank_grid -layer M8 -width 2.0 -spacing 1.0 -pitch 10.8 -offset 83.2 -number_of_straps 1 \
     -starts_with POWER
-# Queue manager: its middle, 85.725 um up, lies 0.7 um below one of the mesh's M6 pairs, so three
-# pairs fill in below it, and two M8 VDD straps lie between the mesh's M8 straps; the mesh's M8
-# VSS strap lies 1.2 um above the middle.
+# Queue manager: three pairs just below its middle, 85.725 um up, with the mesh's M6 pairs 5.4 um
+# either side, and two M8 VDD straps between the mesh's M8 pairs, whose VSS strap lies 1.2 um above
+# the middle.
+add_pdn_stripe -grid qm_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 4.533
+add_pdn_stripe -grid qm_grid -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 11.34
 add_pdn_stripe -grid qm_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 0.768 -offset 84.096 \
     -number_of_straps 3 -starts_with GROUND
 add_pdn_stripe -grid qm_grid -layer M8 -width 2.0 -spacing 1.0 -nets VDD -pitch 3.0 -offset 81.2 -number_of_straps 2
