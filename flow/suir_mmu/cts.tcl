@@ -9,54 +9,6 @@ source [file join [file dirname [info script]] read_design.tcl]
 set_wire_rc -clock -layer M5
 clock_tree_synthesis {*}$::env(CTS_ARGS)
 
-# Clock the output registers later
-# The outN_ready cones end at the crossbar's output registers (1,024 data bits and their flags), which the tree clocked
-# about 70 ps before the register that the port budget counts from, and sign-off found setup
-# 11.4 ps short there (top-final-13). Their outputs had 115 ps to spare, so each leaf of the
-# tree drives them through two BUFx4 of their own, about 70 ps later. Hold on their data inputs
-# is then repaired with both corners loaded, so that the repair sees setup on the ready paths.
-set block [ord::get_db_block]
-set leaves {}
-foreach inst [$block getInsts] {
-    if {[string match {u_crossbar.g_port*} [$inst getName]] && [regexp {^SDF} [[$inst getMaster] getName]]} {
-        set clock_pin [$inst findITerm CLK]
-        dict lappend leaves [[$clock_pin getNet] getName] $clock_pin
-    }
-}
-set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
-set index 0
-dict for {leaf pins} $leaves {
-    set x 0
-    set y 0
-    foreach pin $pins {
-        set box [[$pin getInst] getBBox]
-        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
-    }
-    set x [expr {int($x / [llength $pins])}]
-    set y [expr {int($y / [llength $pins])}]
-    set first [odb::dbInst_create $block $delay_master output_clock_delay_${index}_a]
-    set second [odb::dbInst_create $block $delay_master output_clock_delay_${index}_b]
-    set middle [odb::dbNet_create $block output_clock_delay_${index}_mid]
-    set late [odb::dbNet_create $block output_clock_delay_${index}_late]
-    $middle setSigType CLOCK
-    $late setSigType CLOCK
-    [$first findITerm A] connect [$block findNet $leaf]
-    [$first findITerm Y] connect $middle
-    [$second findITerm A] connect $middle
-    [$second findITerm Y] connect $late
-    foreach pin $pins {
-        $pin connect $late
-    }
-    foreach buffer [list $first $second] {
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-    }
-    incr index
-}
-global_connect
-puts "cts: $index leaves of the crossbar's output registers delayed by two buffers"
-
 # Read the constraints again with the trees built
 # The port budgets now count from the mean clock arrival at the registers.
 set ::clock_tree_built 1

@@ -18,6 +18,11 @@ write_spef $::env(TOP_OUT)/final.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(TOP_OUT)/final.spef
 }
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(TOP_OUT)/final.spef
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1

@@ -24,6 +24,16 @@ proc time_extracted {} {
 }
 remove_fillers
 time_extracted
+
+# Count the port budgets from the clock arrivals on the extracted wires
+# The SDC picks the register at the mean clock arrival as each port's
+# reference when it is read. Read before extraction, it picked one 52 ps
+# earlier than sign-off did on top-final-14, so repair there worked to the
+# wrong budget. The parasitics are read again after it, since a load that the
+# SDC sets is timed wrongly until then.
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+time_extracted
 puts [format "route_eco: %s corner, routed, setup WNS %.1f ps, hold WNS %.1f ps" $::env(SESSION_CORNER) \
     [sta::worst_slack -max] [sta::worst_slack -min]]
 
