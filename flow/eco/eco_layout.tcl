@@ -24,6 +24,12 @@ set db [ord::get_db]
 set fillers [split $env(FILL_CELLS)]
 
 # Time the routed layout as it stands
+# The SDC picks the ports' reference register at the mean clock arrival when it
+# is read, so it is read again on the extracted wires, and they once more after
+# it, since a load that it sets is timed wrongly until then.
+extract_parasitics -ext_model_file $env(RCX_RULES) -for_timing
+read_sdc $env(SDC)
+set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $env(RCX_RULES) -for_timing
 puts [format "eco: start, setup WNS %.1f ps (slow), hold WNS %.1f ps (fast)" \
   [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]

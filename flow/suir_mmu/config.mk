@@ -89,7 +89,9 @@ export CTS_ARGS = -max_skew 25 -max_slew 60 -apply_ndr half
 # setup after routing.
 export HOLD_MARGIN = 5
 # Setup margin of the routed repair at SS
-export ROUTE_SETUP_MARGIN = 5
+# Sign-off's own extraction read the outN_ready paths 14 ps slower than the
+# flow's on top-final-15 (-8.0 against +6.1 ps), so the repair aims 25 ps high.
+export ROUTE_SETUP_MARGIN = 25
 
 # Routing and fill
 export FILL_CELLS = $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \

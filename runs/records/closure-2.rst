@@ -88,20 +88,45 @@ routed repair now does four things in order:
      - setup repair may take SLVT
      - -32.3
      - 0
+   * - top-final-13
+     - cones freed after hold repair (layout of top-final-11)
+     - -32.3 (sign-off -11.4)
+     - 0
    * - top-final-12
-     - crossbar registers clocked 70 ps later (dropped)
+     - crossbar registers clocked 70 ps later, hold at FF alone (dropped)
      - -87.7
      - not read
+   * - top-final-14
+     - the same, hold repaired with both corners loaded
+     - +16.4 (sign-off -44.1)
+     - 0
+   * - top-final-15
+     - constraints read again on the extracted wires, no late clock
+     - +5.8
+     - 0
 
-The remaining miss lies on the ``outN_ready`` paths. The data registers of
-each output port stand along the whole east edge, beside their data pins, and
-the ready signal reaches the far ones through the channel west of the QM, with
-eight buffers. Top-final-3 passed sign-off there by 3.5 ps, and each new
-synthesis moves that path by tens of picoseconds. Clocking the crossbar's
-data registers later (top-final-12) gained setup but failed hold at FF on the
-same paths, because ``outN_ready`` may change right after the clock edge
-(input delay 0 ps). The hold repair then removed more than the skew had
-gained, so that trial was dropped.
+Until top-final-15 the routed repair read the constraints before the
+extraction. The SDC picks the register at the mean clock arrival as each
+port's reference when it is read, so on ideal wires it picked a register
+52 ps earlier than sign-off did (``u_ingress.write_data[185]`` at 586 ps
+against ``u_descriptor_pipe.out_bank[1]`` at 638 ps on top-final-14). The flow
+then read +16.4 ps on the ``outN_ready`` paths where sign-off read -44.1 ps,
+and the repair worked to the wrong budget. The repair and the final report
+now read the SDC again on the extracted wires. With the right reference, the
+routed repair took top-final-15 from -26.4 to +5.8 ps at SS.
+
+Before that, the ``outN_ready`` paths looked like a floor-plan limit. The data
+registers of each output port stand along the whole east edge, beside their
+data pins, and the ready signal reaches the far ones through the channel west
+of the QM, with eight buffers. Top-final-3 passed sign-off there by 3.5 ps,
+and top-final-13 missed by 11.4 ps. Clocking the crossbar's output registers
+later (top-final-12 and 14) moved the mean clock arrival, and with it the
+reference, by most of what it gained, so that change was taken out again.
+
+With only the fast corner loaded, hold repair cannot see setup: on
+top-final-12 it put 427 hold buffers in front of the crossbar's registers
+and took setup from -15.6 to -87.7 ps. Hold is now repaired with both corners
+loaded, and the extraction is read back for each corner.
 
 Static IR drop over the partitions
 ==================================
