@@ -113,10 +113,24 @@ foreach line [split $annotation \n] {
     set section missing
   } elseif {$section ne "" && [regexp {^\s+(\S+)$} $line -> name]} {
     set iterm [$block findITerm $name]
+    set bterm [$block findBTerm $name]
     if {$iterm ne "NULL"} {
       set net [$iterm getNet]
+    } elseif {$bterm ne "NULL"} {
+      set net [$bterm getNet]
     } else {
-      set net [[$block findBTerm $name] getNet]
+      # A pin that the database names otherwise, such as a partition's own
+      # driver behind a port buffer, is counted through the timer
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] && [llength [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]]} {
+        lappend $section $name
+      } elseif {![llength $pin]} {
+        lappend $section $name
+      }
+      continue
+    }
+    if {$net eq "NULL"} {
+      continue
     }
     set loads [llength [$net getBTerms]]
     foreach other [$net getITerms] {
