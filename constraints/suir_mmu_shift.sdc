@@ -79,10 +79,8 @@ set_output_delay {*}$ring -min 0 [get_ports {ring_out_valid ring_out_data*}]
 
 # Raw resets
 # With the test bypass on, each raw reset drives its domain's registers directly. The tester holds it
-# steady while it shifts, so the path has no hold check. It is bounded at 4 ns, within the 6 ns of the
-# 10 ns shift cycle that the other shift-mode inputs have. The functional 1 ns bound, kept here before,
-# was 7 ps short through the reset tree of top-final-16.
-set_max_delay 4000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# steady while it shifts, so the path is bounded like a crossing and has no hold check.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # Ring and core crossings
