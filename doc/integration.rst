@@ -331,21 +331,27 @@ from the chip's supply to the stripes is part of the chip's own budget.
      - Run
    * - ``mmu_bank``
      - 1.5%
-     - within 1.5%
-     - bank-final-3
+     - 0.58%
+     - bank-final-14
    * - ``mmu_qm``
      - 1.5%
-     - within 1.5%
-     - qm-final-3
+     - 0.70%
+     - qm-final-4
    * - ``suir_mmu``
      - 1.5%
-     - 5.16% of ``VDD``, 4.87% of ``VSS``, an open item
-     - top-final-2
+     - 1.90% of VDD, 1.94% of VSS at the banks' pins, an open item
+     - top-final-14
 
-The top-final-2 grid had 14 stripes a rail. The present grid, with 27, has not
-had a drop analysis yet. Macro power
-at full rate is taken as 20.0 mW per bank and 1.6 mW in the queue manager,
-81.6 mW in all, from the macros' stated figures, so it is an estimate.
+Each partition is fed from the top's M6 straps, which cross its M5 supply
+straps every 10.8 um, and from a band of M6 straps across the middle of its
+supply straps, with M8 straps over the band. The drop analysis loads each of
+a partition's supply pins at the middle of its strap, so the band carries that
+load straight up to the M9 pins. If you replace a partition, keep its supply
+straps on M5, and keep their middles at the same height, or move the band
+with them (the floorplan's power-grid script checks that every band meets
+the middle of its partition's straps). The partitions' power in the top's
+analysis is each one's own sign-off figure: 74.2 mW a bank and 35.9 mW the
+queue manager.
 
 Scan
 ====

@@ -434,6 +434,105 @@ the layout columns empty.
      - 0
      - -
      - -
+   * - top-final-13
+     - 2d95345
+     - suir_mmu
+     - final, cones freed after hold repair; whole sign-off stopped after routing (no fault), slack -11.4 ps
+     - -32.3 (slow session)
+     - -5,126
+     - +10.0
+     - -
+     - 0
+     - -
+     - -
+   * - top-final-14
+     - a95b39d
+     - suir_mmu
+     - final, crossbar registers clocked later, mesh kept over the partitions (dropped: sign-off slack -44.1 ps)
+     - +16.4
+     - 0
+     - +12.2
+     - -
+     - 0
+     - -
+     - -
+   * - top-final-15
+     - 998048f
+     - suir_mmu
+     - final, constraints read again on extracted wires (sign-off slack -8.0 ps)
+     - +6.8
+     - 0
+     - +9.0
+     - -
+     - 0
+     - -
+     - -
+   * - top-final-16
+     - 69a9d82
+     - suir_mmu
+     - final, routed repair aims 25 ps high
+     - +22.5
+     - 0
+     - +13.0
+     - -
+     - 0
+     - -
+     - -
+   * - signoff-eco_a-2
+     - 69a9d82
+     - mmu_qm (eco_a)
+     - ECO A patch of qm-final-4; sign-off equiv, frozen, slack: pass
+     - +4.8
+     - 
+     - +2.9
+     - -
+     - -
+     - -
+     - -
+   * - signoff-eco-3
+     - 69a9d82
+     - suir_mmu (eco)
+     - ECO B patch of top-final-16; sign-off equiv and frozen pass, slack fails
+     - -101.0
+     - -7,977
+     - +12.8
+     - -
+     - -
+     - -
+     - -
+   * - gate-3
+     - b0dca36
+     - every level
+     - gate-level scan shift, four-state and workload on the final netlists (bank-final-14, qm-final-4, top-final-16): all pass; latency 8 to 8, 1.729 uniform reads, 2.000 directed reads and writes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - -
+     - -
+   * - targets-7
+     - bebecd7
+     - every level
+     - own checks on bank-final-14, qm-final-4 and top-final-16: flat timing +31.7 ps setup, +11.3 ps hold; SLVT 4.27% of the top's cells; clock at the flops 516.1 to 621.9 ps at SS; utilization and channels pass
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - signoff-top-final-16
+     - b0dca36 (layout of 69a9d82)
+     - suir_mmu
+     - whole sign-off with --record: SIGNOFF FAIL, 21 passed; fails clocks (port skew 50.955 ps), sdc (4 ns bound, taken back), ir 1.90%/1.94%, lvs 6 shorts, drc 2 faults, one slew pin
+     - +13.4
+     -
+     - +12.8
+     -
+     -
+     -
+     -
    * - eco-size-1
      - 46faa02
      - ECO modules alone

@@ -179,6 +179,30 @@ strap at its middle. Each partition grid now repeats the mesh's M6 and M8
 pairs at 10.8 um, moved clear of the band, so that every strap is fed every
 10.8 um as before and the band comes on top (top-final-14).
 
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - VDD at the banks
+     - VSS at the banks
+     - QM
+   * - top-final-3
+     - 4.85%
+     - 4.87%
+     - within the banks' figure
+   * - top-final-13, bands alone
+     - 1.83%
+     - 1.93%
+     - 26.4% of VSS
+   * - top-final-16, bands and mesh
+     - 1.90%
+     - 1.94%
+     - 1.40% of VDD
+
+The limit is 1.5%. Most of what is left lies along the partitions' 0.12 um
+straps, between the middle where the analysis loads them and the band's V5
+cuts, and in those cuts.
+
 Routing at the partitions' pins
 ===============================
 
@@ -192,3 +216,44 @@ A window of 0.06 by 0.03 um left 179 spacing faults at the QM's west edge
 (top-final-4), and one of 0.1 um left one fault where the router ran a wire
 35 nm past the pin (top-final-5). With 0.15 um the top's detailed route ends
 with no violation (top-final-6 to 11).
+
+Top-final-16
+============
+
+With the routed repair aiming 25 ps high, sign-off's slack check on
+top-final-16 passes functional mode at both corners (setup +13.4 ps, hold
++12.8 ps). Two items fail in the whole run:
+
+- In shift mode, the path from ``rst_n`` through the test bypass and the reset
+  tree to ``u_ingress.report[32]`` takes 994 ps against the specification's
+  1 ns bound on every ``set_max_delay``, 7.3 ps short. A 4 ns bound made the
+  slack check pass but failed the constraint check, which holds every
+  ``set_max_delay`` to 1 ns, so the bound is 1 ns again. The routed repair
+  times functional mode only; repairing this path needs a session that reads
+  the shift-mode constraints as well.
+- The clock check holds the registers on port paths within 50 ps of the mean
+  clock arrival. Thirty of the 2,140 port registers lie up to 51.0 ps late,
+  the worst ``u_ingress.write_data[861]`` at 621 ps against a mean of 570 ps.
+  The tree builder balances all sinks alike; these write-data registers at the
+  west edge need their leaves shortened.
+
+The whole run of top-final-16 (with the 4 ns bound, since taken back) passed
+21 checks and ended SIGNOFF FAIL. Besides the two items above, it found static
+drop of 1.90% of VDD and 1.94% of VSS at the banks' pins, one pin at 329.8 ps
+of slew (``load_slew22668/A``), six LVS shorts (such as ``_04284_`` to
+``slew_halfway_net_72``) where the router and sign-off's routing check found
+none, and two M4 spacing faults at (442.50, 165.04) um by bank 3's east edge.
+The shorts and the spacing faults were not traced before this record was
+written.
+
+ECO B on top-final-16
+=====================
+
+The ECO A patch of the QM passes sign-off's equivalence, frozen and slack
+checks (+4.8 ps setup, +2.9 ps hold). The ECO B patch of top-final-16 is
+equivalent and keeps the frozen parts, but misses setup by 101.0 ps at 100
+endpoints, on the path from ``u_arbiter.gr_grant[1]`` to the crossbar's entry
+registers. The fairness rule puts the same-bank comparison of the QM's lookup
+in front of the grant, and the patch may only size its own cells and the
+cells that drive them. The flow read -298.1 ps as routed and -116.8 ps after
+that sizing.
