@@ -23,7 +23,10 @@ read_spef $env(SPEF)
 # out of the obstructions on the pin's layer. The obstructions are wide shapes, which need
 # 0.072 um to a wire on M4 and M5: a window of 0.03 um left 179 such faults at the queue
 # manager's edge (top-final-4), and one 0.1 um deep left one where the router ran a wire 35 nm
-# past the pin (top-final-5). A window holds only the pin's own wire and opens onto the pin.
+# past the pin (top-final-5). The windows are then filled again with the partition's own metal
+# by pin_windows.py: the pin's wire as part of its port, other wires as exact obstructions. Left
+# empty, they let the router lay other nets on the pins' wires: 6 shorts and 2 spacing faults in
+# sign-off on top-final-16, which the router's own check, reading the abstract, could not see.
 proc open_pin_ends {path width height} {
   set depth 0.15
   set side 0.08

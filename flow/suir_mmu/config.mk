@@ -12,6 +12,7 @@ export TOP_SOURCES ?= rtl/lib/mmu_pkg.sv \
     $(filter-out rtl/lib/mmu_pkg.sv rtl/lib/mmu_ram_% rtl/lib/mmu_regfile_%,$(sort $(wildcard rtl/lib/*.sv))) \
     $(sort $(wildcard rtl/top/*.sv))
 export TOP_SDC = constraints/suir_mmu_func.sdc
+export TOP_SHIFT_SDC = constraints/suir_mmu_shift.sdc
 
 # Kit views
 # Setup is closed at SS, so synthesis and placement read the slow libraries. RVT comes first, so that
@@ -92,6 +93,14 @@ export HOLD_MARGIN = 5
 # Sign-off's own extraction read the outN_ready paths 14 ps slower than the
 # flow's on top-final-15 (-8.0 against +6.1 ps), so the repair aims 25 ps high.
 export ROUTE_SETUP_MARGIN = 25
+# Nets longer than this get stronger drivers from this slew on (ps), since sign-off reads long
+# straight wires slower than the flow's extraction does.
+export ROUTE_LONG_NET_UM = 200
+export ROUTE_LONG_NET_SLEW = 230
+# Shift mode's setup margin there: the raw resets' 1 ns bound is its only tight path.
+export ROUTE_SHIFT_MARGIN = 10
+# Port skew kept this share (percent) under the specification's 5% of the period.
+export ROUTE_PORT_SKEW_MARGIN = 15
 
 # Routing and fill
 export FILL_CELLS = $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \

@@ -22,6 +22,82 @@ proc time_extracted {} {
         read_spef -corner $corner $spef
     }
 }
+# Port registers' clock arrivals
+# Sign-off wants each register on a port path within 5% of its clock's period of the mean clock
+# arrival of that clock's port registers. Returns {clock {period {register arrival ...}} ...},
+# clock ports and scan ports aside.
+proc port_register_arrivals {} {
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
+    set inputs {}
+    foreach port [all_inputs] {
+        if {[get_full_name $port] ni $clock_ports} {
+            lappend inputs $port
+        }
+    }
+    set registers {}
+    foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+        if {![get_property $pin is_port]} {
+            dict set registers [get_full_name [get_cells -of_objects $pin]] 1
+        }
+    }
+    foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+        if {![get_property $pin is_port]} {
+            dict set registers [get_full_name [get_cells -of_objects $pin]] 1
+        }
+    }
+    set periods {}
+    set lists {}
+    foreach register [dict keys $registers] {
+        set pin [get_pins -quiet $register/CLK]
+        if {$pin eq ""} {
+            continue
+        }
+        set clock [get_property $pin clocks]
+        if {[llength $clock] != 1} {
+            continue
+        }
+        set name [get_full_name $clock]
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq ""} {
+            continue
+        }
+        dict set periods $name [get_property $clock period]
+        dict lappend lists $name [list $register $arrival]
+    }
+    set result {}
+    dict for {name list} $lists {
+        dict set result $name [list [dict get $periods $name] $list]
+    }
+    return $result
+}
+
+# The worst deviation from the mean, as a share of the allowed 5% of the period, and the register
+proc port_skew_worst {} {
+    set worst 0.0
+    set where ""
+    dict for {clock entry} [port_register_arrivals] {
+        lassign $entry period list
+        set sum 0.0
+        foreach item $list {
+            set sum [expr {$sum + [lindex $item 1]}]
+        }
+        set mean [expr {$sum / [llength $list]}]
+        foreach item $list {
+            set share [expr {abs([lindex $item 1] - $mean) / (0.05 * $period)}]
+            if {$share > $worst} {
+                set worst $share
+                set where [list $clock [lindex $item 0] [lindex $item 1] $mean $period]
+            }
+        }
+    }
+    return [list $worst $where]
+}
+
 remove_fillers
 time_extracted
 
@@ -135,6 +211,26 @@ if {$::env(SESSION_CORNER) eq "slow"} {
             }
         }
     }
+    # Long nets get stronger drivers from a lower slew on
+    # Sign-off's extraction keeps a long straight wire as one resistor with most of its capacitance
+    # at the far end, where the flow's splits it: net19026, 205 um of M6 across bank 0, read 241.8 ps
+    # here and 329.8 ps in sign-off at the same total R and C (top-final-16). A stronger driver
+    # brings that figure down (BUFx12f in place of its BUFx6f: 304.4 ps, timed on sign-off's parasitics). So the driving
+    # buffer of every net over ROUTE_LONG_NET_UM that reads over ROUTE_LONG_NET_SLEW is made stronger.
+    set_max_transition $::env(ROUTE_LONG_NET_SLEW) [current_design]
+    with_output_to_variable text { report_check_types -max_slew -violators }
+    set_max_transition $slew_target [current_design]
+    set long_nets {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+            set net [get_full_name [get_nets -of_objects [get_pins $name]]]
+            set wire [[$block findNet $net] getWire]
+            if {$net ni $slow_nets && $net ni $long_nets && $wire ne "NULL"
+                && [$wire getLength] > [ord::microns_to_dbu $::env(ROUTE_LONG_NET_UM)]} {
+                lappend long_nets $net
+            }
+        }
+    }
     set stronger {BUFx2 BUFx6f BUFx3 BUFx6f BUFx4 BUFx6f BUFx4f BUFx6f BUFx5 BUFx6f BUFx6f BUFx12f
         BUFx8 BUFx12f BUFx10 BUFx12f}
     set buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
@@ -220,8 +316,100 @@ if {$::env(SESSION_CORNER) eq "slow"} {
             incr halfway_buffers
         }
     }
+    set long_resized 0
+    foreach name $long_nets {
+        set net [$block findNet $name]
+        foreach term [$net getITerms] {
+            if {![$term isOutputSignal]} {
+                continue
+            }
+            set inst [$term getInst]
+            if {[regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(.)$} [[$inst getMaster] getName] -> size flavour]
+                && [dict exists $stronger $size]} {
+                $inst swapMaster [[ord::get_db] findMaster [dict get $stronger $size]_ASAP7_75t_$flavour]
+                incr long_resized
+                foreach pin {A Y} {
+                    set pin_net [[$inst findITerm $pin] getNet]
+                    if {$pin_net ne "NULL" && [$pin_net getWire] ne "NULL"} {
+                        odb::dbWire_destroy [$pin_net getWire]
+                    }
+                }
+            } else {
+                puts "route_eco: long net $name keeps its driver [[$inst getMaster] getName]"
+            }
+        }
+    }
+    puts "route_eco: [llength $long_nets] nets over $::env(ROUTE_LONG_NET_UM) um read over\
+        $::env(ROUTE_LONG_NET_SLEW) ps, $long_resized of their drivers made stronger"
     puts "route_eco: [llength $slow_nets] nets over $slew_target ps, $resized drivers made stronger,\
         $partition_buffers partition pins buffered, $halfway_buffers long nets buffered halfway"
+
+    # Balance the port registers' clock
+    # Sign-off read 50.955 ps of port skew at SS on top-final-16, against 50 ps: 30 write-data
+    # registers in the west strip were clocked 51 ps after the mean. All of them sit below
+    # clkbuf_8_3__f_clk, whose path from the root runs through a BUFx2 (90 ps) and a BUFx4 that
+    # drives a BUFx16f (76 ps). Buffers on the clock path of the latest port register are upsized
+    # one at a time, each size timed, while the worst deviation stays above the target and falls.
+    # A cell that is upsized gets its wires routed again.
+    set skew_target [expr {1.0 - $::env(ROUTE_PORT_SKEW_MARGIN) / 100.0}]
+    set ladder {BUFx8 BUFx12f BUFx16f}
+    set order {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+    set upsized {}
+    for {set round 0} {$round < 8} {incr round} {
+        lassign [port_skew_worst] worst where
+        lassign $where clock register arrival mean period
+        puts [format "route_eco: port skew %.1f%% of the limit, %s at %.1f ps against a mean of %.1f ps (%s)" \
+            [expr {100.0 * $worst}] $register $arrival $mean $clock]
+        if {$worst <= $skew_target || $arrival < $mean} {
+            break
+        }
+        # The clock buffers from the register up to the root
+        set path {}
+        set pin [get_pins $register/CLK]
+        while {1} {
+            set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+            if {$driver eq "" || [get_property $driver is_port]} {
+                break
+            }
+            set cell [get_cells -of_objects $driver]
+            if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(.)$} [get_property $cell ref_name]]} {
+                break
+            }
+            lappend path $cell
+            set pin [get_pins -of_objects $cell -filter "direction==input"]
+        }
+        set best [list $worst "" ""]
+        foreach cell $path {
+            set master [get_property $cell ref_name]
+            regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(.)$} $master -> size flavour
+            foreach bigger $ladder {
+                if {[lsearch $order $bigger] <= [lsearch $order $size]} {
+                    continue
+                }
+                replace_cell $cell ${bigger}_ASAP7_75t_$flavour
+                set trial [lindex [port_skew_worst] 0]
+                if {$trial < [lindex $best 0] - 0.005} {
+                    set best [list $trial $cell ${bigger}_ASAP7_75t_$flavour]
+                }
+                replace_cell $cell $master
+            }
+        }
+        lassign $best trial cell master
+        if {$cell eq ""} {
+            break
+        }
+        puts "route_eco: [get_full_name $cell] [get_property $cell ref_name] to $master"
+        replace_cell $cell $master
+        lappend upsized $cell
+    }
+    foreach cell $upsized {
+        foreach term [[sta::sta_to_db_inst $cell] getITerms] {
+            set net [$term getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
 
     # Repair setup on the extracted wires
     # The repair weighs the area it adds against the slack it gains. With the router's default
@@ -240,6 +428,22 @@ if {$::env(SESSION_CORNER) eq "slow"} {
         }
     }
     repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
+    puts [format "route_eco: functional mode repaired, setup WNS %.1f ps" [sta::worst_slack -max]]
+
+    # Repair shift mode's setup too
+    # Sign-off times shift mode with the raw resets bounded at 1 ns; rst_n through the test bypass
+    # and the reset tree to u_ingress.report[32] missed that by 7.3 ps on top-final-16, while
+    # functional mode passed. The session's only mode takes the shift constraints in place of the
+    # functional ones, and the hold session reads the functional constraints again. This repair
+    # leaves the clock tree as it is.
+    set_mode shift
+    read_sdc $::env(TOP_SHIFT_SDC)
+    set_propagated_clock [all_clocks]
+    puts [format "route_eco: shift mode, setup WNS %.1f ps" [sta::worst_slack -max]]
+    if {[sta::worst_slack -max] < $::env(ROUTE_SHIFT_MARGIN)} {
+        repair_timing -setup -setup_margin $::env(ROUTE_SHIFT_MARGIN) -skip_last_gasp
+    }
+    puts [format "route_eco: shift mode repaired, setup WNS %.1f ps" [sta::worst_slack -max]]
     global_connect
 } else {
     set kept {}
@@ -272,5 +476,5 @@ check_placement
 write_db $::env(TOP_OUT)/$::env(ECO_STAGE_OUT).odb
 
 time_extracted
-puts [format "route_eco: %s corner, repaired, setup WNS %.1f ps, hold WNS %.1f ps" $::env(SESSION_CORNER) \
+puts [format "route_eco: %s corner, repaired ([expr {$::env(SESSION_CORNER) eq "slow" ? "shift mode" : "functional mode"}]), setup WNS %.1f ps, hold WNS %.1f ps" $::env(SESSION_CORNER) \
     [sta::worst_slack -max] [sta::worst_slack -min]]

@@ -1,0 +1,186 @@
+#!/usr/bin/env python3
+"""Fill the pin windows of a partition's abstract with the partition's own metal.
+
+The abstract's obstructions are cut open at the inner end of each signal pin
+(0.15 um deep, 0.08 um to each side; see write_partition_view.tcl), so that a
+top wire ending on the pin does not meet obstruction in its end-of-line
+keep-out. An empty window, however, lets the top router put another net's wire
+on the pin's own wire inside the partition: sign-off's LVS found 6 such shorts
+and DRC 2 spacing faults on top-final-16, at the banks' east and west edges,
+where the router's check, which reads the abstract, found none.
+
+This script puts the real shapes back into each window as obstruction, read
+from the partition's GDS and clipped to the window, except within 0.03 um of a
+pin's own shape: the pin's wire beyond that, and all other metal. A top wire
+that ends on the pin then keeps the end-of-line spacing (0.025 um), no other
+net can reach the pin's wire, and the pins themselves stay as they were, so
+that placement, which reads the pins, sees the same abstract.
+
+Usage: pin_windows.py ABSTRACT.lef PARTITION.gds LAYERS.lyt
+The abstract is rewritten in place. A window shape that touches two pins is a
+short inside the partition and stops the script with an error.
+"""
+import re
+import sys
+
+import klayout.db as kdb
+
+DEPTH = 0.15
+SIDE = 0.08
+GAP = 0.03
+
+
+def layer_map(lyt_path):
+    """Metal layers' GDS numbers from the technology file's layer map."""
+    text = open(lyt_path).read()
+    found = dict((name, (int(num), int(dt)))
+                 for name, num, dt in re.findall(r"'(M\d) : (\d+)/(\d+)'", text))
+    if not found:
+        sys.exit("pin_windows: no metal layers in the layer map of " + lyt_path)
+    return found
+
+
+def read_pins(lines, width, height):
+    """Signal pins' edge shapes: a list of (pin, layer, (x0, y0, x1, y1), line index)."""
+    pins = []
+    name = None
+    signal = False
+    layer = None
+    for index, line in enumerate(lines):
+        match = re.match(r"^  PIN (\S+)", line)
+        if match:
+            name, signal = match.group(1), False
+            continue
+        if name and re.match(r"^  END \S+", line):
+            name = None
+            continue
+        if name is None:
+            continue
+        if "USE SIGNAL" in line:
+            signal = True
+        match = re.search(r"LAYER (\S+) ;", line)
+        if match:
+            layer = match.group(1)
+        match = re.search(r"RECT\s+(\S+) (\S+) (\S+) (\S+) ;", line)
+        if match and signal:
+            x0, y0, x1, y1 = (float(v) for v in match.groups())
+            if x0 <= 0.0 or x1 >= width or y0 <= 0.0 or y1 >= height:
+                pins.append((name, layer, (x0, y0, x1, y1), index))
+    return pins
+
+
+def window(box, width, height):
+    """The window that write_partition_view.tcl cut at this pin."""
+    x0, y0, x1, y1 = box
+    if x0 <= 0.0:
+        return (x0, y0 - SIDE, x1 + DEPTH, y1 + SIDE)
+    if x1 >= width:
+        return (x0 - DEPTH, y0 - SIDE, x1, y1 + SIDE)
+    if y0 <= 0.0:
+        return (x0 - SIDE, y0, x1 + SIDE, y1 + DEPTH)
+    return (x0 - SIDE, y0 - DEPTH, x1 + SIDE, y1)
+
+
+def rects(region, dbu):
+    """A Manhattan region as rectangles in microns."""
+    out = []
+    for polygon in region.each_merged():
+        if not polygon.is_box():
+            pieces = polygon.decompose_trapezoids()
+        else:
+            pieces = [polygon]
+        for piece in pieces:
+            box = piece.bbox()
+            if not piece.is_box() and piece.area() != box.area():
+                sys.exit("pin_windows: a window shape is not Manhattan at %s" % box)
+            out.append((box.left * dbu, box.bottom * dbu, box.right * dbu, box.top * dbu))
+    return out
+
+
+def fmt(rect):
+    return "RECT  %.3f %.3f %.3f %.3f ;" % rect
+
+
+def main():
+    if len(sys.argv) != 4:
+        sys.exit(__doc__)
+    lef_path, gds_path, lyt_path = sys.argv[1:]
+    layers = layer_map(lyt_path)
+    lines = open(lef_path).read().split("\n")
+    size = next((re.search(r"SIZE (\S+) BY (\S+) ;", l) for l in lines if " SIZE " in l), None)
+    if size is None:
+        sys.exit("pin_windows: no SIZE in " + lef_path)
+    width, height = float(size.group(1)), float(size.group(2))
+
+    layout = kdb.Layout()
+    layout.read(gds_path)
+    dbu = layout.dbu
+    top = layout.top_cell()
+    if abs(top.bbox().width() * dbu - width) > 0.001 or abs(top.bbox().height() * dbu - height) > 0.001:
+        sys.exit("pin_windows: the GDS outline %s differs from the abstract's %.3f x %.3f"
+                 % (top.bbox(), width, height))
+
+    pins = read_pins(lines, width, height)
+    if not pins:
+        sys.exit("pin_windows: no signal pins on the outline of " + lef_path)
+
+    def to_box(rect):
+        return kdb.Box(*(int(round(v / dbu)) for v in rect))
+
+    obstruction = {}  # layer -> rectangles
+    for layer in sorted(set(p[1] for p in pins)):
+        if layer not in layers:
+            sys.exit("pin_windows: layer %s is not in the layer map" % layer)
+        on_layer = [p for p in pins if p[1] == layer]
+        windows = kdb.Region()
+        for _, _, box, _ in on_layer:
+            windows.insert(to_box(window(box, width, height)))
+        windows.merge()
+        gds_layer = layout.find_layer(*layers[layer])
+        metal = kdb.Region()
+        if gds_layer is not None:
+            metal = kdb.Region(top.begin_shapes_rec_touching(gds_layer, windows.bbox()))
+            metal.merge()
+        # Pins' shapes count as metal even where the GDS holds them on a pin layer only
+        for _, _, box, _ in on_layer:
+            metal.insert(to_box(box))
+        metal.merge()
+        clipped = (metal & windows).merged()
+        # Keep the obstruction off each pin by the gap
+        clear = kdb.Region()
+        gap = int(round(GAP / dbu))
+        for _, _, box, _ in on_layer:
+            clear.insert(to_box(box).enlarged(gap, gap))
+        clear.merge()
+        pin_boxes = [(kdb.Region(to_box(box)), index, name) for name, _, box, index in on_layer]
+        for polygon in clipped.each():
+            piece = kdb.Region(polygon)
+            touched = [(index, name) for region, index, name in pin_boxes
+                       if not piece.interacting(region).is_empty()]
+            names = set(name for _, name in touched)
+            if len(names) > 1:
+                sys.exit("pin_windows: %s metal at %s touches pins %s: a short inside the partition"
+                         % (layer, polygon.bbox(), " ".join(sorted(names))))
+            shapes = rects(piece - clear, dbu)
+            obstruction.setdefault(layer, []).extend(shapes)
+
+    # Write the window shapes into OBS
+    out = []
+    in_obs = False
+    obs_count = sum(len(v) for v in obstruction.values())
+    for index, line in enumerate(lines):
+        out.append(line)
+        if re.match(r"^  OBS", line):
+            in_obs = True
+            for layer, shapes in sorted(obstruction.items()):
+                out.append("      LAYER %s ;" % layer)
+                out.extend("        " + fmt(r) for r in shapes)
+            obstruction = {}
+    if not in_obs and obstruction:
+        sys.exit("pin_windows: the abstract has no OBS section for the window obstructions")
+    open(lef_path, "w").write("\n".join(out))
+    print("pin_windows: %d pins, %d obstruction shapes added" % (len(pins), obs_count))
+
+
+if __name__ == "__main__":
+    main()
