@@ -5,6 +5,7 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD ?= $(PROJECT_DIR)/build/flow
 THREADS ?= 4
 ASAP7 = $(FLOW_HOME)/platforms/asap7
+KLAYOUT_PYTHON ?= /opt/eda/bin/python3
 
 SYNTH_TOOL = gatesyn
 LAYOUT_TOOL = $(shell command -v laypnr)
@@ -243,6 +244,7 @@ early-$(1): $$($(1)_RESULTS)/3_3_place_gp.odb
 VIEWS_DIR = $(FLOW_BUILD)/views
 $$(VIEWS_DIR)/$(1).stamp: $$($(1)_BUILD)/final.def FORCE
 	$$(call write_stamp,$$@,$$($(1)_BUILD)/final.def $$($(1)_BUILD)/final.spef $$($(1)_SDC) \
+	  $$($(1)_BUILD)/final.gds $(PROJECT_DIR)/flow/pin_windows.py \
 	  $(PROJECT_DIR)/flow/write_partition_view.tcl $$(call macro_libs,$(1)),$(LAYOUT_TOOL) $(THREADS))
 
 $$(VIEWS_DIR)/$(1).lef: $$(VIEWS_DIR)/$(1).stamp
@@ -260,6 +262,8 @@ $$(VIEWS_DIR)/$(1).lef: $$(VIEWS_DIR)/$(1).stamp
 	    $(LAYOUT_TOOL) -no_init -threads $(THREADS) -exit $(PROJECT_DIR)/flow/write_partition_view.tcl \
 	    > $$(VIEWS_DIR)/$(1)_$$$$name.log 2>&1 || { tail -20 $$(VIEWS_DIR)/$(1)_$$$$name.log; exit 1; }; \
 	done
+	@$(KLAYOUT_PYTHON) $(PROJECT_DIR)/flow/pin_windows.py $$(VIEWS_DIR)/$(1).lef.new $$($(1)_BUILD)/final.gds \
+	  $(ASAP7)/KLayout/asap7.lyt
 	@cp $$($(1)_BUILD)/final.v $$(VIEWS_DIR)/$(1).v
 	@cp $$($(1)_BUILD)/final.spef $$(VIEWS_DIR)/$(1).spef
 	@mv $$@.new $$@
