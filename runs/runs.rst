@@ -478,6 +478,17 @@ the layout columns empty.
      - 0
      - -
      - -
+   * - top-final-17
+     - e9d0f70, first version (window metal as port shapes, long nets from 150 um)
+     - suir_mmu
+     - final; the changed abstracts moved placement and the tree (latency 381.9 to 691.5 ps after the tree), and the outN_ready paths to g_port[1] missed; with the long-net rule off, -5.3 ps
+     - -17.8
+     - -95.5
+     - +12.8
+     - -
+     - 0
+     - -
+     - -
    * - signoff-eco_a-2
      - 69a9d82
      - mmu_qm (eco_a)
