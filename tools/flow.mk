@@ -244,16 +244,15 @@ early-$(1): $$($(1)_RESULTS)/3_3_place_gp.odb
 VIEWS_DIR = $(FLOW_BUILD)/views
 $$(VIEWS_DIR)/$(1).stamp: $$($(1)_BUILD)/final.def FORCE
 	$$(call write_stamp,$$@,$$($(1)_BUILD)/final.def $$($(1)_BUILD)/final.spef $$($(1)_SDC) \
-	  $$($(1)_BUILD)/final.gds $(PROJECT_DIR)/flow/pin_windows.py \
 	  $(PROJECT_DIR)/flow/write_partition_view.tcl $$(call macro_libs,$(1)),$(LAYOUT_TOOL) $(THREADS))
 
-$$(VIEWS_DIR)/$(1).lef: $$(VIEWS_DIR)/$(1).stamp
+$$(VIEWS_DIR)/$(1).raw.lef: $$(VIEWS_DIR)/$(1).stamp
 	@echo "$(1): views"
 	@mkdir -p $$(VIEWS_DIR)
 	@grep -v '^set_driving_cell' $$($(1)_SDC) > $$(VIEWS_DIR)/$(1)_views.sdc
 	@for corner in slow:SS typical:TT fast:FF; do \
 	  name=$$$${corner%%:*}; libs=$$$${corner#*:}; \
-	  if [ $$$$name = slow ]; then lef=$$(VIEWS_DIR)/$(1).lef.new; else lef=; fi; \
+	  if [ $$$$name = slow ]; then lef=$$(VIEWS_DIR)/$(1).raw.lef.new; else lef=; fi; \
 	  case $$$$libs in SS) list='$(call corner_libs,SS) $$(call macro_libs,$(1))';; \
 	    TT) list='$(call corner_libs,TT) $$(call macro_libs,$(1))';; \
 	    *) list='$(call corner_libs,FF) $$(call macro_libs,$(1))';; esac; \
@@ -262,10 +261,20 @@ $$(VIEWS_DIR)/$(1).lef: $$(VIEWS_DIR)/$(1).stamp
 	    $(LAYOUT_TOOL) -no_init -threads $(THREADS) -exit $(PROJECT_DIR)/flow/write_partition_view.tcl \
 	    > $$(VIEWS_DIR)/$(1)_$$$$name.log 2>&1 || { tail -20 $$(VIEWS_DIR)/$(1)_$$$$name.log; exit 1; }; \
 	done
-	@$(KLAYOUT_PYTHON) $(PROJECT_DIR)/flow/pin_windows.py $$(VIEWS_DIR)/$(1).lef.new $$($(1)_BUILD)/final.gds \
-	  $(ASAP7)/KLayout/asap7.lyt
 	@cp $$($(1)_BUILD)/final.v $$(VIEWS_DIR)/$(1).v
 	@cp $$($(1)_BUILD)/final.spef $$(VIEWS_DIR)/$(1).spef
+	@mv $$@.new $$@
+
+# The abstract's pin windows, filled from the partition's GDS, in a step of
+# its own, so that a change to the fill does not write the timing views again
+$$(VIEWS_DIR)/$(1).windows.stamp: $$(VIEWS_DIR)/$(1).raw.lef FORCE
+	$$(call write_stamp,$$@,$$(VIEWS_DIR)/$(1).raw.lef $$($(1)_BUILD)/final.gds \
+	  $(PROJECT_DIR)/flow/pin_windows.py,$(KLAYOUT_PYTHON))
+
+$$(VIEWS_DIR)/$(1).lef: $$(VIEWS_DIR)/$(1).windows.stamp
+	@cp $$(VIEWS_DIR)/$(1).raw.lef $$@.new
+	@$(KLAYOUT_PYTHON) $(PROJECT_DIR)/flow/pin_windows.py $$@.new $$($(1)_BUILD)/final.gds \
+	  $(ASAP7)/KLayout/asap7.lyt
 	@mv $$@.new $$@
 
 .PHONY: views-$(1)
