@@ -20,6 +20,14 @@ check read 5,370 end-of-line keep-out faults on M4 and 526 on M5 at the QM's
 pins on top-final-22, such as fq0_cell[7], whose top wire ended 0.015 um past
 the pin's end and met the obstruction 0.015 um further on.
 
+The pin's own wire joins the pin only up to END_GAP short of the window's
+inner end, and the rest of it is left open. Extended to the window's end
+(cdc7fbe), the longer pin ended where the abstract's obstruction starts again,
+whose metal on the neighbouring tracks then lay in the corners of the pin's
+own end-of-line keep-out: all 250 faults of the routing check on top-final-24
+lay at the windows' inner ends, 0.39 um inside the partitions. The open stretch
+is narrower than a wire and its spacing, so no other net fits into it.
+
 Usage: pin_windows.py ABSTRACT.lef PARTITION.gds LAYERS.lyt
 The abstract is rewritten in place. A window shape that touches two pins is a
 short inside the partition and stops the script with an error.
@@ -32,6 +40,7 @@ import klayout.db as kdb
 DEPTH = 0.15
 SIDE = 0.08
 GAP = 0.03
+END_GAP = 0.06
 
 
 def layer_map(lyt_path):
@@ -83,6 +92,18 @@ def window(box, width, height):
     if y0 <= 0.0:
         return (x0 - SIDE, y0, x1 + SIDE, y1 + DEPTH)
     return (x0 - SIDE, y0 - DEPTH, x1 + SIDE, y1)
+
+
+def trimmed(box, width, height):
+    """The window without its inner END_GAP, where a pin's own wire may join the pin."""
+    x0, y0, x1, y1 = window(box, width, height)
+    if box[0] <= 0.0:
+        return (x0, y0, x1 - END_GAP, y1)
+    if box[2] >= width:
+        return (x0 + END_GAP, y0, x1, y1)
+    if box[1] <= 0.0:
+        return (x0, y0, x1, y1 - END_GAP)
+    return (x0, y0 + END_GAP, x1, y1)
 
 
 def rects(region, dbu):
@@ -141,6 +162,10 @@ def main():
         for _, _, box, _ in on_layer:
             windows.insert(to_box(window(box, width, height)))
         windows.merge()
+        reach = kdb.Region()
+        for _, _, box, _ in on_layer:
+            reach.insert(to_box(trimmed(box, width, height)))
+        reach.merge()
         gds_layer = layout.find_layer(*layers[layer])
         metal = kdb.Region()
         if gds_layer is not None:
@@ -172,7 +197,7 @@ def main():
                 for pin_name, _, box, _ in on_layer:
                     if pin_name in names:
                         own_pins.insert(to_box(box))
-                own = piece - own_pins
+                own = (piece & reach) - own_pins
                 index = min(index for index, _ in touched)
                 extension.setdefault(index, []).extend(rects(own, dbu))
                 continue
