@@ -52,17 +52,20 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 # straps take M6's widest width, 0.544 um, which doubles the cuts of each crossing and halves the
 # band's resistance along its length, and the mesh's M8 pairs are moved so that one pair lies over
 # the band.
+# On top-final-22 the banks then read 1.55% of VSS. The largest part, about 4 mV, lay in the M8
+# runs from the M7 straps to the M9 pins, 5.4 um either way for each VSS strap, so the banks' M8
+# pairs stand at 5.4 um, twice as dense as the top's mesh. M8 carries no signals.
 foreach {grid cell} {bank_grid mmu_bank qm_grid mmu_qm} {
     define_pdn_grid -name $grid -macro -cells $cell -grid_over_pg_pins -voltage_domains CORE \
         -halo [list $::env(FLOORPLAN_HALO_X) $::env(FLOORPLAN_HALO_Y)]
 }
 # A macro grid takes the place of the top grid's straps on its own layers over the partition, so
-# each also repeats the top's M6 and M8 mesh at 10.8 um, with its M6 pairs clear of the band:
-# the band alone left the partitions' straps fed at one row (top-final-13).
+# each also repeats the top's M6 mesh at 10.8 um, with its M6 pairs clear of the band: the band
+# alone left the partitions' straps fed at one row (top-final-13).
 # Banks: four VDD and VSS pairs, with a VDD and a VSS strap either side of the straps' middle,
-# 84.645 um up the bank, and the M8 pair of the mesh at 83.345 and 85.945 um over them
+# 84.645 um up the bank, and an M8 pair at 83.345 and 85.945 um over them
 add_pdn_stripe -grid bank_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 3.453
-add_pdn_stripe -grid bank_grid -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 7.745
+add_pdn_stripe -grid bank_grid -layer M8 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 7.745
 add_pdn_stripe -grid bank_grid -layer M6 -width 0.544 -spacing 0.072 -pitch 1.232 -offset 83.105 \
     -number_of_straps 4 -starts_with POWER
 # Queue manager: three pairs, with a VSS and a VDD strap either side of its middle, 85.725 um up,

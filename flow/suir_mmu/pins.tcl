@@ -100,8 +100,8 @@ foreach port {0 1} {
 # Both ports take bit k from the same four bank pins, so out0_data[k] and out1_data[k] sit side by side,
 # as far from the horizontal channel as those bank pins are, in pairs alternating north and south of
 # the queue manager. Each port's valid, eop, error and ready pins sit next to the queue manager, by the
-# replay logic that outN_ready steers. The data registers hang on a clock gate, so ready does not
-# reach them directly.
+# replay logic that outN_ready steers. The data registers hold by their enable, so ready reaches all
+# 512 of each port and runs the length of the edge.
 set read_bits [by_distance [port_bits out0_data*] $channel_middle u_bank1 {{^out\d_data} rd_data}]
 set north {}
 set south {}
