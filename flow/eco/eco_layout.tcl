@@ -23,6 +23,18 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set fillers [split $env(FILL_CELLS)]
 
+# Note the master and place of every cell, fillers and taps aside
+proc counted {master} {
+  expr {![$master isBlock] && [$master getType] ni {CORE_WELLTAP ENDCAP CORE_SPACER}
+    && [$master getName] ni $::fillers}
+}
+set start_cells {}
+foreach inst [$block getInsts] {
+  if {[counted [$inst getMaster]]} {
+    dict set start_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+}
+
 # Time the routed layout as it stands
 # The SDC picks the ports' reference register at the mean clock arrival when it
 # is read, so it is read again on the extracted wires, and they once more after
@@ -362,10 +374,10 @@ detailed_route -output_drc $env(OUT_DIR)/route_drc.rpt -droute_end_iter 64 -verb
 extract_parasitics -ext_model_file $env(RCX_RULES) -for_timing
 set patch_setup [report_slack routed]
 
-# Size the new cells and the cells that drive them where the patch is short
-# of setup
-# Every other cell is held. The resized cells are legalized again, and only
-# their nets are routed again.
+# Repair setup where the patch is short of it
+# Only the new cells, the cells that drive them and the combinational cells of
+# the paths that miss setup may be sized or buffered. Every other cell is held,
+# and only the changed cells are legalized and their nets routed again.
 set sizable {}
 foreach inst $new_cells {
   dict set sizable [$inst getName] 1
@@ -380,6 +392,18 @@ foreach inst $new_cells {
   }
 }
 if {$patch_setup < $env(SETUP_MARGIN)} {
+  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 5000 -endpoint_path_count 50 -slack_max 0] {
+    foreach point [get_property $path points] {
+      set inst [sta::sta_to_db_inst [get_property [get_property $point pin] instance]]
+      if {$inst eq "NULL"} continue
+      set master [$inst getMaster]
+      if {![$master isBlock] && ![$master isSequential] && ![$inst isDoNotTouch]} {
+        dict set sizable [$inst getName] 1
+      }
+    }
+  }
+  puts "eco: [dict size $sizable] cells open to the repair"
+
   set held {}
   foreach inst [$block getInsts] {
     if {![dict exists $sizable [$inst getName]] && ![$inst isDoNotTouch]} {
@@ -391,18 +415,31 @@ if {$patch_setup < $env(SETUP_MARGIN)} {
   dict for {name _} $sizable {
     dict set masters $name [[[$block findInst $name] getMaster] getName]
   }
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+  }
   global_route -start_incremental
-  repair_timing -setup -sequence "size vt_swap" -skip_last_gasp -setup_margin $env(SETUP_MARGIN)
+  repair_timing -setup -sequence "size vt_swap buffer swap" -skip_last_gasp -setup_margin $env(SETUP_MARGIN)
   foreach inst $held {
     $inst setDoNotTouch 0
   }
   set resized $movable
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      dict set resized [$inst getName] 1
+      puts "eco: [$inst getName] added as [[$inst getMaster] getName]"
+    }
+  }
   dict for {name master} $masters {
     if {[[[$block findInst $name] getMaster] getName] ne $master} {
       dict set resized $name 1
       puts "eco: $name resized from $master to [[[$block findInst $name] getMaster] getName]"
     }
   }
+
+  # Clear the fillers so that grown cells and buffers find room beside them
+  remove_fillers
   legalize $resized
   global_route -end_incremental
   detailed_route -output_drc $env(OUT_DIR)/route_drc.rpt -droute_end_iter 64 -verbose 1
@@ -414,6 +451,30 @@ check_antennas
 # Fill the rows again
 filler_placement $fillers
 check_placement
+
+# Count the changes against the routed layout
+set added 0
+set resized_count 0
+set moved 0
+set kept 0
+foreach inst [$block getInsts] {
+  if {![counted [$inst getMaster]]} continue
+  set name [$inst getName]
+  if {![dict exists $start_cells $name]} {
+    incr added
+    continue
+  }
+  incr kept
+  lassign [dict get $start_cells $name] master x y
+  if {$master ne [[$inst getMaster] getName]} {
+    incr resized_count
+  }
+  if {[list $x $y] ne [$inst getLocation]} {
+    incr moved
+  }
+}
+puts [format "eco: %d cells added, %d removed, %d resized, %d moved" \
+  $added [expr {[dict size $start_cells] - $kept}] $resized_count $moved]
 
 # Report the size and timing of the layout
 set cells 0
