@@ -89,11 +89,12 @@ endef
 
 # Timing view of one corner, in a session of its own, from constraints
 # without set_driving_cell, since a driving cell would be counted into every
-# arc. The slow session also writes the abstract.
+# arc. The slow session also writes the abstract, whose pin windows a
+# partition fills from its GDS as the base revision's flow does.
 # $(1) revision, $(2) level, $(3) corner
 define view_corner_rules
 $(if $(filter slow,$(3)),$$($(1)_$(2)_VIEWS)/$(2).lef )$$($(1)_$(2)_VIEWS)/$(2)_$(3).lib &: $$(VIEW_$(1)_$(2)_FINAL) \
-  $$($(1)_$(2)_VIEWS)/$(2)_views.sdc $(VIEW_WRITER_$(2)) \
+  $$($(1)_$(2)_VIEWS)/$(2)_views.sdc $(VIEW_WRITER_$(2)) $(if $(filter-out suir_mmu,$(2)),$(PROJECT_DIR)/flow/pin_windows.py) \
   $(if $(filter suir_mmu,$(2)),$(VIEWS_OUT)/$(1)/mmu_bank/mmu_bank_$(3).lib $(VIEWS_OUT)/$(1)/mmu_qm/mmu_qm_$(3).lib)
 	@echo "$(1) $(2): views at the $(3) corner"
 	@LIBS='$(call view_libs,$(1),$(2),$(3))' DATABASE=$$(VIEW_$(1)_$(2)_DATABASE) \
@@ -103,6 +104,8 @@ $(if $(filter slow,$(3)),$$($(1)_$(2)_VIEWS)/$(2).lef )$$($(1)_$(2)_VIEWS)/$(2)_
 	  $(LAYOUT_TOOL) -no_init -threads $(THREADS) -exit $(VIEW_WRITER_$(2)) \
 	  > $$($(1)_$(2)_VIEWS)/$(2)_$(3).log 2>&1 || { tail -20 $$($(1)_$(2)_VIEWS)/$(2)_$(3).log; exit 1; }
 	@grep -h '^views:' $$($(1)_$(2)_VIEWS)/$(2)_$(3).log || true
+	$(if $(and $(filter slow,$(3)),$(filter-out suir_mmu,$(2))),@$(KLAYOUT_PYTHON) $(PROJECT_DIR)/flow/pin_windows.py \
+	  $$($(1)_$(2)_VIEWS)/$(2).lef $$($(1)_$(2)_SOURCE)final.gds $(ASAP7)/KLayout/asap7.lyt)
 endef
 
 $(foreach revision,$(VIEW_REVISIONS),$(foreach level,$(VIEW_LEVELS),$(eval $(call view_rules,$(revision),$(level))) \
