@@ -339,12 +339,13 @@ from the chip's supply to the stripes is part of the chip's own budget.
      - qm-final-4
    * - ``suir_mmu``
      - 1.5%
-     - 1.90% of VDD, 1.94% of VSS at the banks' pins, an open item
-     - top-final-14
+     - 1.39% of VDD, 1.41% of VSS, both in the west strip
+     - top-final-27
 
 Each partition is fed from the top's M6 straps, which cross its M5 supply
 straps every 10.8 um, and from a band of M6 straps across the middle of its
-supply straps, with M8 straps over the band. The drop analysis loads each of
+supply straps, with M8 straps over the band. Over the banks the M8 pairs
+stand at 5.4 um, twice as dense as the top's mesh. The drop analysis loads each of
 a partition's supply pins at the middle of its strap, so the band carries that
 load straight up to the M9 pins. If you replace a partition, keep its supply
 straps on M5, and keep their middles at the same height, or move the band

@@ -566,6 +566,39 @@ the layout columns empty.
      - 0
      - -
      - -
+   * - top-final-25
+     - be2f83b for the QM's abstract, cdc7fbe for the banks'
+     - suir_mmu
+     - final; the bank views were not written again, since the top's stages do not rebuild them, so only the QM's abstract had the shorter pin wires; flow read -44.4 ps (out0_ready to g_port[0].data[267], 10 buffers over 334 um); not signed off
+     - -44.4
+     - -2,715.7
+     - +9.8
+     - -
+     - 0
+     - -
+     - -
+   * - top-final-26
+     - be2f83b
+     - suir_mmu
+     - final, pins' own wires stopped 0.06 um short of the windows' ends in both abstracts; sign-off (--only slack,clocks,electrical and --only routing): setup -2.3 ps at SS, 8 endpoints (out0_ready to g_port[0].data[467]), hold +11.8 ps, port skew 22.6 ps, slew 295.5 ps; routing has no end-of-line keep-out fault left, and 3 Rect Only markers on M5 at one net with the wide-wire rule (net9487, at bank 2's south-west corner)
+     - +6.5
+     - 0
+     - +12.2
+     - -
+     - 0
+     - -
+     - -
+   * - top-final-27
+     - 681ad31
+     - suir_mmu
+     - final, the banks' M8 pairs at 5.4 um; placement and the tree as on top-final-26, routing changed; a second checkout of the same grid gave the same DEF and netlist byte for byte; sign-off (--only slack,clocks,electrical): setup +4.7 ps at SS, hold +11.8 ps at FF, shift +164.9 ps, port skew 18.7 ps, clock slew 37.5 ps, worst slew 314.7 ps, all pass
+     - +14.3
+     - 0
+     - +12.0
+     - -
+     - 0
+     - -
+     - -
    * - signoff-eco_a-2
      - 69a9d82
      - mmu_qm (eco_a)
@@ -595,6 +628,39 @@ the layout columns empty.
      - -76.5
      -
      - +11.7
+     -
+     -
+     -
+     -
+   * - signoff-eco-5
+     - ce9643f
+     - suir_mmu (eco)
+     - ECO B patch of top-final-27, repair over the failing paths' cells (81 cells added, 3 removed, 125 resized, 10 moved; flow +14.3 ps, +24.8 ps through the patch); sign-off equiv, frozen and slack pass
+     - +4.7
+     -
+     - +11.8
+     -
+     -
+     -
+     -
+   * - targets-9
+     - 526585d
+     - every level
+     - own checks on bank-final-14, qm-final-4 and top-final-27: flat timing +29.9 ps setup, +11.3 ps hold; SLVT 4.45% of the top's cells; clock at the flops 538.5 to 594.8 ps at SS; utilization and channels pass
+     - +29.9
+     -
+     - +11.3
+     -
+     -
+     -
+     -
+   * - gate-5
+     - 526585d
+     - every level
+     - gate-level scan shift, four-state and workload on the final netlists (bank-final-14, qm-final-4, top-final-27): all pass; latency 8 to 8, 1.729 uniform reads, 2.000 directed reads and writes
+     -
+     -
+     -
      -
      -
      -
@@ -661,6 +727,17 @@ the layout columns empty.
      - +14.1
      -
      - +11.7
+     -
+     -
+     -
+     -
+   * - signoff-top-final-27
+     - 526585d (layout of 681ad31)
+     - suir_mmu
+     - whole sign-off with --record: SIGNOFF PASS, 29 passed; setup +4.7 ps at SS, hold +11.8 ps at FF, port skew 18.7 ps, drop 1.39% of VDD and 1.41% of VSS, routing, LVS and DRC (543 sampled windows) clean
+     - +4.7
+     -
+     - +11.8
      -
      -
      -
@@ -825,3 +902,4 @@ Records of the runs that decided something:
 - ``records/views.rst``: the hand-off views of both revisions, and the derates that their timing models carry
 - ``records/closure-2.rst``: the bank's input buffers, the top's routed repair on extracted wires, the supply bands over the partitions and the abstracts' pin windows
 - ``records/closure-3.rst``: slew on the routed top, the supply bands' width and M8 over them, and the top's whole sign-off on top-final-22
+- ``records/closure-4.rst``: the pins' own wires in the abstracts, M8 over the banks, the top's whole sign-off on top-final-27 and ECO B's repair
