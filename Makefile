@@ -34,20 +34,92 @@ early-suir_mmu: partition-views
 early: early-mmu_bank early-mmu_qm early-suir_mmu
 
 # Release sign-off
-# Build every level of both revisions from the sources, then run the whole
-# sign-off of each, one at a time. Every run goes on when one fails, and the
-# target fails if any did.
-SIGNOFF_CONFIGS = mmu_bank mmu_qm suir_mmu mmu_qm_eco_a suir_mmu_eco
+# Builds every level of both revisions from the sources, and runs the whole
+# sign-off of each configuration one at a time, in the order below, so that
+# each top follows the runs of its partitions. The builds go on beside the
+# runs in lanes of their own: a configuration's run starts once its layout
+# is built and the run before it has ended. Every run, and the project's own
+# checks on the final data, goes on when another fails, and the target fails
+# if any of them did. Each lane logs to build/release/, each run to
+# build/signoff-NAME.log, and the verdicts stand in build/release/summary.txt.
+# SIGNOFF_REVISIONS=base builds and signs off the base revision alone.
+SIGNOFF_REVISIONS ?= base eco
+RELEASE_CONFIGS_base = mmu_bank mmu_qm suir_mmu
+RELEASE_CONFIGS_eco = mmu_qm_eco_a suir_mmu_eco
+RELEASE_CHECKS_base = targets gate
+RELEASE_CHECKS_eco = eco-scan-shift
+SIGNOFF_CONFIGS = $(foreach revision,$(SIGNOFF_REVISIONS),$(RELEASE_CONFIGS_$(revision)))
+RELEASE_CHECKS = $(foreach revision,$(SIGNOFF_REVISIONS),$(RELEASE_CHECKS_$(revision)))
+RELEASE_DIR = $(BUILD)/release
+RELEASE_LANES ?= 4
+
+# Build lanes; each lane's make runs one job at a time
+release_make = $(MAKE) --no-print-directory -j1
+release-build-mmu_bank:
+	@mkdir -p $(RELEASE_DIR)
+	$(release_make) final-mmu_bank views-mmu_bank > $(RELEASE_DIR)/build-mmu_bank.log 2>&1
+release-build-mmu_qm:
+	@mkdir -p $(RELEASE_DIR)
+	$(release_make) final-mmu_qm views-mmu_qm > $(RELEASE_DIR)/build-mmu_qm.log 2>&1
+release-build-suir_mmu: release-build-mmu_bank release-build-mmu_qm
+	$(release_make) top-final > $(RELEASE_DIR)/build-suir_mmu.log 2>&1
+release-build-mmu_qm_eco_a: release-build-mmu_qm
+	$(release_make) eco-sources-eco_a eco-layout-eco_a > $(RELEASE_DIR)/build-mmu_qm_eco_a.log 2>&1
+release-build-suir_mmu_eco: release-build-suir_mmu release-build-mmu_qm_eco_a
+	$(release_make) eco-sources eco-layout-eco views-eco-mmu_qm > $(RELEASE_DIR)/build-suir_mmu_eco.log 2>&1
+release-views-base: release-build-suir_mmu
+	$(release_make) views-base > $(RELEASE_DIR)/views-base.log 2>&1
+release-views-eco: release-build-suir_mmu_eco release-views-base
+	$(release_make) views-eco > $(RELEASE_DIR)/views-eco.log 2>&1
+
+# Whole runs, one after another
+release_previous_mmu_qm = mmu_bank
+release_previous_suir_mmu = mmu_qm
+release_previous_mmu_qm_eco_a = $(filter suir_mmu,$(SIGNOFF_CONFIGS))
+release_previous_suir_mmu_eco = mmu_qm_eco_a
+
+# $(1) configuration
+define release_run_rules
+.PHONY: release-build-$(1) release-run-$(1)
+release-run-$(1): release-build-$(1) $(addprefix release-run-,$(release_previous_$(1)))
+	@echo "signoff: $(1) from $$$$(date -u +%H:%M)"
+	@signoff run signoff/$(1).toml > $(BUILD)/signoff-$(1).log 2>&1 || true
+	@line=$$$$(tail -1 $(BUILD)/signoff-$(1).log); echo "signoff $(1): $$$$line" | tee $(RELEASE_DIR)/run-$(1).txt
+endef
+$(foreach config,$(RELEASE_CONFIGS_base) $(RELEASE_CONFIGS_eco),$(eval $(call release_run_rules,$(config))))
+
+# The project's own checks on the final data of each revision
+# $(1) name, $(2) build lane, $(3) make targets
+define release_check_rules
+.PHONY: release-check-$(1)
+release-check-$(1): release-build-$(2)
+	@$(release_make) $(3) > $(RELEASE_DIR)/check-$(1).log 2>&1 && result=PASS || result=FAIL; \
+	  echo "check $(1): $$$$result" | tee $(RELEASE_DIR)/check-$(1).txt
+endef
+$(eval $(call release_check_rules,targets,suir_mmu,targets-check))
+$(eval $(call release_check_rules,gate,suir_mmu,gate-simulations))
+$(eval $(call release_check_rules,eco-scan-shift,suir_mmu_eco,eco-scan-shift))
+
+.PHONY: release-all release-views-base release-views-eco
+release-all: $(addprefix release-run-,$(SIGNOFF_CONFIGS)) $(addprefix release-check-,$(RELEASE_CHECKS)) \
+  $(addprefix release-views-,$(SIGNOFF_REVISIONS))
 
 signoff:
-	$(MAKE) --no-print-directory final-mmu_bank final-mmu_qm partition-views
-	$(MAKE) --no-print-directory top-final
-	$(MAKE) --no-print-directory eco-sources eco-layout views
-	@status=0; for config in $(SIGNOFF_CONFIGS); do \
-	  echo "signoff: $$config"; \
-	  signoff run signoff/$$config.toml > $(BUILD)/signoff-$$config.log 2>&1 || status=1; \
-	  tail -1 $(BUILD)/signoff-$$config.log; \
-	done; exit $$status
+	@rm -rf $(RELEASE_DIR) && mkdir -p $(RELEASE_DIR)
+	@echo "release: revisions $(SIGNOFF_REVISIONS), commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown), from $$(date -u '+%F %H:%M')"
+	@$(MAKE) --no-print-directory $(BENCH_CELLS)
+	@$(MAKE) --no-print-directory -k -j $(RELEASE_LANES) release-all && built=1 || built=0; \
+	{ for config in $(SIGNOFF_CONFIGS); do \
+	    cat $(RELEASE_DIR)/run-$$config.txt 2>/dev/null || echo "signoff $$config: not run, its build failed"; \
+	  done; \
+	  for check in $(RELEASE_CHECKS); do \
+	    cat $(RELEASE_DIR)/check-$$check.txt 2>/dev/null || echo "check $$check: FAIL, not run"; \
+	  done; \
+	  [ $$built = 1 ] && echo "builds and views: done" || echo "builds and views: FAIL, see $(RELEASE_DIR)/*.log"; \
+	} > $(RELEASE_DIR)/summary.txt; \
+	echo "== Summary, until $$(date -u '+%F %H:%M')"; cat $(RELEASE_DIR)/summary.txt; \
+	[ $$built = 1 ] && [ $$(grep -c 'SIGNOFF PASS' $(RELEASE_DIR)/summary.txt) -eq $(words $(SIGNOFF_CONFIGS)) ] \
+	  && ! grep -q ': FAIL' $(RELEASE_DIR)/summary.txt
 
 # Regenerate the design descriptions
 designs:
