@@ -111,7 +111,7 @@ $$($(1)_DIR)/synth.v: $$($(1)_DIR)/synth.stamp
 $$($(1)_DIR)/layout.stamp: $$($(1)_DIR)/synth.v $$($(1)_NEEDS) FORCE
 	$$(call write_stamp,$$@,$$($(1)_START) $$($(1)_DIR)/synth.v $$($(1)_SDC) $$($(1)_SLOW_LIBS) $$($(1)_FAST_LIBS) \
 	  $$($(1)_LAYOUT_LEFS) $$($(1)_GDS_CELLS) $(PROJECT_DIR)/scripts/eco_patch.py $$(wildcard $(PROJECT_DIR)/flow/eco/*.tcl) \
-	  $(PROJECT_DIR)/tools/write_views.tcl,$(LAYOUT_TOOL) $(THREADS) $(ECO_PATCH_SETUP_MARGIN) $(ECO_PATCH_PAD_SITES) $$($(1)_ROUTING) $$($(1)_DONT_USE) $$($(1)_FILL_CELLS))
+	  $(PROJECT_DIR)/tools/write_views.tcl $(LAYOUT_HOOKS),$(LAYOUT_TOOL) $(THREADS) $(ECO_PATCH_SETUP_MARGIN) $(ECO_PATCH_PAD_SITES) $$($(1)_ROUTING) $$($(1)_DONT_USE) $$($(1)_FILL_CELLS))
 
 $$($(1)_DIR)/final.def: $$($(1)_DIR)/layout.stamp
 	@echo "$(1): patch of the routed $$($(1)_LEVEL)"

@@ -9,6 +9,8 @@ KLAYOUT_PYTHON ?= /opt/eda/bin/python3
 
 SYNTH_TOOL = gatesyn
 LAYOUT_TOOL = $(shell command -v laypnr)
+# The router's own steps that the layout scripts call by name
+export LAYOUT_HOOKS := $(PROJECT_DIR)/tools/layout_hooks.tcl
 EQUIVALENCE_TOOL = eqcheck
 PICTURE_TOOL = openroad
 
@@ -129,7 +131,7 @@ $$($(1)_RESULTS)/3_place.odb: $$($(1)_BUILD)/place.stamp
 	$$(call layout_picture,$$(@D)/3_place.def,$$($(1)_BUILD)/placed.png,$(1))
 
 # Clock tree, with the stages after it read from the back-end settings
-$(1)_BACKEND_SCRIPTS = $$(sort $$(wildcard $(PROJECT_DIR)/flow/backend/*))
+$(1)_BACKEND_SCRIPTS = $$(sort $$(wildcard $(PROJECT_DIR)/flow/backend/*)) $(LAYOUT_HOOKS)
 $(1)_BACKEND = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_DIR)/flow/backend/config.mk LEVEL_CONFIG=$$($(1)_CONFIG) PROJECT_DIR=$(PROJECT_DIR) \
   FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(FLOW_BUILD)/$(1)/orfs OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(THREADS) \

@@ -66,7 +66,7 @@ $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/floorplan.stamp
 
 # Placement
 $(TOP_BUILD)/place.stamp: $(TOP_BUILD)/2_floorplan.odb FORCE
-	$(call write_stamp,$@,$(TOP_BUILD)/2_floorplan.odb $(TOP_CONFIG) $(TOP_SCRIPTS)/place.tcl \
+	$(call write_stamp,$@,$(TOP_BUILD)/2_floorplan.odb $(TOP_CONFIG) $(TOP_SCRIPTS)/place.tcl $(LAYOUT_HOOKS) \
 	  $(call top_path,$(TOP_SDC) $(PARTITION_LEFS) $(PARTITION_SLOW_LIBS)),$(TOP_SETTINGS))
 
 $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/place.stamp
@@ -103,7 +103,7 @@ ROUTE_AREA_PER_PERIOD ?= 20
 HOLD_SESSION_CORNERS ?= slow fast
 ROUTE_REPAIR_SETTINGS = $(PROJECT_DIR)/tools/route_repair_settings.tcl
 $(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/5_route.odb FORCE
-	$(call write_stamp,$@,$(TOP_BUILD)/5_route.odb $(TOP_CONFIG) $(TOP_SCRIPTS)/route_eco.tcl $(TOP_SCRIPTS)/read_design.tcl \
+	$(call write_stamp,$@,$(TOP_BUILD)/5_route.odb $(TOP_CONFIG) $(TOP_SCRIPTS)/route_eco.tcl $(TOP_SCRIPTS)/read_design.tcl $(LAYOUT_HOOKS) \
 	  $(ROUTE_REPAIR_SETTINGS) $(call top_path,$(TOP_SDC) $(TOP_SHIFT_SDC) $(PARTITION_LEFS) $(PARTITION_SLOW_LIBS) $(PARTITION_FAST_LIBS)),$(TOP_SETTINGS) $(TOP_BACKEND_SETTINGS) $(ROUTE_AREA_PER_PERIOD) $(HOLD_SESSION_CORNERS))
 
 $(TOP_BUILD)/5_3_eco_hold.odb: $(TOP_BUILD)/eco.stamp
@@ -119,7 +119,7 @@ $(TOP_BUILD)/5_3_eco_hold.odb: $(TOP_BUILD)/eco.stamp
 
 # Extraction, final views and GDS
 $(TOP_BUILD)/finish.stamp: $(TOP_BUILD)/5_3_eco_hold.odb FORCE
-	$(call write_stamp,$@,$(TOP_BUILD)/5_3_eco_hold.odb $(TOP_CONFIG) $(TOP_SCRIPTS)/finish.tcl $(TOP_SCRIPTS)/read_design.tcl \
+	$(call write_stamp,$@,$(TOP_BUILD)/5_3_eco_hold.odb $(TOP_CONFIG) $(TOP_SCRIPTS)/finish.tcl $(TOP_SCRIPTS)/read_design.tcl $(LAYOUT_HOOKS) \
 	  $(call top_path,$(TOP_SDC) $(PARTITION_LEFS) $(PARTITION_SLOW_LIBS) $(PARTITION_FAST_LIBS) $(filter build/%,$(GDS_CELLS))),$(TOP_SETTINGS) $(TOP_BACKEND_SETTINGS))
 
 $(TOP_BUILD)/final.def: $(TOP_BUILD)/finish.stamp
