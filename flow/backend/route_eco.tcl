@@ -1,11 +1,13 @@
 # Timing repair on the routed layout
 
+source $::env(LAYOUT_HOOKS)
+
 # Time the routed wires
 # Setup is judged at SS and hold at FF on extracted parasitics, as sign-off
 # judges them. Global routing estimated a few ps better than extraction, so
 # the last endpoints are repaired here and their nets routed again.
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+layout_extract_for_timing $::env(RCX_RULES)
 puts [format "route_eco: routed, setup WNS %.1f ps, hold WNS %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 
 # Repair only where the routed slack is short
@@ -104,6 +106,6 @@ if {$::env(ROUTE_ECO) && ([llength $shared_ports] || [sta::worst_slack -max] < $
   check_placement
   global_route -end_incremental
   detailed_route {*}$::all_args
-  extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+  layout_extract_for_timing $::env(RCX_RULES)
   puts [format "route_eco: repaired, setup WNS %.1f ps, hold WNS %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 }

@@ -17,6 +17,7 @@ read_sdc $env(SDC)
 set_propagated_clock [all_clocks]
 source $env(RC_SETTINGS)
 source $env(FASTROUTE_TCL)
+source $env(LAYOUT_HOOKS)
 set_dont_use $env(DONT_USE)
 
 set block [ord::get_db_block]
@@ -39,10 +40,10 @@ foreach inst [$block getInsts] {
 # The SDC picks the ports' reference register at the mean clock arrival when it
 # is read, so it is read again on the extracted wires, and they once more after
 # it, since a load that it sets is timed wrongly until then.
-extract_parasitics -ext_model_file $env(RCX_RULES) -for_timing
+layout_extract_for_timing $env(RCX_RULES)
 read_sdc $env(SDC)
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $env(RCX_RULES) -for_timing
+layout_extract_for_timing $env(RCX_RULES)
 puts [format "eco: start, setup WNS %.1f ps (slow), hold WNS %.1f ps (fast)" \
   [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
 
@@ -371,7 +372,7 @@ proc report_slack {stage} {
 # Route the changed nets
 global_route -end_incremental
 detailed_route -output_drc $env(OUT_DIR)/route_drc.rpt -droute_end_iter 64 -verbose 1
-extract_parasitics -ext_model_file $env(RCX_RULES) -for_timing
+layout_extract_for_timing $env(RCX_RULES)
 set patch_setup [report_slack routed]
 
 # Repair setup where the patch is short of it
@@ -443,7 +444,7 @@ if {$patch_setup < $env(SETUP_MARGIN)} {
   legalize $resized
   global_route -end_incremental
   detailed_route -output_drc $env(OUT_DIR)/route_drc.rpt -droute_end_iter 64 -verbose 1
-  extract_parasitics -ext_model_file $env(RCX_RULES) -for_timing
+  layout_extract_for_timing $env(RCX_RULES)
   report_slack sized
 }
 check_antennas
@@ -476,6 +477,21 @@ foreach inst [$block getInsts] {
 puts [format "eco: %d cells added, %d removed, %d resized, %d moved" \
   $added [expr {[dict size $start_cells] - $kept}] $resized_count $moved]
 
+# Write the layout and netlist
+# These come ahead of the extraction for the SPEF, as in the top's final
+# stage, since that extraction drops the router's metal patches.
+write_db $env(OUT_DIR)/6_final.odb
+write_def $env(OUT_DIR)/eco.def
+write_verilog -remove_cells $env(NETLIST_REMOVE) $env(OUT_DIR)/final.v
+
+# Extract the wires for the SPEF, with their coupling as the base's final
+# views hold it, and time the layout on that SPEF at each corner
+layout_extract_for_spef $env(RCX_RULES)
+write_spef $env(OUT_DIR)/final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $env(OUT_DIR)/final.spef
+}
+
 # Report the size and timing of the layout
 set cells 0
 set area 0.0
@@ -493,9 +509,3 @@ report_checks -path_delay max -corner slow -group_path_count 5 -digits 1 > $env(
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 >> $env(OUT_DIR)/final_paths.txt
 report_checks -path_delay max -corner slow -through [patch_pins] -digits 1 > $env(OUT_DIR)/patch_paths.txt
 report_checks -path_delay min -corner fast -through [patch_pins] -digits 1 >> $env(OUT_DIR)/patch_paths.txt
-
-# Write the layout, netlist and parasitics
-write_db $env(OUT_DIR)/6_final.odb
-write_def $env(OUT_DIR)/eco.def
-write_verilog -remove_cells $env(NETLIST_REMOVE) $env(OUT_DIR)/final.v
-write_spef $env(OUT_DIR)/final.spef

@@ -8,12 +8,12 @@ source [file join [file dirname [info script]] read_design.tcl]
 write_db $::env(TOP_OUT)/6_final.odb
 write_def $::env(TOP_OUT)/final.def
 write_verilog -remove_cells $::env(NETLIST_REMOVE_CELLS) $::env(TOP_OUT)/final.v
-write_gds -tech $::env(GDS_TECH) -cells $::env(GDS_CELLS) -allow_empty $::env(GDS_ALLOW_EMPTY) $::env(TOP_OUT)/final.gds
+layout_write_gds $::env(GDS_TECH) $::env(GDS_CELLS) $::env(GDS_ALLOW_EMPTY) $::env(TOP_OUT)/final.gds
 
 # Extract and time the routed top
 # Extraction keeps its result despite a short, so that the views are written
 # even from a route that left one; the routing check then fails on it.
-extract_parasitics -ext_model_file $::env(RCX_RULES) -allow_connection_faults
+layout_extract_for_spef $::env(RCX_RULES)
 write_spef $::env(TOP_OUT)/final.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(TOP_OUT)/final.spef

@@ -11,6 +11,7 @@ foreach lib [concat $::env(SLOW_LIBS) $::env(PARTITION_SLOW_LIBS)] {
 read_db $::env(TOP_OUT)/2_floorplan.odb
 read_sdc $::env(TOP_SDC)
 source $::env(SET_RC_TCL)
+source $::env(LAYOUT_HOOKS)
 set_wire_rc -signal -layers $::env(PLACE_WIRE_LAYERS)
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -144,7 +145,7 @@ read_sdc $::env(TOP_SDC)
 # Drivers are repaired to 80% of the slew and load limits, as in the partitions, because sign-off's
 # extraction read 13 of the top's pins up to 343.5 ps against 320 ps after a repair to the limit.
 estimate_parasitics -placement
-repair_design -case_ports -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
+layout_repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
 repair_timing -setup
 detailed_placement
 

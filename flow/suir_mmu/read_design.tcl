@@ -27,6 +27,7 @@ if {[info exists ::clock_tree_built]} {
     set_propagated_clock [all_clocks]
 }
 source $::env(SET_RC_TCL)
+source $::env(LAYOUT_HOOKS)
 set_wire_rc -signal -layers $::env(PLACE_WIRE_LAYERS)
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \

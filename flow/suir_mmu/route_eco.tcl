@@ -6,16 +6,17 @@ source [file join [file dirname [info script]] read_design.tcl]
 # Time the routed wires
 # Setup is repaired in a session of the slow corner alone. Hold is repaired in
 # the session that SESSION_CORNER names, the fast corner alone or both.
-# Extraction hands its result to the timer only with -for_timing, or through a
-# SPEF read back for each corner. Without it, every routed repair up to
+# Extraction hands its result to the timer only through the router's timing
+# extraction (layout_extract_for_timing), or through a SPEF read back for each
+# corner. Without it, every routed repair up to
 # top-final-4 was judged on ideal wires (13 ps of slew where sign-off read
 # 415 ps).
 proc time_extracted {} {
     if {[llength $::env(SESSION_CORNER)] == 1} {
-        extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+        layout_extract_for_timing $::env(RCX_RULES)
         return
     }
-    extract_parasitics -ext_model_file $::env(RCX_RULES) -allow_connection_faults
+    layout_extract_for_spef $::env(RCX_RULES)
     set spef $::env(TOP_OUT)/$::env(ECO_STAGE_OUT).spef
     write_spef $spef
     foreach corner $::env(SESSION_CORNER) {
