@@ -91,8 +91,8 @@ Pins
 
 Every signal pin of the top is on M4 at the west and east edges and on M5 at
 the north edge. The table lists the pins along each edge, with their place
-measured from the die's south-west corner on the base top's final DEF (run
-views-3).
+measured from the die's south-west corner on the base top's final DEF
+(top-final-27, the database of run views-5).
 
 .. list-table::
    :header-rows: 1
@@ -174,25 +174,26 @@ Clocks
    * - ``clk``
      - 1.0 ns (func), 10 ns (shift)
      - everything but the ring
-     - 484.1 to 582.9
-     - 374.3 to 432.7
-     - 294.7 to 354.5
+     - 497.9 to 582.9
+     - 385.2 to 434.1
+     - 300.2 to 354.0
    * - ``ring_clk``
      - 10 ns, asynchronous to ``clk``
      - ring nodes and ring-side registers
-     - 224.2 to 242.6
-     - 165.8 to 179.7
-     - 131.6 to 143.2
+     - 225.8 to 246.1
+     - 164.6 to 176.8
+     - 127.0 to 136.9
 
 The insertion delays are the earliest and latest arrival of the rising clock
 edge at a register of the block, the partitions' registers included, as the
 top's timing models give them (minimum and maximum clock-tree path at 0 ps
-input transition, without derates) in run views-3. The models carry these
+input transition, without derates) in run views-5. The ECO top's models of
+run views-6 give the same figures. The models carry these
 delays in their arcs, so you need not add them. The block needs no phase
 relation between the two clocks. Every path between them ends at a two-stage
 synchronizer or at held data qualified by a synchronized toggle.
 
-.. list-table:: Insertion delays of the partitions alone, from their own views (ps)
+.. list-table:: Insertion delays of the partitions alone, from their own views (ps, run views-5)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -366,7 +367,7 @@ of bank 0, bank 2, bank 1, bank 3 and the queue manager, then through a share
 of the top's own flops, and leaves at ``scan_out[k]``. Chain 4 holds the ring
 domain's flops.
 
-.. list-table:: Chain lengths in flops (run views-3)
+.. list-table:: Chain lengths in flops (run gate-5, on top-final-27)
    :header-rows: 1
    :widths: 16 16 16 16 16 20
 
@@ -431,7 +432,11 @@ turns. The Suir-MMU specification, ECO revisions, gives the rules. Build and
 deliver the views of one revision together, because the ECO top's models and
 netlist assume the ECO A queue manager.
 
-The ECO views are provisional. The ECO top of views-4 misses setup at SS by
-193.2 ps, it was patched on an earlier base top than that of views-3, and the
-ECO revision's parasitics hold no coupling capacitance, so its timing models
-are optimistic.
+The ECO views of run views-6 come from ECO A on the queue manager of
+qm-final-4 and ECO B on the top of top-final-27, and their SPEF files hold
+coupling as the base's do. ECO A adds 39 cells and removes 40. ECO B adds 120
+cells, removes 13, resizes 173 and moves 14 (run rebuild-hooks-1). Sign-off's
+equivalence, frozen-layout and slack checks pass on both (signoff-eco_a-2,
+and signoff-eco-6 with +4.7 ps at SS and +11.8 ps at FF). The ECO top has not
+had a whole sign-off run, so its routing, LVS, DRC and static drop are not
+signed off; treat its views as provisional until the README says otherwise.

@@ -885,6 +885,50 @@ the layout columns empty.
      -
      -
      -
+   * - views-5
+     - b372dc5
+     - every level, both revisions
+     - hand-off views (make views) of bank-final-14, qm-final-4, top-final-27 and the ECO layouts on them; all nine views of every level pass their check; base top at SS and FF (ECO top +24.8 ps at SS, its SPEF still without coupling)
+     - +38.7
+     -
+     - +12.0
+     -
+     -
+     -
+     -
+   * - rebuild-hooks-1
+     - 3cbb949
+     - every level, both revisions
+     - layouts rebuilt after the router hooks moved to the tools folder: every partition and top DEF, netlist and SPEF the same as before, GDS the same but for its time stamps; ECO A's SPEF now holds coupling; ECO B patched again on the new ECO A views (120 cells added, 13 removed, 173 resized, 14 moved; flow +14.3 ps, +12.0 ps)
+     - +14.3
+     - 0
+     - +12.0
+     -
+     -
+     - 37,991 (top cells, ECO)
+     - 4,796.1 (top cells, ECO)
+   * - signoff-eco-6
+     - 5a7f2dc (layout of 3cbb949)
+     - suir_mmu (eco)
+     - ECO B of rebuild-hooks-1; sign-off equiv, frozen and slack pass (cells_added 120, cells_moved 14, cells_resized 173)
+     - +4.7
+     -
+     - +11.8
+     -
+     -
+     -
+     -
+   * - views-6
+     - 3cbb949
+     - suir_mmu (eco), mmu_qm (eco)
+     - hand-off views of the ECO revision of rebuild-hooks-1, SPEF with coupling (2.87 million couplings at the top, 1.50 million in the QM); all nine views pass; ECO top at SS and FF
+     - +21.9
+     -
+     - +12.0
+     -
+     -
+     -
+     -
 
 Records of the runs that decided something:
 

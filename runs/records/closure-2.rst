@@ -39,7 +39,7 @@ Routed repair of the top on ideal wires
 =======================================
 
 The top's routed repair extracted the wires but never handed them to the
-timer. The router's extraction reaches the timer only with ``-for_timing`` or
+timer. The router's extraction reaches the timer only through its own timing option or
 through ``write_spef`` and ``read_spef``, so every repair on the routed top,
 and the final report, had been timed on ideal wires. A session on top-final-5
 read 13 ps of slew at ``_20594_/B1`` after extraction, where the SPEF written

@@ -19,9 +19,12 @@ views-1 read the base databases built from commit 88ce81b, and views-2 the
 ECO databases that the ECO flow built after commit db6a0e0 (the ECO A QM and
 the ECO B top) with the base bank. The base was then built again several
 times. views-3 read the base databases built from commit 2e0e26e, and views-4
-the ECO databases built after commit de0c67b. The integration notes give the
-figures of views-3 and views-4. Every run checked all nine files at every
-level and passed.
+the ECO databases built after commit de0c67b. views-5 (commit b372dc5) read
+the base databases of bank-final-14, qm-final-4 and top-final-27 and the ECO
+layouts patched on them. views-6 (commit 3cbb949) read the ECO revision again
+once its SPEF held coupling (below). The integration notes give the figures
+of views-5 and views-6. Every run checked all nine files at every level and
+passed.
 
 .. code-block:: text
 
@@ -67,12 +70,32 @@ level and passed.
      - +5.8
      - 497.2 to 609.8
      - 189.9 to 206.2
+   * - views-5
+     - base
+     - +38.7
+     - +12.0
+     - 497.9 to 582.9
+     - 225.8 to 246.1
+   * - views-5
+     - ECO
+     - +24.8
+     - +12.0
+     - 497.8 to 582.7
+     - 225.6 to 245.9
+   * - views-6
+     - ECO
+     - +21.9
+     - +12.0
+     - 497.9 to 582.9
+     - 225.8 to 246.1
 
 These slacks are not the sign-off's, which times the ports with the
 constraints' drivers. The ECO top's setup slack is the one that the ECO flow
-reports after its sizing step, so the ECO top's models carry a database that
-does not yet meet timing. The ECO top of views-4 was patched on the base top of
-23:44, not on the one that views-3 read.
+reports after its sizing step, so the ECO top's models of views-2 and views-4
+carry a database that did not meet timing. The ECO top of views-4 was patched
+on the base top of 23:44, not on the one that views-3 read. The ECO tops of
+views-5 and views-6 were patched on top-final-27 and passed sign-off's slack
+check (signoff-eco-5 and signoff-eco-6, +4.7 ps at SS and +11.8 ps at FF).
 
 The base top of views-3 was floorplanned on the bank abstract that the bank's
 flow wrote before its last build, and its GDS merges the bank of that last
@@ -134,13 +157,16 @@ and exit status 1.
 What was not checked
 ====================
 
-- The ECO revision's SPEF files hold no coupling capacitance, where the base
-  top's of views-3 holds 2.76 million coupling capacitors beside 0.93 million
-  grounded ones. The ECO top's ``ring_clk`` insertion is 34 ps below the
-  base's of views-3 although the ECO keeps the clock tree. The missing
-  coupling is the likely cause, and the older base top under the ECO may add
-  to it. The ECO views were written from these files as they are, and their
-  figures are provisional until the ECO extraction matches the base's.
+- Up to views-5 the ECO revision's SPEF files held no coupling capacitance,
+  where the base top's of views-5 holds 2.86 million coupling capacitors
+  beside 0.94 million grounded ones. The ECO layout wrote its SPEF from the
+  router's timing extraction, which folds coupling into ground. From commit
+  3cbb949 it extracts again for the SPEF after writing the layout, as the
+  top's final stage does: in views-6 the ECO top's SPEF holds 2.87 million
+  couplings and the ECO QM's 1.50 million, and the ECO top's insertion delays
+  equal the base's. The ECO QM's new timing views changed the ECO B patch
+  (run rebuild-hooks-1), which sign-off's equiv, frozen and slack checks
+  passed (signoff-eco-6).
 - No view was read back into another tool. The abstracts and models were not
   used to place or time a chip, and the GDS files were not merged or checked
   for DRC by this run.
