@@ -929,6 +929,50 @@ the layout columns empty.
      -
      -
      -
+   * - release-base-1
+     - b372dc5
+     - every level
+     - make signoff SIGNOFF_REVISIONS=base in a clean clone under /var/cache; mmu_bank SIGNOFF PASS with the lock check N/A (no locked limits beside the clone), targets-check and gate-level runs pass; stopped during the QM's run
+     - +25.0
+     -
+     - +13.3
+     -
+     -
+     -
+     -
+   * - release-base-2 (mmu_bank)
+     - 5a7f2dc
+     - mmu_bank
+     - make signoff SIGNOFF_REVISIONS=base, clean clone, empty build folder: whole run SIGNOFF PASS, 29 passed, lock compared; layout equal to bank-final-14
+     - +25.0
+     -
+     - +13.3
+     -
+     - 0
+     - 20,275
+     - 2,949.9
+   * - release-base-2 (mmu_qm)
+     - 5a7f2dc
+     - mmu_qm
+     - same call: whole run SIGNOFF PASS, 29 passed; layout equal to qm-final-4
+     - +4.3
+     -
+     - +2.8
+     -
+     - 0
+     - 64,339
+     - 10,593.5
+   * - release-base-2 (suir_mmu)
+     - 5a7f2dc
+     - suir_mmu
+     - same call: whole run SIGNOFF PASS, 30 passed (levels included); DEF equal to top-final-27; drop 1.41%, port skew 18.7 ps, DRC on 543 windows clean; targets-check and gate-level runs on the same build pass
+     - +4.7
+     -
+     - +11.8
+     -
+     - 0
+     - 37,884
+     - 4,783.8
 
 Records of the runs that decided something:
 
@@ -947,3 +991,4 @@ Records of the runs that decided something:
 - ``records/closure-2.rst``: the bank's input buffers, the top's routed repair on extracted wires, the supply bands over the partitions and the abstracts' pin windows
 - ``records/closure-3.rst``: slew on the routed top, the supply bands' width and M8 over them, and the top's whole sign-off on top-final-22
 - ``records/closure-4.rst``: the pins' own wires in the abstracts, M8 over the banks, the top's whole sign-off on top-final-27 and ECO B's repair
+- ``records/release.rst``: the release sign-off target, the base revision's clean ``make signoff``, the router hooks, the ECO SPEF's coupling and ECO A's whole run

@@ -1,0 +1,128 @@
+======================================
+Release sign-off from a clean checkout
+======================================
+
+This record covers the sign-off of the base revision by ``make signoff`` from
+a clean checkout with an empty build folder, the change to the layout
+scripts that came with it, and the whole sign-off of ECO A.
+
+The release target
+==================
+
+``make signoff`` built every level first and then ran the five whole
+sign-offs one after another. On this machine the runs alone take close to six
+hours: 16 minutes for ``mmu_bank``, 70 for ``mmu_qm`` and 94 for
+``suir_mmu`` (runs below), with the two ECO runs about as long as their base
+runs. Commit b372dc5 runs the builds in lanes of their own beside the runs
+(``make -j`` over lane targets, each lane's make one job at a time), keeps
+the runs in their order, one at a time, and starts each once its layout is
+built and the run before it has ended. The own checks on the final data
+(``targets-check``, ``gate-simulations``, ``eco-scan-shift``) and the
+hand-off views join the same call, and ``build/release/summary.txt`` lists
+every verdict. ``SIGNOFF_REVISIONS=base`` runs the base revision alone. In
+release-base-2 the bank's layout was ready three minutes after the start, the
+QM's after seven and the top's after 20, while the bank's run went on; the
+own checks had passed three minutes later.
+
+Runs
+====
+
+release-base-1 (commit b372dc5, stopped)
+   A clone under ``/var/cache`` with an empty build folder. The bank's run
+   passed, but its ``lock`` check read N/A: the sign-off compares the locked
+   limits from the checkout's parent folder, which held no copy there. The
+   run was stopped during the QM's run, and the next one was made from a
+   clone beside the project's own checkout, where the lock is compared.
+   Its targets-check and gate-level simulations on the final data passed.
+
+release-base-2 (commit 5a7f2dc)
+   ``make signoff SIGNOFF_REVISIONS=base`` in a fresh clone, with ``build`` a
+   link to an empty folder, started at 03:05 and ended at 06:14 with exit
+   status 0. Every level passed, the lock compared at each, and the top's
+   ``levels`` check found each partition's whole run on the GDS and RTL that
+   the top merges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Run time
+   * - ``mmu_bank``
+     - SIGNOFF PASS, 29 passed
+     - +25.0
+     - +13.3
+     - 03:08 to 03:24
+   * - ``mmu_qm``
+     - SIGNOFF PASS, 29 passed
+     - +4.3
+     - +2.8
+     - 03:24 to 04:34
+   * - ``suir_mmu``
+     - SIGNOFF PASS, 30 passed
+     - +4.7
+     - +11.8
+     - 04:34 to 06:14
+
+The top's other figures equal those of signoff-top-final-27: shift-mode
+setup +164.9 ps, port skew 18.7 ps, clock slew 37.5 ps, static drop 1.41%,
+no routing fault, LVS clean, and DRC clean on 543 of the die's 2,714 windows.
+The own checks on the same build passed: targets-check (SLVT share,
+utilization, channels, clock latency and flat timing) and the gate-level
+scan shift, four-state and workload runs. The hand-off views of the base
+revision were built and checked in the same call.
+
+Reproduction
+============
+
+Every layout of the clean build equals the one that the earlier whole runs
+signed off. The top's final DEF has the SHA-256 that the report of
+signoff-top-final-27 lists as its input (``cbc73d874fa257d9...``). The
+partitions' DEF, netlists and SPEF are the same files as those of
+bank-final-14 and qm-final-4, and their GDS differ only in the time stamps
+that the GDS merge writes into each structure (704 bytes of the bank's
+37 MB). The ECO layouts built in the same clone equal those of
+rebuild-hooks-1 in the project's own build, SPEF included.
+
+Router hooks
+============
+
+A check of every command and option in the layout scripts against stock
+OpenROAD's help found four that only the router takes: the timing
+extraction option, the extraction that keeps its result despite connection
+faults, design repair on ports under case analysis, and ``write_gds``. The
+project's rule keeps every tool's own options in the tools folder, so these
+now stand as procedures in ``tools/layout_hooks.tcl`` (commits bb64749 and
+3cbb949), which the scripts call by name. Rebuilt in the project's own build
+(run rebuild-hooks-1), the partitions and the top gave the same DEF,
+netlists and SPEF as before.
+
+ECO SPEF coupling
+=================
+
+The ECO layout wrote its SPEF from the router's timing extraction, which
+folds coupling into ground, so the ECO revision's hand-off SPEF held no
+coupling capacitance (views-5). It now extracts again for the SPEF after
+writing the layout, as the top's final stage does. The ECO A QM's timing
+views, written from that SPEF, changed, and so did ECO B's patch, which is
+sized against them: 120 cells added, 13 removed, 173 resized and 14 moved,
+against 81, 3, 125 and 10 before, within the budgets of 150 added and 400
+moved or resized. Sign-off's equiv, frozen and slack checks pass on it
+(signoff-eco-6, +4.7 ps at SS and +11.8 ps at FF).
+
+ECO A, whole run
+================
+
+ECO A's whole run (``mmu_qm_eco_a``) started at 06:14 in the same clone,
+on the ECO layouts built there from commit 5a7f2dc, once release-base-2 had
+ended.
+
+What was not run
+================
+
+- ECO B's whole sign-off (``suir_mmu_eco``). It needs about 95 minutes
+  after ECO A's run, which did not fit this session.
+- ``make signoff`` for both revisions in one call. Its five runs take close
+  to six hours, so release 1.0 is not declared.
