@@ -14,8 +14,10 @@ Revisions).
 
 The behaviour at the pins is specified in the Suir-MMU interface
 specification, and the design in the Suir-MMU specification. This guide gives
-what you need to place the block in the chip. The block is not yet signed off,
-and the open items stand in ``signoff/pending``.
+what you need to place the block in the chip. The base revision is signed off
+at every level (the README's Targets and results give the run); the ECO
+revision is not, and release 1.0 is not declared. Open items stand in
+``signoff/pending``.
 
 Hand-off views
 ==============
