@@ -453,6 +453,12 @@ check_antennas
 filler_placement $fillers
 check_placement
 
+# Tie the supply pins of every cell that came after the power grid
+# The database keeps the grid's global connection rules, but only this
+# command applies them. Without it the added cells' supply pins were on no
+# net: 78 of ECO A and 96 of ECO B (sign-off's grid check).
+global_connect
+
 # Count the changes against the routed layout
 set added 0
 set resized_count 0
