@@ -438,7 +438,8 @@ The ECO views of run views-6 come from ECO A on the queue manager of
 qm-final-4 and ECO B on the top of top-final-27, and their SPEF files hold
 coupling as the base's do. ECO A adds 39 cells and removes 40. ECO B adds 120
 cells, removes 13, resizes 173 and moves 14 (run rebuild-hooks-1). Sign-off's
-equivalence, frozen-layout and slack checks pass on both (signoff-eco_a-2,
-and signoff-eco-6 with +4.7 ps at SS and +11.8 ps at FF). The ECO top has not
-had a whole sign-off run, so its routing, LVS, DRC and static drop are not
-signed off; treat its views as provisional until the README says otherwise.
+supply-grid, equivalence, frozen-layout and slack checks pass on both once
+the added cells' supply pins are tied (so-eco_a-gc with +4.8 ps at SS and
++2.9 ps at FF, so-eco-gc with +4.7 ps and +11.8 ps). Neither ECO level has
+passed a whole sign-off run, so treat the ECO views as provisional until the
+README says otherwise.

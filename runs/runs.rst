@@ -973,6 +973,50 @@ the layout columns empty.
      - 0
      - 37,884
      - 4,783.8
+   * - signoff-eco_a-3
+     - 5a7f2dc
+     - mmu_qm (eco_a)
+     - whole sign-off of ECO A in the clean clone of release-base-2: SIGNOFF FAIL, 23 passed; grid and ir (39 added cells without supply), clocks, sdc, constrained and exceptions (constraint audit past the 60-minute time-out), record (no row in runs/signoff.csv); setup +4.8 ps, hold +2.9 ps
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - eco-gc-1
+     - ddeefbe
+     - mmu_qm (eco_a), suir_mmu (eco)
+     - ECO layouts built again with the added cells' supply pins tied (global_connect): ECO A 39 cells added, 40 removed; ECO B 120 added, 13 removed, 173 resized, 14 moved; hand-off views of the ECO revision pass
+     - +14.3 (ECO B)
+     - 0
+     - +12.0 (ECO B)
+     -
+     -
+     -
+     -
+   * - so-eco_a-gc
+     - ddeefbe
+     - mmu_qm (eco_a)
+     - sign-off grid, equiv, frozen and slack on eco-gc-1: pass
+     - +4.8
+     -
+     - +2.9
+     -
+     -
+     -
+     -
+   * - so-eco-gc
+     - ddeefbe
+     - suir_mmu (eco)
+     - sign-off grid, equiv, frozen and slack on eco-gc-1: pass
+     - +4.7
+     -
+     - +11.8
+     -
+     -
+     -
+     -
 
 Records of the runs that decided something:
 

@@ -1,6 +1,11 @@
 include = "signoff/mmu_qm.limits.toml"
 design = "build/eco/eco_a/designs/mmu_qm.json"
 
+# As at the base revision: the constraint audit of the queue manager ran
+# past the 60-minute time-out (signoff-eco_a-3), and the top's DRC takes
+# about 95 minutes, so every time-out is doubled.
+patience = 2
+
 # Revision eco_a of the queue manager: the base RTL and testbenches with the
 # patches of eco/eco_a applied by 'make eco-sources'
 

@@ -1,6 +1,11 @@
 include = "signoff/suir_mmu.limits.toml"
 design = "build/eco/eco/designs/suir_mmu.json"
 
+# As at the base revision: the constraint audit of the queue manager ran
+# past the 60-minute time-out (signoff-eco_a-3), and the top's DRC takes
+# about 95 minutes, so every time-out is doubled.
+patience = 2
+
 # Revision eco of the top: the base RTL and testbench with the patches of
 # eco/eco_a and eco/eco_b applied by 'make eco-sources'
 

@@ -115,14 +115,47 @@ moved or resized. Sign-off's equiv, frozen and slack checks pass on it
 ECO A, whole run
 ================
 
-ECO A's whole run (``mmu_qm_eco_a``) started at 06:14 in the same clone,
-on the ECO layouts built there from commit 5a7f2dc, once release-base-2 had
-ended.
+ECO A's whole run (``mmu_qm_eco_a``, run signoff-eco_a-3) started at 06:14
+in the same clone, on the ECO layouts built there from commit 5a7f2dc, once
+release-base-2 had ended, and ended at 07:29 in SIGNOFF FAIL: 23 passed, and grid, ir, clocks,
+sdc, constrained, exceptions and record failed. Three causes:
+
+- ``grid`` and ``ir``: the supply pins of the patch's cells were on no net,
+  and ``ir`` could not count their current (below).
+- ``clocks``, ``sdc``, ``constrained`` and ``exceptions`` share one constraint
+  audit, which stopped at the 60-minute time-out. The base QM's audit took
+  59 minutes in release-base-2 with ``patience = 2``; the ECO configurations
+  had no ``patience``. Both now set ``patience = 2``, as their base
+  configurations do, which the top's ECO run needs for its 95-minute DRC too.
+- ``record``: ``runs/signoff.csv`` has no row for ``mmu_qm_eco_a``. Each ECO
+  configuration needs one whole run with ``--record``, committed, before a
+  release run can compare its figures.
+
+The grid check's failing line was::
+
+   FAIL  grid         6 of 7 items passed, 95 s
+           fail pins: 78 supply pins are on no net of their kind (global_connect
+           ties cells that were added late): eco_a_cell_1/VDD, eco_a_cell_1/VSS, ...
+
+The ECO layout read the routed database, whose global connection rules tie
+every cell's VDD and VSS pins, but it never applied them after adding cells,
+so the 39 cells of the patch had no supply. LVS passed, since it compares
+the signal nets. A session on the final databases counted 78 such pins in
+ECO A and 96 in ECO B, and none after ``global_connect``. Commit ddeefbe runs
+it after the ECO's fill. Built again (run eco-gc-1), both ECO layouts kept
+their counts and their flow slack, and sign-off's grid, equiv, frozen and
+slack checks passed on both: ECO A +4.8 ps at SS and +2.9 ps at FF
+(so-eco_a-gc), ECO B +4.7 ps and +11.8 ps (so-eco-gc). The fix changes only
+the supply pins' connections, so the checks that passed in signoff-eco_a-3
+were not run again, apart from those four; its power was read on the
+unconnected layout. A whole run of the fixed ECO A, with ``--record``, is
+still to do.
 
 What was not run
 ================
 
-- ECO B's whole sign-off (``suir_mmu_eco``). It needs about 95 minutes
-  after ECO A's run, which did not fit this session.
+- A whole run of either ECO revision on the layouts of commit ddeefbe. ECO
+  B's whole sign-off (``suir_mmu_eco``) has not run at all; it takes about
+  95 minutes after ECO A's 70.
 - ``make signoff`` for both revisions in one call. Its five runs take close
   to six hours, so release 1.0 is not declared.
