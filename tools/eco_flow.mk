@@ -192,3 +192,15 @@ $(foreach revision,$(ECO_REVISIONS_BUILT),$(eval $(call eco_rules,$(revision))))
 eco-layout: eco-layout-eco_a eco-layout-eco
 eco-equivalence: eco-equivalence-eco_a eco-equivalence-eco
 eco-scan-shift: eco-scan-shift-eco_a eco-scan-shift-eco
+
+# Four-state run and workload on the final netlists of the ECO revision: the ECO B top, the ECO A
+# queue manager and the bank, with the testbench and reference model of the patched copy. Besides
+# the base's workload and directed runs, the conflict run times the same-bank fairness rule on
+# the netlists.
+ECO_GATE_BENCH_FILES = $(addprefix $(ECO_RTL)/eco/,rtl/lib/mmu_pkg.sv tb/mmu_ref_model.sv tb/suir_mmu_tb.sv)
+ECO_GATE_WORKLOAD_RUNS = +test=workload,+seed=1 +test=directed,+seed=1 +test=conflict,+seed=2
+
+.PHONY: eco-gate-simulations
+eco-gate-simulations: $(eco_DIR)/final.def $(eco_a_DIR)/final.def
+	@$(MAKE) --no-print-directory four-state gate-workload $(eco_SCAN_NETLISTS) GATE_DIR=$(ECO_GATE)/eco \
+	  GATE_BENCH_FILES="$(ECO_GATE_BENCH_FILES)" GATE_WORKLOAD_RUNS="$(ECO_GATE_WORKLOAD_RUNS)"
