@@ -47,7 +47,7 @@ SIGNOFF_REVISIONS ?= base eco
 RELEASE_CONFIGS_base = mmu_bank mmu_qm suir_mmu
 RELEASE_CONFIGS_eco = mmu_qm_eco_a suir_mmu_eco
 RELEASE_CHECKS_base = targets gate
-RELEASE_CHECKS_eco = eco-scan-shift
+RELEASE_CHECKS_eco = eco-scan-shift eco-gate
 SIGNOFF_CONFIGS = $(foreach revision,$(SIGNOFF_REVISIONS),$(RELEASE_CONFIGS_$(revision)))
 RELEASE_CHECKS = $(foreach revision,$(SIGNOFF_REVISIONS),$(RELEASE_CHECKS_$(revision)))
 RELEASE_DIR = $(BUILD)/release
@@ -99,6 +99,7 @@ endef
 $(eval $(call release_check_rules,targets,suir_mmu,targets-check))
 $(eval $(call release_check_rules,gate,suir_mmu,gate-simulations))
 $(eval $(call release_check_rules,eco-scan-shift,suir_mmu_eco,eco-scan-shift))
+$(eval $(call release_check_rules,eco-gate,suir_mmu_eco,eco-gate-simulations))
 
 .PHONY: release-all release-views-base release-views-eco
 release-all: $(addprefix release-run-,$(SIGNOFF_CONFIGS)) $(addprefix release-check-,$(RELEASE_CHECKS)) \

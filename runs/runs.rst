@@ -1017,6 +1017,17 @@ the layout columns empty.
      -
      -
      -
+   * - eco-gate-1
+     - 0413d94
+     - suir_mmu (eco)
+     - gate-level four-state, workload, directed and conflict runs on the ECO netlists of ddeefbe: pass, 1.747 reads per cycle, latency 8 to 8, 2.000 directed reads and writes
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records of the runs that decided something:
 

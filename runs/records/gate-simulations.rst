@@ -212,3 +212,36 @@ The top-level runs now use the top's own netlist.
 
 These runs have no cell delays, so they check the netlists' function, scan
 order and reset, not their timing.
+
+ECO revision (eco-gate-1)
+=========================
+
+``make eco-gate-simulations`` runs the four-state run and the workload on the
+final netlists of the ECO revision: the ECO B top (eco-gc-1), the ECO A queue
+manager and the bank of bank-final-14, with the testbench and reference model
+of the patched copy under ``build/eco/eco``. Besides the workload and directed
+runs of the base, it runs ``+test=conflict +seed=2``, which judges the turn of
+same-bank conflicts. Run eco-gate-1, commit 0413d94, on the layouts of
+ddeefbe:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``four-state``
+     - pass, no control output unknown after reset over 2,000 cycles
+   * - workload
+     - pass, 1.747 reads per cycle, latency 8 to 8 cycles, 583 same-bank
+       conflicts judged
+   * - directed
+     - pass, 2.000 reads and 2.000 writes per cycle
+   * - conflict
+     - pass, 137 same-bank conflicts judged, 10 refusals of a replaying
+       port beside a grant
+
+The same testbench with the base top's final netlist in place of the ECO B
+top (and the ECO A queue manager) failed in the four-state run, at cycle
+600: a read port lost a same-bank conflict that was its turn to win. The
+workload and conflict runs were not reached in that probe, since the
+four-state run stops the target.
