@@ -1028,6 +1028,17 @@ the layout columns empty.
      -
      -
      -
+   * - signoff-eco_a-4
+     - 34d2dae
+     - mmu_qm (eco_a)
+     - whole sign-off of ECO A with --record on eco-gc-1: SIGNOFF PASS, 29 passed; 39 cells added, 40 removed, none moved or resized; drop 0.70%, DRC clean; figures written to runs/signoff.csv
+     - +4.8
+     -
+     - +2.9
+     -
+     - 0
+     -
+     - 10,593.2
 
 Records of the runs that decided something:
 

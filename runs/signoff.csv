@@ -33,6 +33,24 @@ mmu_qm,setup_slack_ns,0.004287
 mmu_qm,synth_cells,54628
 mmu_qm,timed_endpoints,53112
 mmu_qm,wire_length_um,557040
+mmu_qm_eco_a,bench_directed_reads_per_cycle,2
+mmu_qm_eco_a,bench_directed_writes_per_cycle,2
+mmu_qm_eco_a,bench_latency_max_cycles,8
+mmu_qm_eco_a,bench_latency_min_cycles,8
+mmu_qm_eco_a,bench_uniform_reads_per_cycle,1.729
+mmu_qm_eco_a,cell_area_um2,10593.2
+mmu_qm_eco_a,cells_moved_or_resized,0
+mmu_qm_eco_a,core_area_um2,19106.1
+mmu_qm_eco_a,die_area_um2,19720.2
+mmu_qm_eco_a,excepted_endpoints,0
+mmu_qm_eco_a,exceptions,3
+mmu_qm_eco_a,hold_slack_ns,0.002858
+mmu_qm_eco_a,period_ns,1
+mmu_qm_eco_a,power_mw,35.9126
+mmu_qm_eco_a,setup_slack_ns,0.004762
+mmu_qm_eco_a,synth_cells,54820
+mmu_qm_eco_a,timed_endpoints,53108
+mmu_qm_eco_a,wire_length_um,557153
 suir_mmu,bench_directed_reads_per_cycle,2
 suir_mmu,bench_directed_writes_per_cycle,2
 suir_mmu,bench_latency_max_cycles,8

@@ -151,11 +151,30 @@ were not run again, apart from those four; its power was read on the
 unconnected layout. A whole run of the fixed ECO A, with ``--record``, is
 still to do.
 
+ECO A, recorded run
+===================
+
+Run signoff-eco_a-4 ran ``signoff run signoff/mmu_qm_eco_a.toml --record``
+in the working build, at commit 34d2dae, on the ECO A layout of eco-gc-1
+(08:33 to 10:00 UTC). It ended in SIGNOFF PASS, 29 passed; antenna, rebuilt,
+levels and faults were not applicable, and record wrote the configuration's
+18 figures to ``runs/signoff.csv`` without comparing them. Figures read from
+its report:
+
+- setup +4.8 ps at SS and hold +2.9 ps at FF (the same as so-eco_a-gc);
+- frozen: 39 cells added, 40 removed, none moved or resized, 159 nets
+  rerouted, and one change to the clock tree, which ``frozen.except`` allows;
+- static drop 0.70% (4.9 mV), DRC and the router's check clean, wire length
+  557,153 um, power 35.9 mW;
+- the constraint audit, which the clocks, sdc, constrained and exceptions
+  checks share, took 88 minutes, within the doubled time-out. The project's
+  CI ran on the same machine during part of it.
+
+Its verdict lines are in ``runs/signoff/mmu_qm_eco_a.txt``.
+
 What was not run
 ================
 
-- A whole run of either ECO revision on the layouts of commit ddeefbe. ECO
-  B's whole sign-off (``suir_mmu_eco``) has not run at all; it takes about
-  95 minutes after ECO A's 70.
+- A whole run of ECO B (``suir_mmu_eco``) on the layouts of commit ddeefbe.
 - ``make signoff`` for both revisions in one call. Its five runs take close
   to six hours, so release 1.0 is not declared.
