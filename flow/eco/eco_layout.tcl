@@ -369,13 +369,101 @@ proc report_slack {stage} {
   return $setup
 }
 
+# Nets over the slew limit, with the limit of their worst pin
+proc slew_violators {} {
+  set nets {}
+  with_output_to_variable text { report_check_types -max_slew -violators }
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+([0-9.]+)\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name limit]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set net [get_full_name [get_nets -of_objects $pin]]
+    if {![dict exists $nets $net] || $limit < [dict get $nets $net]} {
+      dict set nets $net $limit
+    }
+  }
+  return $nets
+}
+
+# Worst slew on the pins of a net
+proc net_slew {name} {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects [get_nets $name]] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
+# Stronger cells of the same function and flavour as a master, weakest first,
+# leaving out the cells that the layout may not use
+proc stronger_masters {master} {
+  if {![regexp {^(.+?)x[0-9p]+f?_ASAP7_75t_(.)$} [$master getName] -> function flavour]} {
+    return {}
+  }
+  set found {}
+  foreach lib [$::db getLibs] {
+    foreach other [$lib getMasters] {
+      set name [$other getName]
+      if {![regexp "^${function}x\[0-9p\]+f?_ASAP7_75t_${flavour}\$" $name]
+          || [$other getWidth] <= [$master getWidth]} continue
+      set barred 0
+      foreach pattern $::env(DONT_USE) {
+        if {[string match $pattern $name]} {
+          set barred 1
+        }
+      }
+      if {!$barred} {
+        lappend found [list [$other getWidth] $name]
+      }
+    }
+  }
+  return [lmap item [lsort -integer -index 0 $found] {lindex $item 1}]
+}
+
+# Give a net over the slew limit the weakest stronger driver that brings it
+# below the limit less the slew margin, or the strongest, when that driver is
+# open to the repair
+proc repair_slew_net {name limit sizable} {
+  set target [expr {$limit * (1.0 - $::env(SLEW_MARGIN) / 100.0)}]
+  set driver [get_pins -quiet -of_objects [get_nets $name] -filter "direction==output"]
+  if {[llength $driver] != 1 || [get_property $driver is_port]} {
+    puts "eco: net $name over the slew limit has no cell driver to size"
+    return
+  }
+  set cell [get_cells -of_objects $driver]
+  set inst [sta::sta_to_db_inst $cell]
+  if {![dict exists $sizable [$inst getName]]} {
+    puts "eco: net $name over the slew limit, its driver [$inst getName] is held"
+    return
+  }
+  set before [net_slew $name]
+  set from [[$inst getMaster] getName]
+  foreach candidate [stronger_masters [$inst getMaster]] {
+    replace_cell $cell $candidate
+    if {[net_slew $name] <= $target} break
+  }
+  puts [format "eco: net %s, %.1f ps at %s, %.1f ps at %s (target %.1f ps)" $name $before $from \
+    [net_slew $name] [[$inst getMaster] getName] $target]
+}
+
 # Route the changed nets
 global_route -end_incremental
 detailed_route -output_drc $env(OUT_DIR)/route_drc.rpt -droute_end_iter 64 -verbose 1
 layout_extract_for_timing $env(RCX_RULES)
 set patch_setup [report_slack routed]
 
-# Repair setup where the patch is short of it
+# A new cell's input can join an existing net far from its driver. ECO B's
+# layout of commit ddeefbe joined eco_cell_90/B1 to the net of a NAND2x1,
+# which read 359 ps at the slow corner here and 339.5 ps in sign-off,
+# against 320 ps (signoff-eco-7), so the nets over the limit are repaired
+# with the setup below.
+set slew_nets [slew_violators]
+puts "eco: [dict size $slew_nets] nets over the slew limit after routing"
+
+# Repair setup where the patch is short of it, and slew
 # Only the new cells, the cells that drive them and the combinational cells of
 # the paths that miss setup may be sized or buffered. Every other cell is held,
 # and only the changed cells are legalized and their nets routed again.
@@ -392,14 +480,16 @@ foreach inst $new_cells {
     }
   }
 }
-if {$patch_setup < $env(SETUP_MARGIN)} {
-  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 5000 -endpoint_path_count 50 -slack_max 0] {
-    foreach point [get_property $path points] {
-      set inst [sta::sta_to_db_inst [get_property [get_property $point pin] instance]]
-      if {$inst eq "NULL"} continue
-      set master [$inst getMaster]
-      if {![$master isBlock] && ![$master isSequential] && ![$inst isDoNotTouch]} {
-        dict set sizable [$inst getName] 1
+if {$patch_setup < $env(SETUP_MARGIN) || [dict size $slew_nets] > 0} {
+  if {$patch_setup < $env(SETUP_MARGIN)} {
+    foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 5000 -endpoint_path_count 50 -slack_max 0] {
+      foreach point [get_property $path points] {
+        set inst [sta::sta_to_db_inst [get_property [get_property $point pin] instance]]
+        if {$inst eq "NULL"} continue
+        set master [$inst getMaster]
+        if {![$master isBlock] && ![$master isSequential] && ![$inst isDoNotTouch]} {
+          dict set sizable [$inst getName] 1
+        }
       }
     }
   }
@@ -421,7 +511,12 @@ if {$patch_setup < $env(SETUP_MARGIN)} {
     dict set before [$inst getName] 1
   }
   global_route -start_incremental
-  repair_timing -setup -sequence "size vt_swap buffer swap" -skip_last_gasp -setup_margin $env(SETUP_MARGIN)
+  dict for {net limit} $slew_nets {
+    repair_slew_net $net $limit $sizable
+  }
+  if {$patch_setup < $env(SETUP_MARGIN)} {
+    repair_timing -setup -sequence "size vt_swap buffer swap" -skip_last_gasp -setup_margin $env(SETUP_MARGIN)
+  }
   foreach inst $held {
     $inst setDoNotTouch 0
   }
@@ -446,6 +541,7 @@ if {$patch_setup < $env(SETUP_MARGIN)} {
   detailed_route -output_drc $env(OUT_DIR)/route_drc.rpt -droute_end_iter 64 -verbose 1
   layout_extract_for_timing $env(RCX_RULES)
   report_slack sized
+  puts "eco: [dict size [slew_violators]] nets over the slew limit after the repair"
 }
 check_antennas
 
