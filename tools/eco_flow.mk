@@ -5,6 +5,8 @@ ECO_RTL ?= $(PROJECT_DIR)/build/eco
 ECO_GATE ?= $(PROJECT_DIR)/build/eco-gate
 ECO_SIGNOFF ?= build/eco-signoff
 ECO_PATCH_SETUP_MARGIN ?= 15
+# Slew margin, in percent of the limit, for the nets that the patch leaves over it
+ECO_PATCH_SLEW_MARGIN ?= 20
 # Sites kept free beside a new cell for the padding of its neighbours
 ECO_PATCH_PAD_SITES ?= 4
 KLAYOUT ?= klayout
@@ -111,7 +113,7 @@ $$($(1)_DIR)/synth.v: $$($(1)_DIR)/synth.stamp
 $$($(1)_DIR)/layout.stamp: $$($(1)_DIR)/synth.v $$($(1)_NEEDS) FORCE
 	$$(call write_stamp,$$@,$$($(1)_START) $$($(1)_DIR)/synth.v $$($(1)_SDC) $$($(1)_SLOW_LIBS) $$($(1)_FAST_LIBS) \
 	  $$($(1)_LAYOUT_LEFS) $$($(1)_GDS_CELLS) $(PROJECT_DIR)/scripts/eco_patch.py $$(wildcard $(PROJECT_DIR)/flow/eco/*.tcl) \
-	  $(PROJECT_DIR)/tools/write_views.tcl $(LAYOUT_HOOKS),$(LAYOUT_TOOL) $(THREADS) $(ECO_PATCH_SETUP_MARGIN) $(ECO_PATCH_PAD_SITES) $$($(1)_ROUTING) $$($(1)_DONT_USE) $$($(1)_FILL_CELLS))
+	  $(PROJECT_DIR)/tools/write_views.tcl $(LAYOUT_HOOKS),$(LAYOUT_TOOL) $(THREADS) $(ECO_PATCH_SETUP_MARGIN) $(ECO_PATCH_SLEW_MARGIN) $(ECO_PATCH_PAD_SITES) $$($(1)_ROUTING) $$($(1)_DONT_USE) $$($(1)_FILL_CELLS))
 
 $$($(1)_DIR)/final.def: $$($(1)_DIR)/layout.stamp
 	@echo "$(1): patch of the routed $$($(1)_LEVEL)"
@@ -129,7 +131,7 @@ $$($(1)_DIR)/final.def: $$($(1)_DIR)/layout.stamp
 	@cd $$(@D) && START=start.odb EDITS=edits.txt OUT_DIR=. LEFS='$$($(1)_LAYOUT_LEFS)' \
 	SLOW_LIBS='$$($(1)_SLOW_LIBS)' FAST_LIBS='$$($(1)_FAST_LIBS)' SDC=$$($(1)_SDC) \
 	RC_SETTINGS=$(ASAP7)/setRC.tcl FASTROUTE_TCL=$(ASAP7)/fastroute.tcl RCX_RULES=$(ASAP7)/rcx_patterns.rules \
-	DONT_USE='$$($(1)_DONT_USE)' FILL_CELLS='$$($(1)_FILL_CELLS)' NETLIST_REMOVE='$$($(1)_NETLIST_REMOVE)' SETUP_MARGIN=$(ECO_PATCH_SETUP_MARGIN) PAD_SITES=$(ECO_PATCH_PAD_SITES) $$($(1)_ROUTING) \
+	DONT_USE='$$($(1)_DONT_USE)' FILL_CELLS='$$($(1)_FILL_CELLS)' NETLIST_REMOVE='$$($(1)_NETLIST_REMOVE)' SETUP_MARGIN=$(ECO_PATCH_SETUP_MARGIN) SLEW_MARGIN=$(ECO_PATCH_SLEW_MARGIN) PAD_SITES=$(ECO_PATCH_PAD_SITES) $$($(1)_ROUTING) \
 	  $(LAYOUT_TOOL) -no_init -threads $(THREADS) -exit $(PROJECT_DIR)/flow/eco/eco_layout.tcl > eco.log 2>&1 \
 	  || { tail -30 eco.log; echo "See $$(@D)/eco.log"; exit 1; }
 	@grep -h -E '^eco:|Number of violations' $$(@D)/eco.log | tail -12
