@@ -73,6 +73,12 @@ to = ["u_config_crossing.pushout_threshold", "u_config_crossing.inject", "u_conf
 reason = "configuration words held in the ring registers are loaded into the core only when the synchronized update toggle changes"
 
 [[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_bank0.scan_in"]
+reason = "the scan inputs enter bank 0's chains; functional mode holds scan_en low, so no flop of those chains samples its scan input, and shift mode times scan_in against clk"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_snapshot_crossing.held_class_factor", "u_snapshot_crossing.held_free", "u_snapshot_crossing.held_reserved", "u_snapshot_crossing.held_threshold", "u_snapshot_crossing.held_counts"]
 to = ["u_ring_node2.out_data", "u_ring_node3.out_data"]
