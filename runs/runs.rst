@@ -1039,6 +1039,61 @@ the layout columns empty.
      - 0
      -
      - 10,593.2
+   * - signoff-eco-7
+     - 839ba50
+     - suir_mmu (eco)
+     - whole sign-off of ECO B with --record on eco-gc-1: SIGNOFF FAIL, 27 passed; electrical (eco_cell_90/B1 339.5 ps and _16203_/B 328.6 ps over 320 ps at SS), crossings (scan_in into bank 0 not listed), levels (no bank run on the working build's GDS); DRC on 543 windows, LVS, routing and IR pass; figures not committed
+     - +4.7
+     -
+     - +11.8
+     -
+     - 0
+     -
+     -
+   * - eco-slew-1
+     - c7b100f
+     - suir_mmu (eco)
+     - ECO B layout with the slew step: _16202_ NAND2x1 to NAND2x2, 359.4 to 208.7 ps; 120 cells added, 13 removed, 174 resized, 14 moved; no net over the limit; ECO A kept from eco-gc-1
+     - +14.3
+     - 0
+     - +12.0
+     -
+     -
+     -
+     -
+   * - signoff-bank-ws
+     - bfddab7
+     - mmu_bank
+     - whole sign-off of the bank in the working build, for the levels check of the ECO top: SIGNOFF PASS, 29 passed
+     - +25.0
+     -
+     - +13.3
+     -
+     - 0
+     -
+     -
+   * - so-eco-slew
+     - bfddab7
+     - suir_mmu (eco)
+     - sign-off equiv, crossings, frozen, electrical and slack on eco-slew-1: pass (goals erred, no outline in a partial run)
+     - +4.7
+     -
+     - +11.8
+     -
+     -
+     -
+     -
+   * - eco-gate-2
+     - bfddab7
+     - suir_mmu (eco)
+     - eco-scan-shift-eco and the gate-level four-state, workload, directed and conflict runs on eco-slew-1: pass, 1.747 reads per cycle, latency 8 to 8, 2.000 directed reads and writes
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records of the runs that decided something:
 

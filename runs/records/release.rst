@@ -172,6 +172,66 @@ its report:
 
 Its verdict lines are in ``runs/signoff/mmu_qm_eco_a.txt``.
 
+ECO B, first whole run
+======================
+
+Run signoff-eco-7 ran ``signoff run signoff/suir_mmu_eco.toml --record`` in
+the working build at commit 839ba50, on the ECO B layout of eco-gc-1 (10:00
+to 11:41 UTC). It ended in SIGNOFF FAIL: 27 passed, and crossings, electrical
+and levels failed. Routing, DRC (543 windows, 6,076 s), LVS, IR drop, clocks
+and the constraint audit passed, and frozen counted 120 cells added, 13
+removed, 173 resized and 14 moved. The figures that it wrote to
+``runs/signoff.csv`` were not committed. The causes:
+
+- ``electrical``: two pins over the 320 ps slew limit at SS,
+  ``eco_cell_90/B1`` at 339.5 ps and ``_16203_/B`` at 328.6 ps. The patch
+  had joined the new cell's input to the net ``_07168_`` of a NAND2x1 that
+  stands far from it; the layout's own timing read 359.4 ps there. The ECO
+  layout had no slew step, and the earlier checks of the ECO layouts ran only
+  grid, equiv, frozen and slack. Commit 52098cd adds one (below).
+- ``crossings``: the scan inputs' path into bank 0 had no ``[[crossing]]``
+  entry. The base configuration lists it as static, and the ECO
+  configuration had been written before that entry. Commit bfddab7 adds the
+  same entry.
+- ``levels``: the bank's GDS in the working build had been written again
+  after the bank's last whole run there, and the GDS merge puts its time
+  stamps in the file, so no run of the bank had judged that GDS. The bank's
+  whole run was made again in the working build (signoff-bank-ws, SIGNOFF
+  PASS, 29 passed). In a release run the bank is signed off from the same
+  build first. The same run gave the top a power of 76.8 mW, since without
+  the bank's own run each bank counted only with its Liberty power.
+
+Slew repair in the ECO layout
+=============================
+
+After the patch is routed, the ECO layout now lists the nets with a pin over
+the slew limit. Where the net's driver is among the cells open to the repair
+(the new cells and the drivers of their inputs), it takes the weakest
+stronger cell of the same function and flavour that brings the net below the
+limit less the slew margin (20%, ``ECO_PATCH_SLEW_MARGIN``), or the
+strongest. The cells so resized are legalized and routed again with those of
+the setup repair. The layout reports the nets over the limit after routing
+and after the repair.
+
+On ECO B (run eco-slew-1, commit c7b100f) it found the one net and swapped
+``_16202_`` from NAND2x1 to NAND2x2: 359.4 ps before and 208.7 ps after, in
+the layout's own timing, against a target of 256 ps, and no net was over the
+limit after the repair. The patch now adds 120 cells, removes 13, resizes 174
+and moves 14; the layout's setup and hold slack stayed at +14.3 ps and
++12.0 ps. A session on ECO A's final layout, with the same check, found no
+net over the limit, so the step does nothing there. ECO A was therefore not
+built again in the working build (make was told to take its layout as
+current), which keeps its GDS the one that signoff-eco_a-4 judged; a clean
+build runs the step on ECO A too.
+
+On the new ECO B layout, sign-off's equiv, crossings, frozen, electrical and
+slack checks passed (so-eco-slew; setup +4.7 ps, hold +11.8 ps). Its goals
+check erred, since a run of those checks alone measures no outline, and was
+left to the whole run. The project's own checks passed on it:
+``make eco-scan-shift-eco`` and ``make eco-gate-simulations`` (run
+eco-gate-2: four-state pass, 1.747 uniform reads per cycle, latency 8 to 8
+cycles, 2.000 directed reads and writes, conflict run pass).
+
 What was not run
 ================
 
