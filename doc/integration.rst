@@ -190,7 +190,7 @@ The insertion delays are the earliest and latest arrival of the rising clock
 edge at a register of the block, the partitions' registers included, as the
 top's timing models give them (minimum and maximum clock-tree path at 0 ps
 input transition, without derates) in run views-5. The ECO top's models of
-run views-6 give the same figures. The models carry these
+run views-7 give the same figures. The models carry these
 delays in their arcs, so you need not add them. The block needs no phase
 relation between the two clocks. Every path between them ends at a two-stage
 synchronizer or at held data qualified by a synchronized toggle.
@@ -434,12 +434,10 @@ turns. The Suir-MMU specification, ECO revisions, gives the rules. Build and
 deliver the views of one revision together, because the ECO top's models and
 netlist assume the ECO A queue manager.
 
-The ECO views of run views-6 come from ECO A on the queue manager of
+The ECO views of run views-7 come from ECO A on the queue manager of
 qm-final-4 and ECO B on the top of top-final-27, and their SPEF files hold
-coupling as the base's do. ECO A adds 39 cells and removes 40. ECO B adds 120
-cells, removes 13, resizes 173 and moves 14 (run rebuild-hooks-1). Sign-off's
-supply-grid, equivalence, frozen-layout and slack checks pass on both once
-the added cells' supply pins are tied (so-eco_a-gc with +4.8 ps at SS and
-+2.9 ps at FF, so-eco-gc with +4.7 ps and +11.8 ps). Neither ECO level has
-passed a whole sign-off run, so treat the ECO views as provisional until the
-README says otherwise.
+coupling as the base's do. ECO A adds 39 cells and removes 40 (run
+eco-gc-1). ECO B adds 120 cells, removes 13, resizes 174 and moves 14 (run
+eco-slew-1). ECO A passed its whole sign-off (signoff-eco_a-4, +4.8 ps at SS
+and +2.9 ps at FF). ECO B's whole sign-off is given in the README; until the
+README declares a release, treat the ECO views as provisional.

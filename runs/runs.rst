@@ -1094,6 +1094,17 @@ the layout columns empty.
      -
      -
      -
+   * - views-7
+     - 7fa8643
+     - all (eco)
+     - hand-off views of the ECO revision on eco-slew-1 (ECO A of eco-gc-1): all nine files of every level pass their check; ECO top models +21.8 ps setup at slow, +12.0 ps hold at fast
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records of the runs that decided something:
 

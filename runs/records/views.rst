@@ -22,9 +22,10 @@ times. views-3 read the base databases built from commit 2e0e26e, and views-4
 the ECO databases built after commit de0c67b. views-5 (commit b372dc5) read
 the base databases of bank-final-14, qm-final-4 and top-final-27 and the ECO
 layouts patched on them. views-6 (commit 3cbb949) read the ECO revision again
-once its SPEF held coupling (below). The integration notes give the figures
-of views-5 and views-6. Every run checked all nine files at every level and
-passed.
+once its SPEF held coupling (below). views-7 (commit 7fa8643) wrote the ECO
+revision's views again after ECO B's slew step (eco-slew-1), with ECO A as
+before. The integration notes give the figures of views-5 and views-7. Every
+run checked all nine files at every level and passed.
 
 .. code-block:: text
 
@@ -85,6 +86,12 @@ passed.
    * - views-6
      - ECO
      - +21.9
+     - +12.0
+     - 497.9 to 582.9
+     - 225.8 to 246.1
+   * - views-7
+     - ECO
+     - +21.8
      - +12.0
      - 497.9 to 582.9
      - 225.8 to 246.1
