@@ -1105,6 +1105,17 @@ the layout columns empty.
      -
      -
      -
+   * - signoff-eco-8
+     - bfddab7
+     - suir_mmu (eco)
+     - whole sign-off of ECO B with --record on eco-slew-1: SIGNOFF PASS, 30 passed (levels included); 120 cells added, 13 removed, 174 resized, 14 moved; drop 1.41%, DRC on 543 windows clean; figures written to runs/signoff.csv
+     - +4.7
+     -
+     - +11.8
+     -
+     - 0
+     -
+     - 4,796.2
 
 Records of the runs that decided something:
 
@@ -1123,4 +1134,4 @@ Records of the runs that decided something:
 - ``records/closure-2.rst``: the bank's input buffers, the top's routed repair on extracted wires, the supply bands over the partitions and the abstracts' pin windows
 - ``records/closure-3.rst``: slew on the routed top, the supply bands' width and M8 over them, and the top's whole sign-off on top-final-22
 - ``records/closure-4.rst``: the pins' own wires in the abstracts, M8 over the banks, the top's whole sign-off on top-final-27 and ECO B's repair
-- ``records/release.rst``: the release sign-off target, the base revision's clean ``make signoff``, the router hooks, the ECO SPEF's coupling and ECO A's whole run
+- ``records/release.rst``: the release sign-off target, the base revision's clean ``make signoff``, the router hooks, the ECO SPEF's coupling, the ECO layout's slew step and both ECOs' whole runs

@@ -71,3 +71,24 @@ suir_mmu,setup_slack_ns,0.004675
 suir_mmu,synth_cells,12418
 suir_mmu,timed_endpoints,25372
 suir_mmu,wire_length_um,1.71696e+06
+suir_mmu_eco,bench_directed_reads_per_cycle,2
+suir_mmu_eco,bench_directed_writes_per_cycle,2
+suir_mmu_eco,bench_latency_max_cycles,8
+suir_mmu_eco,bench_latency_min_cycles,8
+suir_mmu_eco,bench_uniform_reads_per_cycle,1.747
+suir_mmu_eco,cell_area_um2,4796.21
+suir_mmu_eco,cells_moved_or_resized,188
+suir_mmu_eco,core_area_um2,262602
+suir_mmu_eco,die_area_um2,267087
+suir_mmu_eco,excepted_endpoints,2118
+suir_mmu_eco,exceptions,18
+suir_mmu_eco,hold_slack_ns,0.01183
+suir_mmu_eco,latency_spread_cycles,0
+suir_mmu_eco,max_delays_ns,1
+suir_mmu_eco,outline_aspect,1.2981
+suir_mmu_eco,period_ns,1
+suir_mmu_eco,power_mw,373.511
+suir_mmu_eco,setup_slack_ns,0.00471
+suir_mmu_eco,synth_cells,12530
+suir_mmu_eco,timed_endpoints,25376
+suir_mmu_eco,wire_length_um,1.71952e+06

@@ -4,7 +4,7 @@ Release sign-off from a clean checkout
 
 This record covers the sign-off of the base revision by ``make signoff`` from
 a clean checkout with an empty build folder, the change to the layout
-scripts that came with it, and the whole sign-off of ECO A.
+scripts that came with it, and the whole sign-off of ECO A and ECO B.
 
 The release target
 ==================
@@ -232,9 +232,31 @@ left to the whole run. The project's own checks passed on it:
 eco-gate-2: four-state pass, 1.747 uniform reads per cycle, latency 8 to 8
 cycles, 2.000 directed reads and writes, conflict run pass).
 
+ECO B, recorded run
+===================
+
+Run signoff-eco-8 ran ``signoff run signoff/suir_mmu_eco.toml --record`` in
+the working build at commit bfddab7, on the ECO B layout of eco-slew-1 with
+the ECO A queue manager of eco-gc-1, after the bank's run signoff-bank-ws
+(12:01 to 13:32 UTC). It ended in SIGNOFF PASS, 30 passed, levels included;
+antenna, rebuilt and faults were not applicable, and record wrote the
+configuration's 21 figures to ``runs/signoff.csv`` without comparing them.
+Figures read from its report:
+
+- setup +4.7 ps at SS and hold +11.8 ps at FF, as in the base top; clock
+  skew 34.2 ps and port skew 18.7 ps;
+- frozen: 120 cells added, 13 removed, 174 resized and 14 moved, 420 nets
+  rerouted, and the one clock-tree change that ``frozen.except`` allows;
+- static drop 1.41%, power 373.5 mW with each partition at its own run's
+  power, DRC clean on 543 windows (5,470 s), routing check and LVS clean;
+- 125,577 cells over all levels.
+
+Its verdict lines are in ``runs/signoff/suir_mmu_eco.txt``.
+
 What was not run
 ================
 
-- A whole run of ECO B (``suir_mmu_eco``) on the layouts of commit ddeefbe.
+- A whole run of ECO A on a layout built with the slew step. The step found
+  nothing to do on ECO A, so the layout that signoff-eco_a-4 judged was kept.
 - ``make signoff`` for both revisions in one call. Its five runs take close
   to six hours, so release 1.0 is not declared.
