@@ -184,12 +184,13 @@ Write ports
 ===========
 
 The sender keeps a credit count for each write port. The count is cleared by
-the core reset, rises by one for each ``wrN_credit`` pulse and falls by one
-for each cell sent. You may send a cell (``wrN_valid`` high) only while the
-count is above zero. After a core reset the block returns four credits per port
-once it is ready. A credit is returned in the cycle after its cell is taken
-unless the block holds it back, and a held credit comes back once the block has
-room again (Suir-MMU specification, Credits).
+the core reset, rises by one for each ``wrN_credit`` pulse and falls by one for
+each cell sent. You may send a cell (``wrN_valid`` high) only while the count
+is above zero. The block counts a credit from the cycle of its pulse, so a cell
+sent in that cycle is taken. After a core reset the block returns four credits
+per port once it is ready. A credit is returned in the cycle after its cell is
+taken unless the block holds it back, and a held credit comes back once the
+block has room again (Suir-MMU specification, Credits).
 
 ``wrN_sop``, ``wrN_eop``, ``wrN_queue`` and ``wrN_data`` are used only in a
 cycle with ``wrN_valid`` high. A packet's cells must be sent in order on one
@@ -201,17 +202,26 @@ a packet are allowed. The block frames packets by this rule:
 - ``wrN_sop`` on a cell inside an open packet is ignored
 - ``wrN_eop`` closes the packet, and a one-cell packet has both flags set.
 
-The cell that opens a packet names its queue, and admission is decided at
-that cell. The packet is kept when the queue's count is below the free cells
-shifted left by k (for k of 0 or more) or right by -k (for k below 0), where k
-is the class factor of the queue's class. The shift is an integer shift. The
-count is the number of cells of the queue's appended packets that have not
-been dequeued. The free cells are FREE_CELLS plus RESERVED_CELLS in the base
+A packet has at most 256 cells, and a longer packet is not allowed. The open
+packets of both ports then hold at most 512 cells, which neither pushout nor
+a read port can free. Once the other cells are freed, at least two banks still
+have ten or more free cells in their smaller halves, as the credit rule needs
+(Suir-MMU specification, Credits), so an open packet can always be completed.
+
+The cell that opens a packet names its queue, and admission is decided at that
+cell. The packet is kept when the queue's count is below the free cells shifted
+left by k (for k of 0 or more) or right by -k (for k below 0), where k is the
+class factor of the queue's class. The shift is an integer shift. The count is
+the number of cells of the queue's appended packets that have not been
+dequeued. The free cells are FREE_CELLS plus RESERVED_CELLS in the base
 revision, where cells reserved for eviction count as free, and FREE_CELLS alone
-in the ECO revision. For example, with k = -4, FREE_CELLS at 1,915 and
-RESERVED_CELLS at 7, the limit is 1,922 >> 4 = 120 in the base revision and
-1,915 >> 4 = 119 in the ECO revision. A packet for a queue that holds 119 cells
-is then kept by the base revision and refused by the ECO revision.
+in the ECO revision. Admission takes them from the banks' reports of write
+cycle 2 of the opening cell, which do not yet include the opening cell or the
+other port's cell of the same cycle. For example, with k = -4, FREE_CELLS at
+1,915 and RESERVED_CELLS at 7, the limit is 1,922 >> 4 = 120 in the base
+revision and 1,915 >> 4 = 119 in the ECO revision. A packet for a queue that
+holds 119 cells is then kept by the base revision and refused by the ECO
+revision.
 
 A packet refused by admission is counted in DROPPED_ADMISSION, and a packet
 whose queue is out of range is dropped and counted in DROPPED_BAD_QUEUE. The
@@ -255,7 +265,9 @@ requests are refused.
 
 ``qstat_nonempty`` is a registered hint for the scheduler with no fixed cycle
 relative to the append or the grant. Bit q follows the state of queue q within
-20 cycles. Only ``deqN_grant`` says whether a request is served.
+20 cycles. It can read 0 for a few cycles when the queue's last cell is granted
+just before a new packet is appended. Only ``deqN_grant`` says whether a
+request is served.
 
 Ring
 ====

@@ -173,10 +173,13 @@ No port accepts a transfer while the logic behind it is in reset.
      - 0, then four pulses once ``core_ready`` rises
      - unaffected
    * - ``wrN_valid`` and the cell
-     - no credit is held, so a cell is discarded
+     - no credit is held, so a cell is discarded, and counted in OVERFLOW once
+       the reset has ended
      - unaffected
    * - ``deqN_grant``
-     - 0 (all requests are refused)
+     - 0 (all requests are refused), and requests for a queue of the other
+       port or out of range are counted in REFUSED_BAD_QUEUE once the reset
+       has ended
      - unaffected
    * - ``outN_valid``
      - 0
