@@ -588,6 +588,16 @@ module mmu_qm
     .write_data     (copy_data)
   );
 
+  // Check the winner against the counts, not qstat_nonempty. The flag lags a pop by one cycle,
+  // in which the popping lookup has already left the busy window.
+  logic [NUM_QUEUES-1:0] queue_nonempty;
+
+  always_comb begin
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      queue_nonempty[q] = count_least[q][0];
+    end
+  end
+
   qm_pushout_sampler u_pushout_sampler (
     .clk               (clk),
     .reset_n           (reset_n),
@@ -598,7 +608,7 @@ module mmu_qm
     .walker_active     (walker_active),
     .copy_word         (copy_word),
     .copy_data         (copy_data),
-    .nonempty          (qstat_nonempty),
+    .nonempty          (queue_nonempty),
     .head_start        (head_start),
     .busy_valid        (busy_valid),
     .busy_queue        (busy_queue),

@@ -1220,6 +1220,74 @@ module mmu_qm_tb;
     check_clean("pushout");
     phase_result("pushout", failed_before);
 
+    // Pushout runs all the time while one-cell packets are dequeued soon after they are appended.
+    // A queue that its last grant has just emptied can still look full to the sampler, and every
+    // reservation must drop a packet.
+    $display("pushout beside queues emptied by their last grant");
+    failed_before = failed;
+    begin
+      int left;
+      int guard;
+      events_before = ev_pushout;
+      drops_before = drop_packets;
+      grants_before = grants[0] + grants[1];
+      pushout_threshold = 12'hFFF;
+      for (int round = 0; round < 300; round++) begin
+        for (int queue = 1; queue < 4; queue++) begin
+          send_packet(0, queue, 1);
+          send_packet(1, PORT_QUEUES + queue, 1);
+        end
+        wait_cycles(10 + round % 8);
+        for (int queue = 1; queue < 4; queue++) begin
+          request(0, queue);
+          request(1, PORT_QUEUES + queue);
+        end
+
+        // Request again what a bank conflict refused, once the grants are known, until no cell
+        // of the round is left. A request in the cycles after a pop would keep the queue busy.
+        left = 1;
+        guard = 0;
+        while (left != 0 && guard < 20) begin
+          wait_cycles(12);
+          left = 0;
+          for (int queue = 1; queue < 4; queue++) begin
+            left += model_size(queue) + model_size(PORT_QUEUES + queue);
+            if (model_size(queue) != 0) begin
+              request(0, queue);
+            end
+            if (model_size(PORT_QUEUES + queue) != 0) begin
+              request(1, PORT_QUEUES + queue);
+            end
+          end
+          guard++;
+        end
+        check(ev_pushout - events_before == drop_packets - drops_before,
+              $sformatf("round %0d: %0d reservations for %0d dropped packets", round, ev_pushout - events_before,
+                        drop_packets - drops_before));
+      end
+      pushout_threshold = '0;
+      $display("  %0d packets dropped, %0d granted", drop_packets - drops_before,
+               grants[0] + grants[1] - grants_before);
+
+      // With pushout off, the next packet of each port must be granted
+      events_before = ev_pushout;
+      grants_before = grants[0] + grants[1];
+      wait_cycles(8);
+      send_packet(0, 1, 1);
+      send_packet(1, PORT_QUEUES + 1, 1);
+      wait_cycles(20);
+      request(0, 1);
+      wait_cycles(4);
+      request(1, PORT_QUEUES + 1);
+      settle();
+      check(ev_pushout == events_before && grants[0] + grants[1] - grants_before == 2,
+            $sformatf("pushout off: %0d reservations, %0d of 2 packets granted", ev_pushout - events_before,
+                      grants[0] + grants[1] - grants_before));
+    end
+    drain();
+    check_clean("emptied queues");
+    phase_result("emptied queues", failed_before);
+
     // A junction write waits behind eight others while its parent is dropped, freed and taken by
     // a new owner, so it must be discarded rather than written over the new owner's link
     $display("junction write behind a backlog, its parent dropped and reused");
