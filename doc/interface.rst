@@ -437,7 +437,9 @@ resource.
        reservation plays no part in the decision.
    * - A dequeue and a reservation on one queue
      - A queue that has a lookup in this cycle or had one in the last three
-       cycles is not reserved in this cycle. One packet at a time is reserved.
+       cycles is not reserved in this cycle. A queue is reserved only while it
+       holds a packet, also in the cycle after its last cell is granted, and
+       every reserved packet is dropped. One packet at a time is reserved.
        A reserved queue refuses every request until its head packet has been
        dropped. Packets can still be appended behind it.
    * - A link read and a queued link write to one slot

@@ -645,11 +645,13 @@ draw of an unused word (24 to 31 at 48 queues) gives no candidate. For each
 candidate it takes the unreserved occupancy (count less reserved count, 0 when
 that is negative) and picks the largest. In the ECO revision a queue of a
 lossless class gives no candidate. It reserves the winner's head packet
-only when the head is the first cell of a packet, the queue has no lookup in
-the current cycle and had none in the last three cycles, and nothing else is
-reserved.
+only when the queue's count in the queue table is above 0, the head is the
+first cell of a packet, the queue has no lookup in the current cycle and had
+none in the last three cycles, and nothing else is reserved.
 The last three cycles cover the lookups whose grants the QM has not yet seen,
-and the current cycle the lookup that does not see the reservation yet. A
+and the current cycle the lookup that does not see the reservation yet. The
+check reads the count itself, because ``qstat_nonempty`` lags a pop by one
+cycle, when the popping lookup has already left those four cycles. A
 reserved queue refuses every request, and packets can still be appended behind
 the reserved one.
 
