@@ -96,9 +96,12 @@ the pipeline model is the cycle-by-cycle Murphi model of the queue protocol.
        thirds of the top's estimate.
      - ``outN_ready`` drives the hold of the output register directly. Each
        granted cell's address stays in an eight-entry replay queue until its
-       transfer completes, and a cell that arrives while ``outN_ready`` is low
-       is read again in order. A cell is freed only after its transfer.
-     - ``+test=ready``. The top's own logic synthesized to 11,470 cells at 64
+       transfer completes, and a cell that arrives while the register holds a
+       cell and ``outN_ready`` is low is read again in order. An empty register
+       loads whatever ``outN_ready`` is, so a periodic ``outN_ready`` cannot
+       turn every re-read away. A cell is freed only after its transfer.
+     - ``+test=ready``. ``+test=progress``, ten periodic patterns of
+       ``outN_ready``. The top's own logic synthesized to 11,470 cells at 64
        queues (the run record Queue count from synthesis).
    * - DR-8
      - serious

@@ -247,11 +247,14 @@ A refused request has no effect, and you can repeat it in any later cycle.
 
 A cell is taken at a rising edge of ``clk`` with ``outN_valid`` and
 ``outN_ready`` both high. While ``outN_ready`` is low the output register holds
-its contents, also when it holds no cell. A cell that reaches the output
-register while ``outN_ready`` is low is not presented then, and neither are the
-cells granted after it. They are read again and presented in order, later than
-eight cycles after their requests. While the port has cells to replay its new
-requests are refused.
+the cell that it presents. An empty output register takes the next cell
+whatever ``outN_ready`` is, so ``outN_valid`` can rise while ``outN_ready`` is
+low. A cell that reaches the output register while it holds a cell and
+``outN_ready`` is low is not presented then, and neither are the cells granted
+after it. They are read again and presented in order, later than eight cycles
+after their requests. While the port has cells to replay its new requests are
+refused. A port presents cells under any pattern of ``outN_ready`` that is high
+now and then.
 
 ``qstat_nonempty`` is a registered hint for the scheduler with no fixed cycle
 relative to the append or the grant. Bit q follows the state of queue q within

@@ -575,16 +575,22 @@ Verification).
 Output hold and replay
 ----------------------
 
-``outN_ready`` is the one input that is not registered first. It drives the
-enable of the output register and its clock gate directly, and the replay
-pointers behind it, which makes it the tightest path of the top. Its fan-out
-cone is kept in a region beside its pin.
+``outN_ready`` is the one input that is not registered first. The output
+register loads when ``outN_ready`` is high or when it holds no cell, and the
+empty test comes from the register's own valid flop, so ``outN_ready`` passes
+one OR gate before it fans out to the enables and the replay pointers. This
+makes it the tightest path of the top. Its fan-out cone is kept in a region
+beside its pin.
 
 Each port's replay queue holds the addresses of its granted cells, eight
 entries, until each transfer completes. A cell that reaches the output
-register while ``outN_ready`` is low is not loaded. The re-reads then restart
-from that cell, in order, once the output register holds no cell, and reads
-still in flight behind it are ignored. A replay read reads the cell data only,
+register while the register holds a cell and ``outN_ready`` is low is not
+loaded. The re-reads then restart from that cell, in order, once the output
+register holds no cell, and reads still in flight behind it are ignored.
+The first re-read then finds the register empty and is presented whatever
+``outN_ready`` is, so a port presents a cell after every held cell, under any
+pattern of ``outN_ready`` that is high now and then. The ECC counters count a
+cell when it is loaded. A replay read reads the cell data only,
 because the cell's link was read with its grant. Its priority against the
 other reads of a bank is given in the Suir-MMU interface specification,
 Requests that meet. A cell is freed into its bank's free list only when its
@@ -1147,9 +1153,9 @@ Verification
 
 The top-level testbench checks the block at its pins against a reference model
 of the queues, written from this specification and the interface
-specification. ``make bench`` builds it in the simulator and runs the ten runs
-below, each of which reports its progress and ends with ``BENCH PASS`` or the
-first error. The figures are from the runs at 48 queues.
+specification. ``make bench`` builds it in the simulator and runs the eleven
+runs below, each of which reports its progress and ends with ``BENCH PASS`` or
+the first error. The figures are from the runs at 48 queues.
 
 .. list-table::
    :header-rows: 1
@@ -1197,6 +1203,12 @@ first error. The figures are from the runs at 48 queues.
      - ring reset alone, in each ring cycle of a crossing, and both resets
        together
      -
+   * - ``+test=progress +seed=10``
+     - both read ports requesting one 500-cell queue each in every cycle, with
+       ``outN_ready`` high for h of every p cycles (ten patterns, p from 2 to
+       7), no gap between cells longer than p + 16 cycles, ECC counts of the
+       presented cells
+     -
 
 The same testbench also runs every run from random register and memory
 contents (``make bench-random-start``), ``+test=admission`` at 96 queues on a
@@ -1242,7 +1254,7 @@ ECO revisions
 -------------
 
 ``make eco-test`` lints each patched copy, runs the three unit testbenches on
-it, and runs the ten runs of the patched top-level testbench. The patched
+it, and runs the eleven runs of the patched top-level testbench. The patched
 reference model takes the free cells for admission as FREE_CELLS alone, fails
 when a lossless queue loses a packet that admission is known to have kept, and
 follows the turn of same-bank conflicts. A refusal next to a grant of the other

@@ -16,6 +16,7 @@ module suir_mmu_tb;
   localparam int CONFIG_SETTLE = 100;
   localparam int STALL_EPISODE = 20;
   localparam int LINK_PAUSE = 30;
+  localparam int PROGRESS_GAP = 16;
 
   // Clocks
   real period_ns = 1.0;
@@ -301,6 +302,9 @@ module suir_mmu_tb;
   int ready_low_percent = 30;
   int ready_burst_left [2];
   int last_ready_low [2];
+  int ready_period [2] = '{0, 0};
+  int ready_high [2];
+  int ready_phase [2];
   logic [1:0] previous_valid = 2'b00;
   logic [1:0] previous_ready = 2'b11;
   logic [1:0] previous_eop = 2'b00;
@@ -617,6 +621,8 @@ module suir_mmu_tb;
         end
         default: out_ready[port] = 1'b1;
       endcase
+      if (ready_period[port] > 0)
+        out_ready[port] = (cycle - ready_phase[port]) % ready_period[port] < ready_high[port];
     end
   endtask
 
@@ -1989,6 +1995,61 @@ module suir_mmu_tb;
     check_counters_quiet(no_baseline, 0);
   endtask
 
+  // Output ready high in the first high cycles of every period, on both ports, while each port
+  // requests one long queue in every cycle. The slowest progress of a port is one cell per period
+  // plus a re-read.
+  task automatic ready_periods(int queues [2], int period, int high, int length);
+    int transfers [2] = '{0, 0};
+    int gap [2] = '{0, 0};
+    int longest [2] = '{0, 0};
+    for (int port = 0; port < 2; port++) begin
+      ready_period[port] = period;
+      ready_high[port] = high;
+      ready_phase[port] = cycle - random_below(period);
+      focus(port, queues[port], 0);
+    end
+    repeat (length) begin
+      wait_cycles(1);
+      for (int port = 0; port < 2; port++) begin
+        if (out_valid[port] && out_ready[port]) begin
+          transfers[port]++;
+          gap[port] = 0;
+        end else begin
+          gap[port]++;
+          if (gap[port] > longest[port])
+            longest[port] = gap[port];
+        end
+      end
+    end
+    note($sformatf("progress: ready %0d of %0d cycles, %0d and %0d cells, longest gaps %0d and %0d cycles",
+                   high, period, transfers[0], transfers[1], longest[0], longest[1]));
+    for (int port = 0; port < 2; port++)
+      if (longest[port] > period + PROGRESS_GAP)
+        fail($sformatf("out%0d presented no cell for %0d cycles with out%0d_ready high %0d of %0d cycles",
+                       port, longest[port], port, high, period));
+  endtask
+
+  // Read ports under periodic outN_ready
+  task automatic run_progress();
+    int queues [2];
+    int patterns [10][2] = '{'{1, 3}, '{2, 3}, '{1, 6}, '{2, 6}, '{1, 2}, '{1, 4}, '{5, 6}, '{3, 4}, '{1, 5},
+                            '{3, 7}};
+    note("progress: ten packets of 50 cells to one queue of each read port, single-bit errors on write port 0");
+    configure(ADDR_ERROR_INJECT, 32'd1);
+    for (int port = 0; port < 2; port++) begin
+      queues[port] = random_port_queue(port);
+      repeat (10)
+        write_packet(port, queues[port], 50);
+    end
+    wait_settled(2000);
+    configure(ADDR_ERROR_INJECT, 32'd0);
+    foreach (patterns[index])
+      ready_periods(queues, patterns[index][1], patterns[index][0], 100);
+    ready_period = '{0, 0};
+    drain(4000);
+    check_counters_quiet(no_baseline, 0);
+  endtask
+
   // Ring registers and error injection
   task automatic run_ecc_ring();
     logic [31:0] value;
@@ -2729,6 +2790,7 @@ module suir_mmu_tb;
       "reset_core": watchdog_cycles = 60000;
       "reset_crossing": watchdog_cycles = 120000;
       "reset_ring": watchdog_cycles = 120000;
+      "progress": watchdog_cycles = 30000;
       "link_queue_overflow": watchdog_cycles = 30000;
       default: ;
     endcase
@@ -2744,6 +2806,7 @@ module suir_mmu_tb;
       "reset_core": run_reset_core();
       "reset_crossing": run_reset_crossing();
       "reset_ring": run_reset_ring();
+      "progress": run_progress();
       "link_queue_overflow": run_link_queue_overflow();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

@@ -57,6 +57,7 @@ module top_crossbar
     logic [POINTER_W-1:0]                    arrival_pointer;
     logic [1:0]                              bank;
     logic                                    arrive;
+    logic                                    load;
     logic                                    complete;
     logic [CELL_W-1:0]                       head_cell;
     logic [DATA_W-1:0]                       data;
@@ -67,6 +68,12 @@ module top_crossbar
     assign arrive = stage_valid[READ_STAGES-1] & (arrival_pointer == present);
     assign complete = out_valid[n] & out_ready[n];
     assign head_cell = entry_cell[head[2:0]];
+
+    // Load the output register unless it holds a cell
+    // An empty register loads whatever outN_ready is, so that a re-read is
+    // never turned away for a low outN_ready alone. The empty test comes from
+    // a flop and costs outN_ready one OR gate.
+    assign load = out_ready[n] | !out_valid[n];
 
     // Re-read only once the held cell has gone, then keep going in order
     assign replay_pending[n] = issue != tail;
@@ -82,9 +89,9 @@ module top_crossbar
     end
 
     // Move the queue pointers
-    // A cell that arrives while the output register holds is dropped, and the
-    // re-reads restart from it. Reads still in flight behind it carry other
-    // pointers and are ignored.
+    // A cell that arrives while the output register holds a cell is dropped,
+    // and the re-reads restart from it. Reads still in flight behind it carry
+    // other pointers and are ignored.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         head <= '0;
@@ -99,10 +106,10 @@ module top_crossbar
         if (complete) begin
           head <= head + POINTER_W'(1);
         end
-        if (arrive && out_ready[n]) begin
+        if (arrive && load) begin
           present <= present + POINTER_W'(1);
         end
-        if (arrive && !out_ready[n]) begin
+        if (arrive && !load) begin
           issue <= present;
           replaying <= 1'b0;
         end else if (push[n] || reread[n]) begin
@@ -129,14 +136,12 @@ module top_crossbar
                      push[n] ? push_cell[n][CELL_W-1 -: 2] : replay_cell[n][CELL_W-1 -: 2]};
     end
 
-    // Load the output register unless the cell is held
-    // outN_ready is the hold enable itself, with no register in between.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         out_valid[n] <= 1'b0;
         out_eop[n] <= 1'b0;
         out_error[n] <= 1'b0;
-      end else if (out_ready[n]) begin
+      end else if (load) begin
         out_valid[n] <= arrive;
         out_eop[n] <= arrive & entry_eop[arrival_pointer[2:0]];
         out_error[n] <= arrive & rd_error[bank];
@@ -147,7 +152,7 @@ module top_crossbar
     // A gate for 512 flops stood 330 ps up the clock tree, which took that
     // much from outN_ready's budget at its enable (-40 ps at SS after routing).
     always_ff @(posedge clk) begin
-      if (out_ready[n]) begin
+      if (load) begin
         data <= rd_data[bank];
       end
     end
@@ -160,8 +165,8 @@ module top_crossbar
         ecc_corrected[n] <= 1'b0;
         ecc_uncorrectable[n] <= 1'b0;
       end else begin
-        ecc_corrected[n] <= out_ready[n] & arrive & rd_corrected[bank];
-        ecc_uncorrectable[n] <= out_ready[n] & arrive & rd_error[bank];
+        ecc_corrected[n] <= load & arrive & rd_corrected[bank];
+        ecc_uncorrectable[n] <= load & arrive & rd_error[bank];
       end
     end
 
