@@ -99,9 +99,13 @@ the pipeline model is the cycle-by-cycle Murphi model of the queue protocol.
        transfer completes, and a cell that arrives while the register holds a
        cell and ``outN_ready`` is low is read again in order. An empty register
        loads whatever ``outN_ready`` is, so a periodic ``outN_ready`` cannot
-       turn every re-read away. A cell is freed only after its transfer.
+       turn every re-read away. A replay read that has waited three cycles
+       for new grants claims its bank, so the other port cannot hold it back.
+       A cell is freed only after its transfer.
      - ``+test=ready``. ``+test=progress``, ten periodic patterns of
-       ``outN_ready``. The top's own logic synthesized to 11,470 cells at 64
+       ``outN_ready`` and a replay beside reads of its bank in every cycle.
+       Top unit testbench, replay and drop link reads against a grant in
+       every cycle. The top's own logic synthesized to 11,470 cells at 64
        queues (the run record Queue count from synthesis).
    * - DR-8
      - serious
@@ -242,13 +246,15 @@ the pipeline model is the cycle-by-cycle Murphi model of the queue protocol.
        rather than on requests that would be granted would hand the turn over
        in cycles without a real conflict.
      - The turn changes only when both ports' requests would be granted.
-       A replaying port takes part in no conflict, and a stall without a
-       replay refuses nothing, so those conflicts take turns as usual.
+       A replaying port takes part in no conflict, nor does a request refused
+       for a replay read or drop link read that claims its bank or port, and a
+       stall without a replay refuses nothing, so those conflicts take turns
+       as usual.
      - ``+test=conflict``: conflicts while ``outN_ready`` is low with no cell
        due, then five same-bank pairs while each port in turn replays, and the
        turn from before afterwards. Top unit testbench, the same with an
-       invalid candidate and with ``core_ready`` low. Both fail on a mutant
-       that keeps the turn on lookups.
+       invalid candidate, with ``core_ready`` low and beside a claiming drop
+       link read. Both fail on a mutant that keeps the turn on lookups.
    * - DR-20
      - serious
      - Six queues end in seven cells that all lie in bank 0, and a

@@ -239,6 +239,9 @@ outcome is free. A request is refused (``deqN_grant`` = 0) when:
 - the request loses a same-bank conflict to the other port (see Requests that
   meet for the port that wins)
 - the port has cells to replay
+- a replay read or drop link read that has waited its bound claims the bank of
+  the request's cell, or a drop link read of a queue of the port claims the
+  port (see Requests that meet)
 - the queue belongs to the other port or is out of range (counted in
   REFUSED_BAD_QUEUE)
 - the core is in reset or initialization.
@@ -457,17 +460,26 @@ resource.
        A conflict is a pair of requests that would both be granted otherwise.
        A cycle without one leaves the turn as it was, also when a request is
        refused for another cause, such as cells of its port waiting for a
-       replay.
+       replay, or a replay read or drop link read that claims the request's
+       bank or port.
    * - A read and a write on one bank half
      - The write goes to the other half. Both halves of a bank chosen for a
        write have a free cell, so no write waits or is dropped.
    * - A replay read and another read on one bank
-     - The other port's new grant goes first and the replay read waits. Of two
-       replay reads, port 0's goes first. A port with cells to replay has its
-       own new requests refused.
+     - The other port's new grant goes first and the replay read waits, for at
+       most three cycles. From the fourth cycle the replay read claims its
+       bank: it goes before new grants, and a request of the other port for a
+       cell of that bank is refused. Of two replay reads, port 0's goes first,
+       unless only port 1's claims the bank. A port with cells to replay has
+       its own new requests refused. A replay read waits at most five cycles
+       in all.
    * - A drop link read and any other read on one bank
      - The drop link read waits. It is also not granted in a cycle in which the
-       port that owns the dropped queue gets a grant.
+       port that owns the dropped queue gets a grant. A drop link read that
+       has been refused twice claims its bank and that port when it is sent
+       again: it goes first, also before a claiming replay read, and every
+       request of that port and every request for a cell of that bank is
+       refused in that cycle.
    * - A ring access during the ring reset
      - The transfer is dropped and ``ring_out_valid`` stays 0.
    * - A ring access during the core reset

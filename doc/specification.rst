@@ -572,6 +572,44 @@ the required 1.7. The uniform random workload measured 1.729 reads per cycle in
 the base revision and 1.747 in the ECO revision (``+test=workload``, see
 Verification).
 
+Waiting reads
+-------------
+
+New grants go before replay reads and drop link reads on a bank, and a port
+that reads one bank in every cycle would hold those reads back for as long as
+it reads. The arbiter bounds both waits with registers of its own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Register
+     - Bits
+     - Content
+   * - ``replay_wait[N]``
+     - 2
+     - cycles in which port N's replay read was ready and not issued,
+       saturating at 3 and cleared by the read or when no replay read is ready
+   * - ``drop_refusals``
+     - 2
+     - refusals of the drop link read, saturating at 2 and cleared by its grant
+   * - ``drop_target``
+     - 2
+     - bank of the last refused drop link read
+
+A replay read whose count is 3 and a drop link read sent while the count of
+refusals is 2 claim a bank, and the drop link read also claims the port of its
+queue. The drop claims the bank of its last refusal, which is its own bank
+because the walker sends the same cell again. A claim clears the valid bit of
+each candidate in the claimed bank before the candidate choice, and refuses
+every lookup of the claimed port, so it comes from registers alone and adds
+nothing after the bank compare of the conflict test. A claimed bank goes to
+the drop link read first, then to port 0's replay read, then to port 1's.
+A replay read therefore waits at most five cycles, and a drop link read is
+granted when it is sent for the third time, within eight cycles of its first
+sending. A request refused for a claim is refused like one that loses a
+conflict, and the candidate choice of the next lookups counts it as refused.
+
 Output hold and replay
 ----------------------
 
@@ -663,9 +701,10 @@ The drop walker then drops the reserved packet cell by cell through the head
 window. For each cell it sends a drop link read to the arbiter and waits three
 cycles for the outcome, and it sends the read again when it was not granted.
 The arbiter grants it only on a bank that no other read uses, in a cycle in
-which the queue's port gets no grant. The granted cell is popped on that port's
-pop lane and freed on a QM free lane, and its link comes back like a granted
-read's, four cycles after the grant. The walker stops after the cell whose
+which the queue's port gets no grant, and a drop link read refused twice
+claims its bank and port when it is sent again (Waiting reads). The granted
+cell is popped on that port's pop lane and freed on a QM free lane, and its
+link comes back like a granted read's, four cycles after the grant. The walker stops after the cell whose
 end-of-packet flag is set and then releases the reservation. While a packet is
 reserved, the reserved count is the number of its cells that are still in the
 queue and visible in the head window, from the head up to the first
@@ -1100,11 +1139,13 @@ initialization, so that conflict comes well after the reset ends.
 Every other cycle leaves the flop as it is. That covers a cycle with one
 request or none, two requests on two banks, and a request that is refused for
 another cause: no cell ready, a reserved queue, a port with cells to replay, a
-queue of the other port, or the core not ready. A low ``outN_ready`` refuses
-nothing by itself, so requests made during a stall take turns as usual until
-cells of that port wait for a replay. Replay reads and drop link reads take the
-banks that the new grants leave, as in the base revision, and play no part in
-the turn.
+bank or port claimed by a waiting replay read or drop link read, a queue of the
+other port, or the core not ready. A low ``outN_ready`` refuses nothing by
+itself, so requests made during a stall take turns as usual until cells of that
+port wait for a replay. Replay reads and drop link reads take the banks that
+the new grants leave, or claim them after their bound, as in the base
+revision, and play no part in the turn. The claims reach the grants through
+``want``, so a claimed request is no part of ``conflict``.
 
 The uniform random workload measured 1.747 reads per cycle in the ECO
 revision, against 1.729 in the base revision, and 8 cycles of latency for every
@@ -1207,7 +1248,8 @@ the first error. The figures are from the runs at 48 queues.
      - both read ports requesting one 500-cell queue each in every cycle, with
        ``outN_ready`` high for h of every p cycles (ten patterns, p from 2 to
        7), no gap between cells longer than p + 16 cycles, ECC counts of the
-       presented cells
+       presented cells, then a replay of read port 0 while read port 1 reads
+       the bank of its cells in every cycle, no gap longer than 16 cycles
      -
 
 The same testbench also runs every run from random register and memory
@@ -1292,7 +1334,9 @@ steering then takes the banks in turn, and every fourth cell lies in one bank.
        lossless queues hold the most cells
    * - top unit testbench
      - turns in a row and across idle, one-port, two-bank, invalid-candidate,
-       not-ready and replay cycles, and the first conflict after a core reset
+       not-ready and replay cycles, the turn kept across a drop link read that
+       claims the bank of a same-bank pair, and the first conflict after a core
+       reset
 
 The top-level testbench does not decide admission while a reservation is held,
 because the pins can hold a reservation only by granting the owner's port in

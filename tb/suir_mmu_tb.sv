@@ -518,6 +518,8 @@ module suir_mmu_tb;
   endtask
 
   // Grants
+  // A replay of either port may refuse a request, its own port's by its cells waiting and the other
+  // port's by a replay read that claims the request's bank.
   function automatic bit replay_possible(int port);
     if (cycle - last_ready_low[port] <= 12)
       return 1'b1;
@@ -564,7 +566,8 @@ module suir_mmu_tb;
       conflict = has_request[1-port] && grant_now[1-port] && (port == 1 || !PORT0_WINS);
       outcome = model.expected_outcome(port, queue, request[port].cycle,
                                        request[port].core_ready && core_phase == CORE_READY,
-                                       strict_grants, conflict, replay_possible(port), SETTLE, reason);
+                                       strict_grants, conflict, replay_possible(port) || replay_possible(1 - port),
+                                       SETTLE, reason);
       if (outcome == OUTCOME_GRANT && !grant_now[port])
         fail($sformatf("deq%0d request for queue %0d in cycle %0d refused: %s", port, queue,
                        request[port].cycle, reason));
@@ -2029,6 +2032,68 @@ module suir_mmu_tb;
                        port, longest[port], port, high, period));
   endtask
 
+  // A replay of read port 0 while read port 1 reads the same bank in every cycle. One-cell packets
+  // from write port 0 alone into an empty buffer take the banks in turn, so every fourth cell lies in
+  // one bank, and those cells go to one queue of each read port.
+  task automatic replay_beside_reads();
+    int queue0 = random_port_queue(0);
+    int queue1 = random_port_queue(1);
+    int filler = port_partner(queue0);
+    int rise;
+    int transfers [2] = '{0, 0};
+    int gap = 0;
+    int longest = 0;
+    note($sformatf("progress: queues %0d and %0d with their cells in one bank, read port 1 reading it in every cycle",
+                   queue0, queue1));
+    if (cells_in_buffer() != 0)
+      fail("bench meant to start the one-bank queues from an empty buffer");
+    wait_cycles(LINK_PAUSE);
+    for (int index = 0; index < 128; index++) begin
+      write_packet(0, (index < 16 && index % 2 == 0) ? queue0 : queue1, 1);
+      repeat (3)
+        write_packet(0, filler, 1);
+    end
+    wait_settled(4000);
+    focus(1, queue1, 0);
+    wait_cycles(10);
+
+    // Hold the first cell of read port 0 at the output, so that the cells granted after it wait for a replay
+    ready_period[0] = 1;
+    ready_high[0] = 0;
+    read_script[0] = '{queue0, queue0, queue0, queue0, queue0};
+    read_mode[0] = READ_SCRIPT;
+    wait_cycles(CELL_LATENCY + 10);
+    if (!(out_valid[0] && granted_cells[0].size() > 1))
+      fail("bench meant to hold a cell of read port 0 with more of its cells granted behind it");
+
+    // Release the held cell and request queue0 in every cycle while read port 1 goes on
+    note("progress: out0_ready high again, read port 0 replays beside the reads of read port 1");
+    ready_period[0] = 0;
+    focus(0, queue0, 0);
+    rise = cycle;
+    while (cycle < rise + 60) begin
+      wait_cycles(1);
+      for (int port = 0; port < 2; port++)
+        if (out_valid[port] && out_ready[port])
+          transfers[port]++;
+      if (out_valid[0] && out_ready[0] || granted_cells[0].size() == 0) begin
+        gap = 0;
+      end else begin
+        gap++;
+        if (gap > longest)
+          longest = gap;
+      end
+    end
+    note($sformatf("progress: %0d and %0d cells in 60 cycles, longest wait of read port 0 %0d cycles", transfers[0],
+                   transfers[1], longest));
+    if (longest > PROGRESS_GAP)
+      fail($sformatf("out0 presented no cell for %0d cycles while read port 1 read the bank of its replay", longest));
+    if (transfers[0] < 8 || transfers[1] < 40)
+      fail($sformatf("read ports presented %0d and %0d cells in 60 cycles, fewer than 8 and 40", transfers[0],
+                     transfers[1]));
+    drain(4000);
+  endtask
+
   // Read ports under periodic outN_ready
   task automatic run_progress();
     int queues [2];
@@ -2047,6 +2112,7 @@ module suir_mmu_tb;
       ready_periods(queues, patterns[index][1], patterns[index][0], 100);
     ready_period = '{0, 0};
     drain(4000);
+    replay_beside_reads();
     check_counters_quiet(no_baseline, 0);
   endtask
 

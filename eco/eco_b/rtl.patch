@@ -9,7 +9,7 @@
    logic [BANKS-1:0]        grant_bank;
    logic [BANKS-1:0]        replay_bank;
    logic [1:0]              drop_bank;
-@@ -98,10 +100,21 @@
+@@ -133,10 +135,21 @@
  
    assign same_bank = cand_cell[0][CELL_W-1 -: 2] == cand_cell[1][CELL_W-1 -: 2];
  

@@ -60,7 +60,7 @@
    // Cycles after a packet's last cell before a request must find it
    localparam int SETTLE = 16;
    localparam int NONEMPTY_SETTLE = 20;
-@@ -268,7 +265,8 @@
+@@ -269,7 +266,8 @@
    typedef enum int {
      READY_HIGH,
      READY_RANDOM,
@@ -70,7 +70,7 @@
    } ready_mode_e;
  
    typedef struct packed {
-@@ -316,6 +314,18 @@
+@@ -320,6 +318,18 @@
    int conflict_losses = 0;
    int conflict_followups = 0;
    int conflict_triples = 0;
@@ -89,7 +89,7 @@
    int latency_min = 1000000;
    int latency_max = -1;
    int cells_transferred = 0;
-@@ -453,6 +463,13 @@
+@@ -457,6 +467,13 @@
        last_queue_activity[queue] = -1000;
        nonempty_zero_run[queue] = 0;
      end
@@ -103,7 +103,7 @@
      refused_bad_expected = 0;
      overflow_expected = 0;
      overflow_exact = 1'b1;
-@@ -523,9 +540,60 @@
+@@ -529,9 +546,60 @@
      return 1'b0;
    endfunction
  
@@ -164,7 +164,7 @@
      bit conflict;
      bit would_grant;
      outcome_e outcome;
-@@ -547,6 +615,7 @@
+@@ -553,6 +621,7 @@
      end
  
      for (int port = 0; port < 2; port++) begin
@@ -172,7 +172,7 @@
        if (!has_request[port]) begin
          if (judged && grant_now[port])
            fail($sformatf("deq%0d_grant high with no request three cycles before", port));
-@@ -557,7 +626,10 @@
+@@ -563,7 +632,10 @@
          model.request_resolved(queue, 1'b0);
          continue;
        end
@@ -183,8 +183,8 @@
 +                                           replay_risk(port), SETTLE, free_reason);
        outcome = model.expected_outcome(port, queue, request[port].cycle,
                                         request[port].core_ready && core_phase == CORE_READY,
-                                        strict_grants, conflict, replay_possible(port), SETTLE, reason);
-@@ -575,6 +647,7 @@
+                                        strict_grants, conflict, replay_possible(port) || replay_possible(1 - port),
+@@ -582,6 +654,7 @@
          would_grant = free_outcome == OUTCOME_GRANT;
          if (would_grant) begin
            conflict_losses++;
@@ -192,7 +192,7 @@
            if (requests[port].size() > 0 && requests[port][0].cycle == request[port].cycle + 1 &&
                requests[port][0].queue == queue) begin
              conflict_followups++;
-@@ -587,6 +660,7 @@
+@@ -594,6 +667,7 @@
  
        model.request_resolved(queue, grant_now[port]);
        if (grant_now[port]) begin
@@ -200,7 +200,7 @@
          granted_cells[port].push_back('{request_cycle: request[port].cycle, queue: queue, presented: 1'b0});
          grants[port]++;
          if (request[port].cycle >= window_start && request[port].cycle < window_end)
-@@ -597,6 +671,11 @@
+@@ -604,6 +678,11 @@
            note($sformatf("deq%0d request for queue %0d in cycle %0d refused", port, queue, request[port].cycle));
        end
      end
@@ -212,7 +212,7 @@
    endtask
  
    // Output ready
-@@ -604,6 +683,7 @@
+@@ -611,6 +690,7 @@
      for (int port = 0; port < 2; port++) begin
        case (ready_mode[port])
          READY_RANDOM: out_ready[port] = !chance(ready_low_percent);
@@ -220,7 +220,7 @@
          READY_BURSTS: begin
            if (ready_burst_left[port] > 0) begin
              ready_burst_left[port]--;
-@@ -684,6 +764,11 @@
+@@ -693,6 +773,11 @@
            fail($sformatf("out%0d: no cell %0d cycles after the granted request of cycle %0d for queue %0d",
                           port, cycle - entry.request_cycle, entry.request_cycle, entry.queue));
        end
@@ -232,7 +232,7 @@
        previous_valid[port] = valid_now[port];
        previous_ready[port] = out_ready[port];
        previous_data[port] = data_now[port];
-@@ -1550,6 +1635,8 @@
+@@ -1559,6 +1644,8 @@
        return;
      note($sformatf("%0d cells transferred, %0d and %0d grants, %0d and %0d refusals, %0d core and %0d ring resets",
                     cells_transferred, grants[0], grants[1], refusals[0], refusals[1], core_resets, ring_resets));
@@ -241,7 +241,7 @@
      finished = 1'b1;
      $display("BENCH PASS");
      $finish;
-@@ -1659,7 +1746,8 @@
+@@ -1668,7 +1755,8 @@
        int queue_b = random_port_queue(1);
        int grants_before = grants[0];
        int refusals_before = refusals[0];
@@ -251,7 +251,7 @@
        write_packet(0, queue_a, 64);
        write_packet(0, queue_b, 64);
        wait_settled(2000);
-@@ -1669,9 +1757,14 @@
+@@ -1678,9 +1766,14 @@
        focus(1, queue_b, 2);
        wait_reads_done(2000);
        wait_focus_done(2000);
@@ -269,7 +269,7 @@
      end
      wait_quiet(2000);
  
-@@ -1715,6 +1808,7 @@
+@@ -1724,6 +1817,7 @@
      $display("FIGURE directed_writes_per_cycle %0.3f", writes_per_cycle);
      drain(4000);
      directed_link_bursts();
@@ -277,7 +277,7 @@
      check_counters_quiet(no_baseline, 0);
    endtask
  
-@@ -1759,6 +1853,147 @@
+@@ -1768,6 +1862,147 @@
      end
    endtask
  
@@ -425,7 +425,7 @@
    // Conflicts, back-to-back requests and the window depth
    task automatic run_conflict();
      int queue_b;
-@@ -1773,6 +2008,16 @@
+@@ -1782,6 +2017,16 @@
      int eop_a;
      int eop_b;
  
@@ -442,7 +442,7 @@
      sop_noise = 1'b1;
      queue_noise = 1'b1;
  
-@@ -2511,11 +2756,44 @@
+@@ -2638,11 +2883,44 @@
        fail("pushout dropped nothing on a credit stall with threshold 0");
    endtask
  
@@ -489,7 +489,7 @@
      configure(ADDR_CLASS_FACTOR0, 32'h0049_2492);
 --- a/tests/unit/top_units_tb.sv
 +++ b/tests/unit/top_units_tb.sv
-@@ -948,6 +948,119 @@
+@@ -948,6 +948,154 @@
      step(10);
    endtask
  
@@ -583,6 +583,41 @@
 +    step(10);
 +  endtask
 +
++  // Requests refused for a drop link read that claims their bank and port take part in no conflict
++  task automatic test_conflict_claims();
++    int winner;
++    align();
++    $display("arbiter conflict turns beside a claiming drop link read");
++    set_lookup(0, 1, 0, 0, 3'b001, make_cell(3, 150), make_cell(3, 150), make_cell(3, 150));
++    set_lookup(1, 1, 0, 0, 3'b001, make_cell(3, 151), make_cell(3, 151), make_cell(3, 151));
++    step();
++    clear_lookups();
++    check(gr_grant[0] != gr_grant[1], "one port wins a same-bank conflict");
++    winner = gr_grant[0] ? 1 : 0;
++
++    // Clear the drop count, then refuse a drop of port 0 twice while port 0 takes cells
++    dr_valid = 1'b1;
++    dr_cell = make_cell(0, 152);
++    dr_port = 1'b0;
++    step();
++    check(dr_grant, "drop link read on an idle bank");
++    dr_cell = make_cell(1, 153);
++    for (int k = 0; k < 2; k++) begin
++      set_lookup(0, 1, 0, 0, 3'b001, make_cell(2, 154 + k), make_cell(2, 154 + k), make_cell(2, 154 + k));
++      step();
++      check(gr_grant[0] && !dr_grant, "the drop link read waits while its port takes a cell");
++    end
++
++    // Both ports ask for the drop's bank when it claims the bank and port 0
++    set_lookup(0, 1, 0, 0, 3'b001, make_cell(1, 156), make_cell(1, 156), make_cell(1, 156));
++    set_lookup(1, 1, 0, 0, 3'b001, make_cell(1, 157), make_cell(1, 157), make_cell(1, 157));
++    step();
++    clear_lookups();
++    check(dr_grant && !gr_grant[0] && !gr_grant[1], "the claiming drop link read refuses both same-bank lookups");
++    conflict_pair(3, winner, "lookups refused for a claiming drop link read keep the turn");
++    step(10);
++  endtask
++
 +  // A core reset alone gives the next conflict to port 0
 +  task automatic test_conflict_reset();
 +    align();
@@ -609,15 +644,18 @@
    task automatic test_replay_priority();
      align();
      $display("replay read priority");
-@@ -1328,6 +1441,7 @@
+@@ -1411,8 +1559,10 @@
      test_ring_basic();
      test_initial_credits();
      test_arbiter();
 +    test_conflict_turns();
      test_replay_priority();
+     test_read_bounds();
++    test_conflict_claims();
      test_stream();
      test_ingress();
-@@ -1336,6 +1450,7 @@
+     overflow_total = 32'(overflow_seen);
+@@ -1420,6 +1570,7 @@
      test_snapshot(int'(overflow_total));
      test_ring_reset();
      test_core_reset();

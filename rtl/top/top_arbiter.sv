@@ -59,6 +59,15 @@ module top_arbiter
   logic [BANKS-1:0]        replay_bank;
   logic [1:0]              drop_bank;
   logic                    drop;
+  logic [1:0][1:0]         replay_wait;
+  logic [1:0]              replay_first;
+  logic [1:0][1:0]         replay_target;
+  logic [1:0]              drop_refusals;
+  logic [1:0]              drop_target;
+  logic                    drop_first;
+  logic [BANKS-1:0]        claimed_bank;
+  logic [1:0]              claimed_port;
+  logic [1:0][2:0]         cand_free;
 
   // Register the core ready flag
   always_ff @(posedge clk) begin
@@ -66,6 +75,32 @@ module top_arbiter
       core_ready <= 1'b0;
     end else begin
       core_ready <= &init_done;
+    end
+  end
+
+  // Claim the banks of reads that have waited their bound
+  // A replay read goes before new grants once it has waited three cycles, and
+  // a drop link read once it has been refused twice. The claims come from
+  // registers and reach the grants through the candidates' valid bits, beside
+  // the candidate choice. The drop claims the bank of its last refusal,
+  // because the walker sends the same cell again, and so keeps dr_cell off the
+  // grant path.
+  always_comb begin
+    for (int n = 0; n < 2; n++) begin
+      replay_target[n] = replay_cell[n][CELL_W-1 -: 2];
+      replay_first[n] = replay_ready[n] & (replay_wait[n] == 2'd3);
+    end
+    drop_first = dr_valid & (drop_refusals == 2'd2);
+    for (int b = 0; b < BANKS; b++) begin
+      claimed_bank[b] = (replay_first[0] & (replay_target[0] == 2'(b))) |
+                        (replay_first[1] & (replay_target[1] == 2'(b))) |
+                        (drop_first & (drop_target == 2'(b)));
+    end
+    for (int n = 0; n < 2; n++) begin
+      claimed_port[n] = drop_first & (dr_port == 1'(n));
+      for (int k = 0; k < 3; k++) begin
+        cand_free[n][k] = !claimed_bank[lk_cand_cell[n][k*CELL_W + CELL_W-1 -: 2]];
+      end
     end
   end
 
@@ -77,22 +112,22 @@ module top_arbiter
       index[n] = 2'(step1[n]) + 2'(step2[n]);
       case (index[n])
         2'd0: begin
-          cand_valid[n] = lk_cand_valid[n][0];
+          cand_valid[n] = lk_cand_valid[n][0] & cand_free[n][0];
           cand_cell[n] = lk_cand_cell[n][0 +: CELL_W];
           cand_eop[n] = lk_cand_eop[n][0];
         end
         2'd1: begin
-          cand_valid[n] = lk_cand_valid[n][1];
+          cand_valid[n] = lk_cand_valid[n][1] & cand_free[n][1];
           cand_cell[n] = lk_cand_cell[n][CELL_W +: CELL_W];
           cand_eop[n] = lk_cand_eop[n][1];
         end
         default: begin
-          cand_valid[n] = lk_cand_valid[n][2];
+          cand_valid[n] = lk_cand_valid[n][2] & cand_free[n][2];
           cand_cell[n] = lk_cand_cell[n][2*CELL_W +: CELL_W];
           cand_eop[n] = lk_cand_eop[n][2];
         end
       endcase
-      want[n] = lk_valid[n] & cand_valid[n] & core_ready & !replay_pending[n];
+      want[n] = lk_valid[n] & cand_valid[n] & core_ready & !replay_pending[n] & !claimed_port[n];
     end
   end
 
@@ -105,24 +140,56 @@ module top_arbiter
   end
 
   // Give re-reads the banks that the new grants leave, port 0 first
+  // A claimed bank goes to the drop read first, then to a claiming replay read.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       grant_bank[b] = (grant[0] & (cand_cell[0][CELL_W-1 -: 2] == 2'(b))) |
                       (grant[1] & (cand_cell[1][CELL_W-1 -: 2] == 2'(b)));
-      replay_bank[b] = (replay_ready[0] & (replay_cell[0][CELL_W-1 -: 2] == 2'(b))) |
-                       (replay_ready[1] & (replay_cell[1][CELL_W-1 -: 2] == 2'(b)));
+      replay_bank[b] = (replay_ready[0] & (replay_target[0] == 2'(b))) |
+                       (replay_ready[1] & (replay_target[1] == 2'(b)));
     end
-    reread[0] = replay_ready[0] & !grant_bank[replay_cell[0][CELL_W-1 -: 2]];
-    reread[1] = replay_ready[1] & !grant_bank[replay_cell[1][CELL_W-1 -: 2]] &
-                !(reread[0] & (replay_cell[0][CELL_W-1 -: 2] == replay_cell[1][CELL_W-1 -: 2]));
+    reread[0] = replay_ready[0] & !grant_bank[replay_target[0]] &
+                !(drop_first & (drop_target == replay_target[0])) &
+                !(replay_first[1] & !replay_first[0] & (replay_target[1] == replay_target[0]));
+    reread[1] = replay_ready[1] & !grant_bank[replay_target[1]] &
+                !(drop_first & (drop_target == replay_target[1])) &
+                !(reread[0] & (replay_target[0] == replay_target[1]));
   end
 
   // Grant a drop link read on a bank that nothing else reads
-  // A replay that wants the bank either reads it or loses it to a grant, so the
-  // test waits for no result of the replay choice. The drop also waits while
-  // its own port takes a cell.
+  // A replay that wants the bank either reads it or loses it to a grant or a
+  // claiming drop, so the test waits for no result of the replay choice. The
+  // drop also waits while its own port takes a cell.
   assign drop_bank = dr_cell[CELL_W-1 -: 2];
-  assign drop = dr_valid & !grant_bank[drop_bank] & !replay_bank[drop_bank] & !grant[dr_port];
+  assign drop = dr_valid & !grant_bank[drop_bank] & !grant[dr_port] &
+                ((drop_first & (drop_target == drop_bank)) | !replay_bank[drop_bank]);
+
+  // Count the cycles that each replay read waits and the refusals of the drop
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      replay_wait <= '0;
+      drop_refusals <= '0;
+    end else begin
+      for (int n = 0; n < 2; n++) begin
+        if (replay_ready[n] && !reread[n]) begin
+          replay_wait[n] <= replay_wait[n] + 2'(replay_wait[n] != 2'd3);
+        end else begin
+          replay_wait[n] <= '0;
+        end
+      end
+      if (drop) begin
+        drop_refusals <= '0;
+      end else if (dr_valid) begin
+        drop_refusals <= drop_refusals + 2'(drop_refusals != 2'd2);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (dr_valid && !drop) begin
+      drop_target <= drop_bank;
+    end
+  end
 
   assign push = grant;
   assign push_cell = cand_cell;

@@ -989,6 +989,89 @@ module top_units_tb;
     check(!replay_pending[0] && !out_valid[0], "replay finished");
   endtask
 
+  // Replay and drop link reads against new grants on their bank in every cycle
+  task automatic test_read_bounds();
+    int first_read;
+    int refused;
+    align();
+    $display("replay and drop link reads against a grant in every cycle");
+    // Hold cell 100 at the output, so that 101 and 102 wait for a replay in bank 2
+    for (int k = 0; k < 3; k++) begin
+      set_lookup(0, 1, 0, 0, 3'b001, make_cell(2, 100 + k), make_cell(3, 255), make_cell(3, 255));
+      step();
+      check(gr_grant[0], $sformatf("cell %0d granted before the stall", 100 + k));
+    end
+    clear_lookups();
+    step(3);
+    out_ready[0] = 1'b0;
+    step(4);
+    check(replay_pending[0] && out_valid[0], "cells wait for a replay behind the held cell");
+    out_ready[0] = 1'b1;
+
+    // Port 1 asks for bank 2 in every cycle
+    first_read = -1;
+    refused = 0;
+    for (int k = 0; k < 16; k++) begin
+      set_lookup(1, 1, 0, 0, 3'b001, make_cell(2, 110 + k), make_cell(3, 255), make_cell(3, 255));
+      step();
+      refused += int'(!gr_grant[1]);
+      if (first_read < 0 && rc_valid[2] && rc_data[2] && !rc_link[2] && rc_cell[2] == 9'd101) begin
+        first_read = k;
+      end
+    end
+    clear_lookups();
+    check(first_read >= 0 && first_read <= 5,
+          $sformatf("replay read of cell 101 in cycle %0d of the other port's grants on its bank", first_read));
+    check(refused >= 1 && refused <= 2, $sformatf("the other port refused %0d times for the replay", refused));
+    step(20);
+    check(!replay_pending[0] && !out_valid[0], "replay finished");
+
+    // A drop link read sent every fourth cycle, as the drop walker does, while its own port or the other
+    // port on its bank is granted in every cycle. A drop on an idle bank first clears its count.
+    dr_valid = 1'b1;
+    dr_cell = make_cell(1, 129);
+    dr_port = 1'b0;
+    step();
+    dr_valid = 1'b0;
+    check(dr_grant, "drop link read on an idle bank");
+    step(3);
+    for (int other = 0; other < 2; other++) begin
+      int attempts;
+      bit taken;
+      string place;
+      attempts = 0;
+      taken = 1'b0;
+      place = "beside its own port's grants";
+      if (other == 1) begin
+        place = "on the other port's bank";
+      end
+      dr_cell = make_cell(0, 130 + other);
+      dr_port = other == 0 ? 1'b1 : 1'b0;
+      for (int k = 0; k < 16 && !taken; k++) begin
+        set_lookup(1, 1, 0, 0, 3'b001, make_cell(other == 0 ? 3 : 0, 140 + k), make_cell(3, 255), make_cell(3, 255));
+        dr_valid = k % 4 == 0;
+        step();
+        if (k % 4 == 0) begin
+          attempts++;
+          taken = dr_grant;
+          if (dr_grant) begin
+            check(!gr_grant[1] && rc_valid[0] && !rc_data[0] && rc_link[0] && rc_cell[0] == 9'(130 + other),
+                  "the drop link read takes its bank and refuses the grant that would stop it");
+          end else begin
+            check(gr_grant[1], "a new grant goes first while the drop link read has waited less");
+          end
+        end else begin
+          check(gr_grant[1], "grants between the drop link reads");
+        end
+      end
+      clear_lookups();
+      check(taken && attempts == 3,
+            $sformatf("drop link read %s granted at attempt 3 (granted %0d, %0d attempts)", place, taken,
+                      attempts));
+      step(10);
+    end
+  endtask
+
   task automatic drain_outputs(input int cycles);
     out_ready = 2'b11;
     step(cycles);
@@ -1329,6 +1412,7 @@ module top_units_tb;
     test_initial_credits();
     test_arbiter();
     test_replay_priority();
+    test_read_bounds();
     test_stream();
     test_ingress();
     overflow_total = 32'(overflow_seen);
