@@ -2664,6 +2664,89 @@ module suir_mmu_tb;
     check_counters_quiet(no_baseline, 0);
   endtask
 
+  // Core reset under reads of OVERFLOW and FREE_CELLS in every ring cycle, with the snapshot request
+  // and acknowledge both 0 and both 1, at each clk offset within a ring cycle in turn
+  task automatic run_snapshot_reset();
+    logic [31:0] values [12];
+    logic [31:0] held [2];
+    logic [31:0] value;
+    int tags [$];
+    int tag;
+    int snapshot_writes = 0;
+    int level;
+    int offset;
+    int first_read;
+    int last_read;
+    bit cleared;
+    bit dropped;
+
+    for (int round = 0; round < 10; round++) begin
+      level = round % 2;
+      offset = round;
+
+      // Leave cells in the buffer, so that FREE_CELLS differs from 0
+      for (int index = 0; index < 3; index++)
+        write_packet(index % 2, random_below(NUM_QUEUES), 1 + random_below(16));
+      wait_settled(2000);
+
+      // Take snapshots until the request toggle stands at the round's level
+      do begin
+        take_snapshot(values);
+        snapshot_writes++;
+        check_counters(values, no_baseline, 0);
+      end while (snapshot_writes % 2 != level);
+      held[0] = snapshot_value(values, ADDR_OVERFLOW);
+      held[1] = snapshot_value(values, ADDR_FREE_CELLS);
+      note($sformatf("snapshot_reset: toggles at %0d, OVERFLOW %0d, FREE_CELLS %0d, reset %0d cycles after a ring edge",
+                     level, held[0], held[1], offset));
+
+      // Read both registers in every ring cycle across the reset and the initialization
+      tags.delete();
+      for (int index = 0; index < 24; index++) begin
+        ring_submit(1'b0, (index % 2) ? ADDR_FREE_CELLS : ADDR_OVERFLOW, random32(), tag);
+        tags.push_back(tag);
+      end
+      while (!ring_present_ring.exists(tags[RING_LATENCY]))
+        wait_ring_cycles(1);
+      wait_cycles(offset);
+      core_reset_pulse(CORE_RESET_CYCLES);
+
+      // Expect the snapshot's value until the ring sees the reset, and 0 from then on
+      cleared = 1'b0;
+      first_read = ring_present_core[tags[0]];
+      foreach (tags[index]) begin
+        ring_wait(tags[index], value, dropped);
+        last_read = ring_present_core[tags[index]];
+        ring_present_core.delete(tags[index]);
+        ring_present_ring.delete(tags[index]);
+        if (dropped)
+          fail("snapshot read dropped with no ring reset");
+        if (value != 32'd0 && value != held[index % 2])
+          fail($sformatf("%s read %0d across a core reset, neither its snapshot value %0d nor 0",
+                         (index % 2) ? "FREE_CELLS" : "OVERFLOW", value, held[index % 2]));
+        if (value != 32'd0 && cleared)
+          fail($sformatf("%s read %0d after FREE_CELLS had read 0 in the core reset",
+                         (index % 2) ? "FREE_CELLS" : "OVERFLOW", value));
+        if (index % 2 == 1 && value == 32'd0)
+          cleared = 1'b1;
+      end
+      if (!(first_read + RING_LATENCY * int'(2.0 * ring_half_ns / period_ns) < reset_start &&
+            last_read > reset_start + CORE_RESET_CYCLES + 128))
+        fail("bench meant to read in every ring cycle across the core reset and the initialization");
+      if (!cleared)
+        fail("FREE_CELLS never read 0 during the core reset");
+
+      // Read 0 after the reset until the next snapshot
+      wait_core_ready();
+      ring_read(ADDR_OVERFLOW, value);
+      expect_value("OVERFLOW before the first snapshot after a core reset", value, 32'd0);
+      ring_read(ADDR_FREE_CELLS, value);
+      expect_value("FREE_CELLS before the first snapshot after a core reset", value, 32'd0);
+    end
+    take_snapshot(values);
+    check_counters(values, no_baseline, 0);
+  endtask
+
   // Six tail queues whose last LISTS cells lie in bank 0, each given one packet of LISTS cells, three from
   // each write port. Every append sends LISTS junction writes into bank 0 at once, and both lanes then
   // write it in the same cycles. The run is left out of the default runs, because it overflows the
@@ -2729,6 +2812,7 @@ module suir_mmu_tb;
       "reset_core": watchdog_cycles = 60000;
       "reset_crossing": watchdog_cycles = 120000;
       "reset_ring": watchdog_cycles = 120000;
+      "snapshot_reset": watchdog_cycles = 30000;
       "link_queue_overflow": watchdog_cycles = 30000;
       default: ;
     endcase
@@ -2744,6 +2828,7 @@ module suir_mmu_tb;
       "reset_core": run_reset_core();
       "reset_crossing": run_reset_crossing();
       "reset_ring": run_reset_ring();
+      "snapshot_reset": run_snapshot_reset();
       "link_queue_overflow": run_link_queue_overflow();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

@@ -594,7 +594,6 @@ module suir_mmu
     .COUNTERS (COUNTERS)
   ) u_snapshot_crossing (
     .clk               (clk),
-    .rst_n             (core_rst_n),
     .ring_request      (snapshot_request),
     .acknowledge       (snapshot_acknowledge),
     .counts            (counts),

@@ -57,6 +57,8 @@ module top_ring_registers
   logic                   ready_seen;
   logic                   acknowledge;
   logic                   busy;
+  logic                   snapshot_valid;
+  logic                   readable;
   logic                   resend;
   logic [31:0]            status;
 
@@ -97,6 +99,15 @@ module top_ring_registers
       snapshot_request <= 1'b0;
     end else if (snapshot_write) begin
       snapshot_request <= !snapshot_request;
+    end
+  end
+
+  // Mark the held registers valid once a snapshot is requested with the core ready
+  always_ff @(posedge ring_clk) begin
+    if (!rst_n) begin
+      snapshot_valid <= 1'b0;
+    end else begin
+      snapshot_valid <= ready & (snapshot_valid | snapshot_write);
     end
   end
 
@@ -155,11 +166,13 @@ module top_ring_registers
   end
 
   // Answer reads of the held snapshot at nodes 2 and 3 while no snapshot is pending
-  // The held registers belong to the core clock. They are still only while the
-  // synchronized acknowledge equals the request, so busy gates every read of them.
-  assign read_hit[2] = read[2] & !busy & (address[2] >= ADDRESS_COUNTERS) &
+  // The held registers belong to the core clock and change only while the request
+  // and the synchronized acknowledge differ. No reset clears them, so they also
+  // read 0 while core_ready is low and until a snapshot is taken after it rises.
+  assign readable = ready & snapshot_valid & !busy;
+  assign read_hit[2] = read[2] & readable & (address[2] >= ADDRESS_COUNTERS) &
                        (address[2] < ADDRESS_COUNTERS + 7'd6);
-  assign read_hit[3] = read[3] & !busy & (address[3] >= ADDRESS_COUNTERS + 7'd6) &
+  assign read_hit[3] = read[3] & readable & (address[3] >= ADDRESS_COUNTERS + 7'd6) &
                        (address[3] <= ADDRESS_ACTIVE_FACTOR1);
 
   always_comb begin
@@ -181,5 +194,28 @@ module top_ring_registers
       default: read_value[3] = held_counts[COUNTERS-1];
     endcase
   end
+
+  // Held registers still over every ring cycle at whose end node 2 or 3 takes them
+`ifndef SYNTHESIS
+  // Judge assertions only after a reset of three cycles or more
+  // A random start state need not be reachable, and the random first stages of a reset
+  // synchronizer can pulse the reset for two cycles before the real one.
+  logic [1:0] reset_cycles;
+  logic reset_seen;
+  initial reset_cycles = '0;
+  initial reset_seen = 1'b0;
+  always @(posedge ring_clk) begin
+    if (rst_n) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 2'd3) begin
+      reset_cycles <= reset_cycles + 2'd1;
+    end
+    if (!rst_n && reset_cycles == 2'd2) begin
+      reset_seen <= 1'b1;
+    end
+  end
+  assert property (@(posedge ring_clk) disable iff (!rst_n || !reset_seen)
+    (read_hit[2] | read_hit[3]) |-> $stable({held_counts, held_free, held_reserved, held_threshold, held_class_factor}));
+`endif
 
 endmodule

@@ -6,7 +6,6 @@ module top_snapshot_crossing
   parameter int COUNTERS = 7
 ) (
   input  logic                             clk,
-  input  logic                             rst_n,
 
   // Ring-side request toggle and the acknowledge back
   input  logic                             ring_request,
@@ -28,29 +27,26 @@ module top_snapshot_crossing
 );
 
   logic request;
-  logic request_seen;
 
   // Synchronize the request toggle
+  // The core reset leaves the whole crossing alone, because the ring may read
+  // the held registers at any time during a core reset. The acknowledge follows
+  // the synchronized request, so it needs no reset either.
   mmu_sync u_request_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (ring_request),
     .q     (request)
   );
 
-  // Take the snapshot and acknowledge it
+  // Acknowledge one cycle after the request arrives
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      request_seen <= 1'b0;
-      acknowledge <= 1'b0;
-      held_counts <= '0;
-      held_free <= '0;
-      held_reserved <= '0;
-      held_threshold <= '0;
-      held_class_factor <= '0;
-    end else if (request != request_seen) begin
-      request_seen <= request;
-      acknowledge <= !acknowledge;
+    acknowledge <= request;
+  end
+
+  // Take the snapshot in that cycle
+  always_ff @(posedge clk) begin
+    if (request != acknowledge) begin
       held_counts <= counts;
       held_free <= free_total;
       held_reserved <= reserved_total;

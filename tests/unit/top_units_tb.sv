@@ -410,7 +410,6 @@ module top_units_tb;
 
   top_snapshot_crossing u_snapshot_crossing (
     .clk               (clk),
-    .rst_n             (core_rst_n),
     .ring_request      (snapshot_request),
     .acknowledge       (snapshot_acknowledge),
     .counts            (counts),
@@ -1218,7 +1217,10 @@ module top_units_tb;
     ring_read(7'h07, 32'h0, "ERROR_INJECT back to its default");
     check(cfg_threshold == 12'd256 && cfg_class_factor == '0 && cfg_inject == 2'b00,
           "core takes the defaults after the ring reset");
-    ring_read(7'h10, 32'd40, "core snapshot kept through the ring reset");
+    ring_read(7'h10, 32'h0, "snapshot registers read 0 after the ring reset");
+    ring_write(7'h02, 32'h0);
+    wait_not_busy();
+    ring_read(7'h10, 32'd40, "core counters kept through the ring reset");
 
     $display("ring access right after a ring reset");
     #0.7 raw_ring_rst_n = 1'b0;
