@@ -8,7 +8,8 @@ work. DR-11 to DR-15 were found in a second review of the corrected plan, and
 some of their fixes replace earlier ones. DR-16 to DR-19 are the hazards of the
 two ECOs (Suir-MMU specification, ECO revisions), and apply to the ECO
 revision. DR-20 was found by a directed test after the RTL freeze and is
-still open in both revisions. Each row gives the failing case, the
+still open in both revisions. DR-21 was found after the RTL freeze and is
+fixed in both revisions. Each row gives the failing case, the
 fix that the design now carries and the test or run that covers it. The tests
 are runs of the top-level testbench (Suir-MMU specification, Verification), and
 the pipeline model is the cycle-by-cycle Murphi model of the queue protocol.
@@ -259,6 +260,26 @@ the pipeline model is the cycle-by-cycle Murphi model of the queue protocol.
      - None yet. The fault is open (see Open items).
      - ``+test=link_queue_overflow`` (``make known-misses``), which fails on
        the base and ECO RTL. It is in no default run.
+   * - DR-21
+     - serious
+     - The ring reads OVERFLOW or FREE_CELLS in every ring cycle with no
+       snapshot pending, and a core reset comes. A reset of the held snapshot
+       registers changes them at a ``clk`` edge while the request and the
+       synchronized acknowledge agree, so node 3 can take them as they change
+       and its output register can go metastable. A reset of the core's copy
+       of the request, with both toggles at 1, makes the core take a new
+       snapshot three cycles after the release, which ``snapshot_busy`` does
+       not cover either.
+     - No reset reaches the core side of the snapshot crossing. The core
+       loads the held registers only in the cycle after its synchronized
+       request changes, and sets its acknowledge equal to the request in the
+       same cycle. The ring side reads the held registers as 0 from its own
+       reset and from each fall of the synchronized ``core_ready`` until a
+       snapshot requested with ``core_ready`` high has been acknowledged.
+     - ``+test=snapshot_reset``, a core reset under reads of 0x16 and 0x17 in
+       every ring cycle, with both toggles at 0 and at 1, at each ``clk``
+       offset in a ring cycle. An RTL assertion fails when the held registers
+       change in a ring cycle at whose end node 2 or 3 takes them.
 
 Open items
 ==========

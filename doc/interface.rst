@@ -394,10 +394,10 @@ Ring registers
      - the core's copy in use, as 0x06
 
 Registers 0x04 to 0x07 are ring-side registers and take their reset values
-with the ring reset. Registers 0x10 to 0x1B are the core's held snapshot and
-are cleared with the core reset. The counters behind them are 32 bits wide,
-wrap, and are also cleared with the core reset. The class factors of classes 6
-to 11 are kept but not used at 48 queues.
+with the ring reset. Registers 0x10 to 0x1B are the core's held snapshot. The
+counters behind them are 32 bits wide, wrap, and are cleared with the core
+reset. The class factors of classes 6 to 11 are kept but not used at 48
+queues.
 
 ECC_CORRECTED and ECC_UNCORRECTABLE count a cell once, when it is loaded into
 the output register. A cell that is held there or read again is therefore
@@ -405,8 +405,10 @@ counted once.
 
 To read the counters, you write SNAPSHOT, read STATUS until ``snapshot_busy``
 is 0, and then read 0x10 to 0x1B. The snapshot holds one consistent set of
-values taken in one ``clk`` cycle. While ``snapshot_busy`` is 1 the snapshot
-registers read 0.
+values taken in one ``clk`` cycle. The snapshot registers read 0 while
+``snapshot_busy`` is 1 and while STATUS reads ``core_ready`` = 0. After a ring
+reset, and after ``core_ready`` has been 0, they also read 0 until you take a
+snapshot with ``core_ready`` = 1.
 
 A write to 0x04 to 0x07 reaches the core at most four ``clk`` cycles after the
 ring register is written. You can check the values in use through 0x19 to 0x1B
@@ -470,7 +472,8 @@ resource.
    * - A ring access during the core reset
      - The transfer completes. STATUS reads ``core_ready`` = 0. Configuration
        writes are kept on the ring side and sent to the core when it is ready.
-       Snapshot registers read 0.
+       Snapshot registers return the last snapshot until STATUS first reads
+       ``core_ready`` = 0, and 0 from that ``ring_clk`` cycle on.
    * - A request for an empty or reserved queue
      - Refused and not counted.
    * - A request for a queue of the other port or out of range

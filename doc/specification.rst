@@ -152,13 +152,14 @@ values. When the ring side sees ``core_ready`` rise, it sends the whole
 configuration to the core again. The core's copies then do not depend on the
 parity of the update toggle. The copy arrives within four ring_clk cycles of
 the rise of ``core_ready``, and until then the core runs on the default
-configuration.
+configuration. The held snapshot is not cleared, and the ring reads it as 0
+until the next snapshot (Ring and clock crossings).
 
 A ring reset alone returns the ring-side registers to their defaults and drops
 the ring transfers in flight. The ring side then sends the defaults to the
 core. After a ring reset the core therefore also runs on the default
 configuration until you write it again. The core keeps running and keeps its
-counters.
+counters, and the ring reads the held snapshot as 0 until the next snapshot.
 
 No port accepts a transfer while the logic behind it is in reset.
 
@@ -713,14 +714,18 @@ can change again only one ring_clk cycle (10 ns) later. The copy is therefore
 stable.
 
 Counters and figures cross back as a held snapshot. A write to SNAPSHOT flips a
-request toggle, the core synchronizes it, copies its counters into held
-snapshot registers and flips an acknowledge toggle, which the ring side
-synchronizes. Nodes 2 and 3 read the held registers without a synchronizer.
-They answer only while the request and the synchronized acknowledge agree
-(``snapshot_busy`` low), because the held registers change only while a
-snapshot is pending. ``core_ready`` crosses to the ring through a two-stage
-synchronizer. The constraints bound every path between the two clocks to one
-core period.
+request toggle, which the core synchronizes in two stages. In the next cycle
+the core copies its counters into held snapshot registers and sets its
+acknowledge toggle equal to the request, and the ring side synchronizes the
+acknowledge. The held registers therefore change only while the request and
+the synchronized acknowledge differ (``snapshot_busy`` high), and nodes 2 and 3
+read them without a synchronizer while ``snapshot_busy`` is low. No reset
+reaches the core side of this crossing, because the ring may read the held
+registers at any point of a core reset. Instead the ring side answers 0 for
+them from its own reset and from each fall of the synchronized ``core_ready``
+until a snapshot requested with ``core_ready`` high has been acknowledged.
+``core_ready`` crosses to the ring through a two-stage synchronizer. The
+constraints bound every path between the two clocks to one core period.
 
 Floorplan
 =========
@@ -1147,9 +1152,9 @@ Verification
 
 The top-level testbench checks the block at its pins against a reference model
 of the queues, written from this specification and the interface
-specification. ``make bench`` builds it in the simulator and runs the ten runs
-below, each of which reports its progress and ends with ``BENCH PASS`` or the
-first error. The figures are from the runs at 48 queues.
+specification. ``make bench`` builds it in the simulator and runs the eleven
+runs below, each of which reports its progress and ends with ``BENCH PASS`` or
+the first error. The figures are from the runs at 48 queues.
 
 .. list-table::
    :header-rows: 1
@@ -1197,6 +1202,11 @@ first error. The figures are from the runs at 48 queues.
      - ring reset alone, in each ring cycle of a crossing, and both resets
        together
      -
+   * - ``+test=snapshot_reset +seed=10``
+     - core reset under reads of OVERFLOW and FREE_CELLS in every ring cycle,
+       with the snapshot toggles both at 0 and both at 1, at each clk offset
+       in a ring cycle
+     -
 
 The same testbench also runs every run from random register and memory
 contents (``make bench-random-start``), ``+test=admission`` at 96 queues on a
@@ -1242,7 +1252,7 @@ ECO revisions
 -------------
 
 ``make eco-test`` lints each patched copy, runs the three unit testbenches on
-it, and runs the ten runs of the patched top-level testbench. The patched
+it, and runs the eleven runs of the patched top-level testbench. The patched
 reference model takes the free cells for admission as FREE_CELLS alone, fails
 when a lossless queue loses a packet that admission is known to have kept, and
 follows the turn of same-bank conflicts. A refusal next to a grant of the other
