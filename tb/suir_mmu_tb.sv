@@ -2664,10 +2664,10 @@ module suir_mmu_tb;
     check_counters_quiet(no_baseline, 0);
   endtask
 
-  // Six tail queues whose last LISTS cells lie in bank 0, each given one packet of LISTS cells, three from
-  // each write port. Every append sends LISTS junction writes into bank 0 at once, and both lanes then
-  // write it in the same cycles. The run is left out of the default runs, because it overflows the
-  // link-write queue of bank 0 in the base and ECO RTL.
+  // Link writes of both lanes into bank 0. First, six tail queues whose last LISTS cells lie in bank 0 are
+  // each given one packet of LISTS cells, three from each write port, so that every append sends LISTS
+  // junction writes into bank 0 at once. Then bank 0 is made the emptiest bank, so that it takes every cell
+  // of write port 0, and a long packet on write port 0 meets appends to twenty bank-0 tails on write port 1.
   task automatic run_link_queue_overflow();
     int tails [6];
     int filler = PORT_QUEUES - 1;
@@ -2703,6 +2703,112 @@ module suir_mmu_tb;
     note("link_queue_overflow: drain and compare every cell with the model");
     drain(4000);
     check_counters_quiet(no_baseline, 0);
+    link_queue_long_packet();
+  endtask
+
+  // Bank 0 emptied while banks 1 to 3 hold 300 cells each, twenty tails of LISTS cells in bank 0, then one
+  // 200-cell packet on write port 0 while write port 1 appends LISTS cells to each tail
+  task automatic link_queue_long_packet();
+    localparam int PER_BANK = 300;
+    localparam int LONG_PACKET = 200;
+    int emptied = 0;
+    int long_queue = 20;
+    int tails [20];
+    int fillers [3];
+    foreach (tails[index])
+      tails[index] = index;
+    foreach (fillers[index])
+      fillers[index] = PORT_QUEUES + 1 + index;
+
+    // Write one cell to each bank in turn from write port 0, the bank-0 cells to one queue
+    note($sformatf("link_queue_overflow: %0d one-cell packets from write port 0, every fourth to queue %0d",
+                   4 * PER_BANK, emptied));
+    for (int step = 0; step < 4 * PER_BANK; step++)
+      write_script[0].push_back('{queue: (step % 4 == 0) ? emptied : fillers[(step / 4) % 3], length: 1});
+    write_mode[0] = WRITE_SCRIPT;
+    write_mode[1] = WRITE_IDLE;
+    wait_settled(4000);
+    note($sformatf("link_queue_overflow: queue %0d read out, which leaves bank 0 the emptiest", emptied));
+    focus(0, emptied, 0);
+    wait_focus_done(2000);
+    read_mode[0] = READ_IDLE;
+    read_mode[1] = READ_IDLE;
+
+    // Build the tails in bank 0, which takes every cell of write port 0 while it is the emptiest bank
+    note($sformatf("link_queue_overflow: %0d tails of %0d cells from write port 0", $size(tails), LISTS));
+    foreach (tails[index])
+      write_script[0].push_back('{queue: tails[index], length: LISTS});
+    write_mode[0] = WRITE_SCRIPT;
+    wait_settled(2000);
+
+    note($sformatf("link_queue_overflow: a %0d-cell packet on write port 0, %0d appends of %0d cells on write port 1",
+                   LONG_PACKET, $size(tails), LISTS));
+    write_script[0].push_back('{queue: long_queue, length: LONG_PACKET});
+    foreach (tails[index])
+      write_script[1].push_back('{queue: tails[index], length: LISTS});
+    write_mode[0] = WRITE_SCRIPT;
+    write_mode[1] = WRITE_SCRIPT;
+    wait_writes_done(2000);
+    write_mode[0] = WRITE_IDLE;
+    write_mode[1] = WRITE_IDLE;
+    wait_cycles(LINK_PAUSE);
+    note("link_queue_overflow: drain and compare every cell with the model");
+    drain(8000);
+    check_counters_quiet(no_baseline, 0);
+  endtask
+
+  // Packets of LISTS and then LISTS + 1 cells on both write ports at full rate, each to a random one of four
+  // queues, two of each read port, and each read port asking for one of its two queues in every cycle. Both
+  // write ports append to every queue, and the queues stay long enough that each append makes LISTS junction
+  // writes, which at times meet in one bank from both lanes. Each length starts from an empty buffer and is
+  // measured over RATE_WINDOW cycles. The reads fall behind by the bank conflicts, but the stored cells stay
+  // below RATE_STORED, which leaves every bank room for the cells that the credits allow. RATE_MISSING
+  // allows three one-cycle holds of the credits, two cells each.
+  localparam int RATE_WINDOW = 1500;
+  localparam int RATE_STORED = 1024;
+  localparam int RATE_MISSING = 7;
+  localparam int RATE_QUEUES = 2;
+
+  task automatic run_link_write_rate();
+    int lengths [2] = '{LISTS, LISTS + 1};
+    int most_stored;
+    real writes_per_cycle;
+    foreach (lengths[index]) begin
+      note($sformatf("link_write_rate: %0d-cell packets on both write ports to %0d queues, reads of the same",
+                     lengths[index], 2 * RATE_QUEUES));
+      store_limit_on = 1'b0;
+      for (int port = 0; port < 2; port++) begin
+        set_random_writes(port, 0, RATE_QUEUES - 1, lengths[index], lengths[index], 0);
+        read_queues[port].delete();
+        for (int offset = 0; offset < RATE_QUEUES; offset++) begin
+          write_queues[port].push_back(PORT_QUEUES + offset);
+          read_queues[port].push_back(port * PORT_QUEUES + offset);
+        end
+        read_mode[port] = READ_RANDOM;
+      end
+      window_start = cycle + 20;
+      window_end = window_start + RATE_WINDOW;
+      window_writes = 0;
+      most_stored = 0;
+      while (cycle < window_end) begin
+        wait_cycles(1);
+        if (cells_in_buffer() > most_stored)
+          most_stored = cells_in_buffer();
+      end
+      note("link_write_rate: draining");
+      drain(8000);
+      store_limit_on = 1'b1;
+      writes_per_cycle = real'(window_writes) / real'(RATE_WINDOW);
+      note($sformatf("link_write_rate: %0d cells written in %0d cycles, at most %0d cells stored", window_writes,
+                     RATE_WINDOW, most_stored));
+      $display("FIGURE link_write_rate_%0d_cells %0.3f", lengths[index], writes_per_cycle);
+      if (most_stored >= RATE_STORED)
+        fail($sformatf("link_write_rate: %0d cells stored, meant to stay below %0d", most_stored, RATE_STORED));
+      if (window_writes < 2 * RATE_WINDOW - RATE_MISSING)
+        fail($sformatf("link_write_rate: %0.3f writes per cycle with %0d-cell packets", writes_per_cycle,
+                       lengths[index]));
+    end
+    check_counters_quiet(no_baseline, 0);
   endtask
 
   // Test selection
@@ -2730,6 +2836,7 @@ module suir_mmu_tb;
       "reset_crossing": watchdog_cycles = 120000;
       "reset_ring": watchdog_cycles = 120000;
       "link_queue_overflow": watchdog_cycles = 30000;
+      "link_write_rate": watchdog_cycles = 30000;
       default: ;
     endcase
     power_up();
@@ -2745,6 +2852,7 @@ module suir_mmu_tb;
       "reset_crossing": run_reset_crossing();
       "reset_ring": run_reset_ring();
       "link_queue_overflow": run_link_queue_overflow();
+      "link_write_rate": run_link_write_rate();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_pass();
