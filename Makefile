@@ -145,20 +145,5 @@ lint: $(BENCH_CELLS)
 # Run every test that CI runs on the sources
 test: designs-check lint unit bench
 
-# Known misses
-# Each run shows an open fault of the RTL and fails until the fault is fixed. No default run, CI or
-# sign-off selects them. A failed run prints the first log line that names an instance of the design
-# (an RTL assertion) and the testbench's first error. An assertion stops the simulation with a nonzero
-# status, so the shell must not stop on errors here.
-KNOWN_MISSES := +test=link_queue_overflow,+seed=1
-
-.PHONY: known-misses
-known-misses: $(BENCH_PROGRAM)
-	@set +e; failed=0; \
-	$(foreach run,$(KNOWN_MISSES),$(call bench_run,$(BENCH_PROGRAM),$(run),) \
-	  grep -m1 '$(BENCH_TOP)\.dut' $$log | sed 's/^/     /' || true; \
-	  grep -m1 '^ERROR' $$log | sed 's/^/     /' || true;) \
-	exit $$failed
-
 clean:
 	rm -rf $(BUILD)/bench $(BUILD)/unit $(BUILD)/lint

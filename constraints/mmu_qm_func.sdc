@@ -65,7 +65,7 @@ set_input_delay {*}$outside -max $input_budget $enqueue_inputs
 set_input_delay {*}$outside -min 0 $enqueue_inputs
 
 # Link memory and free lists of the banks (west side)
-set bank_inputs [get_ports {lr_valid* lr_value* free_a* free_b*}]
+set bank_inputs [get_ports {lr_valid* lr_value* lwq_hold* free_a* free_b*}]
 set_input_delay {*}$outside -max $input_budget $bank_inputs
 set_input_delay {*}$outside -min 0 $bank_inputs
 set bank_outputs [get_ports {lw0_* lw1_* fq0_* fq1_*}]

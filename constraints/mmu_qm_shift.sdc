@@ -42,7 +42,7 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 # Functional ports
 # They keep three quarters of the period as in functional mode, so that
 # every input and output stays timed while the chains shift.
-set functional_inputs [get_ports {deq0_* deq1_* gr0_* gr1_* dr_grant desc0_* desc1_* alloc_* lr_* free_a* free_b* core_ready credit_stall cfg_* rst_n}]
+set functional_inputs [get_ports {deq0_* deq1_* gr0_* gr1_* dr_grant desc0_* desc1_* alloc_* lr_* lwq_hold* free_a* free_b* core_ready credit_stall cfg_* rst_n}]
 set_input_delay {*}$outside -max 7500 $functional_inputs
 set_input_delay {*}$outside -min 0 $functional_inputs
 set functional_outputs [get_ports {lk0_* lk1_* dr_valid dr_cell* dr_port lw0_* lw1_* fq0_* fq1_* qm_hold qstat_nonempty* ev_* free_total* reserved_total*}]

@@ -80,7 +80,9 @@
       "+test=pushout +seed=6",
       "+test=reset_core +seed=7",
       "+test=reset_crossing +seed=9",
-      "+test=reset_ring +seed=8"
+      "+test=reset_ring +seed=8",
+      "+test=link_queue_overflow +seed=1",
+      "+test=link_write_rate +seed=10"
     ],
     "instance": "dut.u_qm"
   },

@@ -22,7 +22,7 @@ set targets {
     pins {
       east {deq0_* deq1_* qstat_nonempty*}
       north {lk0_* lk1_* gr0_* gr1_* dr_*}
-      west {alloc_* lr_* lw0_* lw1_* fq0_* fq1_* free_a* free_b* desc0_* desc1_*}
+      west {alloc_* lr_* lwq_hold* lw0_* lw1_* fq0_* fq1_* free_a* free_b* desc0_* desc1_*}
       south {clk rst_n scan_en test_mode scan_in* scan_out* core_ready credit_stall cfg_* qm_hold ev_*
              free_total* reserved_total*}
     }

@@ -20,7 +20,7 @@ spread_pins [port_bits lk0_valid lk0_same1 lk0_same2 lk0_cand_valid lk0_cand_cel
 # Bank-facing pins on the west edge
 spread_pins [port_bits desc0_valid desc0_sop desc0_eop desc0_queue desc0_bank \
   desc1_valid desc1_sop desc1_eop desc1_queue desc1_bank alloc_valid alloc_cell \
-  lr_valid lr_value lw0_valid lw0_slot lw0_value lw1_valid lw1_slot lw1_value \
+  lr_valid lr_value lwq_hold lw0_valid lw0_slot lw0_value lw1_valid lw1_slot lw1_value \
   fq0_valid fq0_cell fq1_valid fq1_cell free_a free_b] west 0.5 [expr {$die_height - 0.5}]
 
 # Clock, reset, scan, configuration and events on the south edge

@@ -35,6 +35,10 @@ module bank_link_memory
 
   localparam int DEPTH_W = $clog2(LWQ_DEPTH + 1);
 
+  // The QM sends no write to a holding bank from the third cycle after the hold is registered. Up to
+  // then both lanes can bring a write in each cycle while one drains, three entries in all.
+  localparam int HOLD_LEVEL = LWQ_DEPTH - 3;
+
   logic [1:0]             lane_valid;
   logic [BANK_CELL_W-1:0] lane_slot [2];
   logic [LINK_W-1:0]      lane_value [2];
@@ -111,12 +115,10 @@ module bank_link_memory
       lwq_hold <= 1'b0;
     end else begin
       queue_count <= count_next;
-      lwq_hold <= count_next >= DEPTH_W'(4);
+      lwq_hold <= count_next >= DEPTH_W'(HOLD_LEVEL);
     end
   end
 
-  // An overflow is a design error, since the hold at four entries holds back the credits that
-  // bring new link writes.
 `ifndef SYNTHESIS
   // Judge assertions only after a reset of three cycles or more
   // A random start state need not be reachable, and the random first stages of a reset
@@ -135,7 +137,8 @@ module bank_link_memory
       reset_seen <= 1'b1;
     end
   end
-  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) count_next <= DEPTH_W'(LWQ_DEPTH));
+  a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    count_next <= DEPTH_W'(LWQ_DEPTH));
 `endif
 
   // Find the newest queued value for the slot

@@ -68,6 +68,7 @@ module mmu_qm
   // Link returns and link writes
   input  logic [BANKS-1:0]              lr_valid,
   input  logic [BANKS*LINK_W-1:0]       lr_value,
+  input  logic [BANKS-1:0]              lwq_hold,
   output logic [BANKS-1:0]              lw0_valid,
   output logic [BANK_CELL_W-1:0]        lw0_slot,
   output logic [LINK_W-1:0]             lw0_value,
@@ -122,6 +123,7 @@ module mmu_qm
   logic                                 drop_grant_q;
   logic [BANKS-1:0]                     return_valid_q;
   logic [BANKS-1:0][LINK_W-1:0]         return_value_q;
+  logic [BANKS-1:0]                     bank_hold_q;
   logic [BANKS-1:0][8:0]                free_a_q;
   logic [BANKS-1:0][8:0]                free_b_q;
   logic                                 credit_stall_q;
@@ -136,6 +138,7 @@ module mmu_qm
       grant_grant_q <= '0;
       drop_grant_q <= 1'b0;
       return_valid_q <= '0;
+      bank_hold_q <= '0;
       credit_stall_q <= 1'b0;
     end else begin
       core_ready_q <= core_ready;
@@ -144,6 +147,7 @@ module mmu_qm
       grant_grant_q <= {gr1_grant, gr0_grant};
       drop_grant_q <= dr_grant;
       return_valid_q <= lr_valid;
+      bank_hold_q <= lwq_hold;
       credit_stall_q <= credit_stall;
     end
   end
@@ -520,6 +524,7 @@ module mmu_qm
     .query_slot           (query_slot),
     .forward_hit          (forward_hit[0]),
     .forward_link         (forward_link[0]),
+    .bank_hold            (bank_hold_q),
     .lw_valid             (lw0_valid),
     .lw_slot              (lw0_slot),
     .lw_value             (lw0_value),
@@ -545,6 +550,7 @@ module mmu_qm
     .query_slot           (query_slot),
     .forward_hit          (forward_hit[1]),
     .forward_link         (forward_link[1]),
+    .bank_hold            (bank_hold_q),
     .lw_valid             (lw1_valid),
     .lw_slot              (lw1_slot),
     .lw_value             (lw1_value),

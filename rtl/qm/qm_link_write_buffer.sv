@@ -28,6 +28,9 @@ module qm_link_write_buffer
   output logic [1:0]                        forward_hit,
   output logic [1:0][LINK_W-1:0]            forward_link,
 
+  // Banks whose link-write queues hold new writes back
+  input  logic [BANKS-1:0]                  bank_hold,
+
   // Lane register
   output logic [BANKS-1:0]                  lw_valid,
   output logic [BANK_CELL_W-1:0]            lw_slot,
@@ -36,8 +39,15 @@ module qm_link_write_buffer
   output logic                              hold
 );
 
-  localparam int DEPTH = 16;
+  localparam int DEPTH = 32;
+  localparam int ENTRY_W = $clog2(DEPTH);
+  localparam int POINTER_W = ENTRY_W + 1;
   localparam int RETAIN = 6;
+
+  // Credits are held from HOLD_LEVEL unsent writes. Up to 21 writes can still arrive, from the ten
+  // cells that reach the pins until the hold stops the credits and the four that the sender then
+  // holds, plus the LISTS junction writes of a packet that began before them.
+  localparam int HOLD_LEVEL = DEPTH - 20;
 
   // Entries
   logic [DEPTH-1:0]                 entry_live;
@@ -49,9 +59,9 @@ module qm_link_write_buffer
   logic [DEPTH-1:0]                 entry_just_popped;
 
   // Pointers: write, next to send, oldest kept
-  logic [4:0]        write_pointer;
-  logic [4:0]        send_pointer;
-  logic [4:0]        free_pointer;
+  logic [POINTER_W-1:0] write_pointer;
+  logic [POINTER_W-1:0] send_pointer;
+  logic [POINTER_W-1:0] free_pointer;
   logic [RETAIN-1:0] sent_history;
 
   // Count the new writes
@@ -74,34 +84,61 @@ module qm_link_write_buffer
 
   // Place the writes at the write pointer, the internal write first
   logic [DEPTH-1:0]               place;
-  logic [DEPTH-1:0][3:0]          place_offset;
-  logic [DEPTH-1:0][2:0]          place_junction;
+  logic [DEPTH-1:0][ENTRY_W-1:0]  place_offset;
 
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
-      place_offset[e] = 4'(e) - write_pointer[3:0];
-      place[e] = place_offset[e] < insert_count;
-      place_junction[e] = 3'(insert_first + place_offset[e][2:0] - 3'(insert_internal));
+      place_offset[e] = ENTRY_W'(e) - write_pointer[ENTRY_W-1:0];
+      place[e] = place_offset[e] < ENTRY_W'(insert_count);
+    end
+  end
+
+  // Line the writes up with their entries
+  // At most eight writes come in a cycle, so each goes to the entry group of its own low three
+  // bits, and a write is selected once for each group rather than for each entry.
+  logic [7:0]                   group_internal;
+  logic [7:0][CELL_W-1:0]       group_slot;
+  logic [7:0][LINK_W-1:0]       group_link;
+  logic [7:0][4:0]              group_distance;
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      logic [2:0] order;
+      logic [2:0] junction;
+      order = 3'(k) - write_pointer[2:0];
+      junction = 3'(insert_first + order - 3'(insert_internal));
+      group_internal[k] = insert_internal && (order == 3'd0);
+      group_slot[k] = group_internal[k] ? insert_internal_slot : insert_parent[junction];
+      group_link[k] = group_internal[k] ? insert_internal_link : insert_child[junction];
+      group_distance[k] = insert_distance[junction];
     end
   end
 
   // Send the oldest unsent write, or drop a junction write whose parent has left the queue
+  // A write for a holding bank waits, and so do the writes behind it, which keeps the order of the
+  // writes to each slot.
   logic                 send_any;
-  logic [3:0]           send_entry;
+  logic [ENTRY_W-1:0]   send_entry;
+  logic [1:0]           send_bank;
   logic                 send_gone;
+  logic                 send_held;
+  logic                 send_done;
 
   assign send_any = send_pointer != write_pointer;
-  assign send_entry = send_pointer[3:0];
+  assign send_entry = send_pointer[ENTRY_W-1:0];
+  assign send_bank = entry_slot[send_entry][CELL_W-1:BANK_CELL_W];
   assign send_gone = entry_junction[send_entry]
     && ((entry_distance[send_entry] == 5'd0)
         || ((entry_distance[send_entry] == 5'd1) && popped(entry_queue[send_entry], pop_valid, pop_queue)));
+  assign send_held = bank_hold[send_bank] && !send_gone;
+  assign send_done = send_any && !send_held;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       lw_valid <= '0;
     end else begin
       for (int b = 0; b < BANKS; b++) begin
-        lw_valid[b] <= send_any && !send_gone && (entry_slot[send_entry][CELL_W-1:BANK_CELL_W] == 2'(b));
+        lw_valid[b] <= send_any && !send_gone && !bank_hold[b] && (send_bank == 2'(b));
       end
     end
   end
@@ -119,10 +156,10 @@ module qm_link_write_buffer
       free_pointer <= '0;
       sent_history <= '0;
     end else begin
-      write_pointer <= write_pointer + 5'(insert_count);
-      send_pointer <= send_pointer + 5'(send_any);
-      free_pointer <= free_pointer + 5'(sent_history[RETAIN-1]);
-      sent_history <= {sent_history[RETAIN-2:0], send_any};
+      write_pointer <= write_pointer + POINTER_W'(insert_count);
+      send_pointer <= send_pointer + POINTER_W'(send_done);
+      free_pointer <= free_pointer + POINTER_W'(sent_history[RETAIN-1]);
+      sent_history <= {sent_history[RETAIN-2:0], send_done};
     end
   end
 
@@ -133,7 +170,7 @@ module qm_link_write_buffer
         entry_live[e] <= 1'b0;
       end else if (place[e]) begin
         entry_live[e] <= 1'b1;
-      end else if (sent_history[RETAIN-1] && (free_pointer[3:0] == 4'(e))) begin
+      end else if (sent_history[RETAIN-1] && (free_pointer[ENTRY_W-1:0] == ENTRY_W'(e))) begin
         entry_live[e] <= 1'b0;
       end
     end
@@ -141,7 +178,6 @@ module qm_link_write_buffer
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     logic                internal;
-    logic [2:0]          junction;
     logic [4:0]          distance;
     logic                entry_clk;
     logic [QUEUE_W-1:0]  stored_queue;
@@ -149,9 +185,8 @@ module qm_link_write_buffer
     logic [CELL_W-1:0]   stored_slot;
     logic [LINK_W-1:0]   stored_link;
 
-    assign internal = insert_internal && (place_offset[e] == 4'd0);
-    assign junction = place_junction[e];
-    assign distance = insert_distance[junction];
+    assign internal = group_internal[e % 8];
+    assign distance = group_distance[e % 8];
 
     // Write the entry through its own clock gate
     mmu_clock_gate u_gate (
@@ -164,8 +199,8 @@ module qm_link_write_buffer
     always_ff @(posedge entry_clk) begin
       stored_queue <= insert_queue;
       stored_junction <= !internal;
-      stored_slot <= internal ? insert_internal_slot : insert_parent[junction];
-      stored_link <= internal ? insert_internal_link : insert_child[junction];
+      stored_slot <= group_slot[e % 8];
+      stored_link <= group_link[e % 8];
     end
 
     assign entry_queue[e] = stored_queue;
@@ -194,7 +229,7 @@ module qm_link_write_buffer
 
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
-      newer_half[e] = 4'(e) < write_pointer[3:0];
+      newer_half[e] = ENTRY_W'(e) < write_pointer[ENTRY_W-1:0];
     end
   end
 
@@ -223,13 +258,13 @@ module qm_link_write_buffer
   end
 
   // Hold credits while many writes wait
-  logic [4:0] unsent;
+  logic [POINTER_W-1:0] unsent;
 
   assign unsent = write_pointer - send_pointer;
-  assign hold = unsent > 5'd8;
+  assign hold = unsent >= POINTER_W'(HOLD_LEVEL);
 
   // Check the depth and the lane
-  logic [4:0] occupancy;
+  logic [POINTER_W-1:0] occupancy;
 
   assign occupancy = write_pointer - free_pointer;
 
@@ -252,7 +287,7 @@ module qm_link_write_buffer
     end
   end
   a_no_overflow: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
-    occupancy - 5'(sent_history[RETAIN-1]) + 5'(insert_count) <= 5'(DEPTH));
+    occupancy - POINTER_W'(sent_history[RETAIN-1]) + POINTER_W'(insert_count) <= POINTER_W'(DEPTH));
   a_one_write_per_lane: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
     $onehot0(lw_valid));
 `endif

@@ -18,7 +18,6 @@ module top_ingress
   input  logic [BANKS-1:0][BANK_CELL_W-1:0] free_a,
   input  logic [BANKS-1:0][BANK_CELL_W-1:0] free_b,
   input  logic [BANKS-1:0]                  init_done,
-  input  logic [BANKS-1:0]                  lwq_hold,
   input  logic                              qm_hold,
   input  logic [1:0]                        cfg_inject,
 
@@ -93,7 +92,7 @@ module top_ingress
       report <= '0;
     end else begin
       core_ready <= &init_done;
-      link_hold <= (|lwq_hold) | qm_hold;
+      link_hold <= qm_hold;
       inject <= cfg_inject;
       for (int b = 0; b < BANKS; b++) begin
         report[b] <= (free_a[b] < free_b[b]) ? free_a[b] : free_b[b];
@@ -158,7 +157,7 @@ module top_ingress
   assign room_one = at_least_two(fits_one);
   assign room_two = at_least_two(fits_two);
 
-  // Return owed credits while the buffer and the link queues have room
+  // Return owed credits while the buffer and the link-write buffers have room
   always_comb begin
     for (int n = 0; n < 2; n++) begin
       owed[n] = (held[n] != HELD_W'(CREDITS)) | taken[n];

@@ -48,6 +48,7 @@ module mmu_bank_tb;
   localparam int LWQ_CYCLES = 1500;
   localparam int LWQ_SLOTS = 12;
   localparam int LINK_SLOTS = 24;
+  localparam int LWQ_HOLD_LEVEL = 13;
 
   // Data as written and the bits that differ in the macros
   typedef struct {
@@ -439,7 +440,7 @@ module mmu_bank_tb;
     // Link-write queue hold, counted from the lanes one cycle behind the pins
     lwq_count = lwq_count - (lwq_count > 0 ? 1 : 0) + int'(lwq_lanes[0]) + int'(lwq_lanes[1]);
     lwq_lanes = lanes;
-    check(lwq_hold == (lwq_count >= 4), $sformatf("lwq_hold %0d with %0d entries", lwq_hold, lwq_count));
+    check(lwq_hold == (lwq_count >= LWQ_HOLD_LEVEL), $sformatf("lwq_hold %0d with %0d entries", lwq_hold, lwq_count));
     check(lwq_count <= LWQ_DEPTH, "link-write queue within depth");
 
     // Free counts never above the truth, and exact once frees have settled
@@ -802,7 +803,7 @@ module mmu_bank_tb;
     begin
       bit seen_hold;
       seen_hold = 1'b0;
-      for (int index = 0; index < 10; index++) begin
+      for (int index = 0; index < 14; index++) begin
         drive_link_write(0, 9'(9'h040 + 2 * index), 12'(index));
         drive_link_write(1, 9'(9'h041 + 2 * index), 12'(index + 16));
         step();
@@ -811,7 +812,7 @@ module mmu_bank_tb;
       check(seen_hold, "lwq_hold asserted");
       drain(24);
       check(!lwq_hold, "lwq_hold released");
-      for (int index = 0; index < 20; index++) begin
+      for (int index = 0; index < 28; index++) begin
         drive_read(9'(9'h040 + index), 1'b0, 1'b1);
         step();
       end

@@ -10,6 +10,7 @@ module mmu_qm_tb;
   localparam int BANK_CELLS = 512;
   localparam int ALL_CELLS = BANKS * BANK_CELLS;
   localparam int WATCHDOG = 200000;
+  localparam int LWQ_HOLD_LEVEL = 13;
 
   typedef struct packed {
     logic [QUEUE_W-1:0] queue;
@@ -57,6 +58,7 @@ module mmu_qm_tb;
   logic                         dr_grant;
   logic [BANKS-1:0]             lr_valid;
   logic [BANKS*LINK_W-1:0]      lr_value;
+  logic [BANKS-1:0]             lwq_hold;
   logic [BANKS-1:0]             lw0_valid;
   logic [BANK_CELL_W-1:0]       lw0_slot;
   logic [LINK_W-1:0]            lw0_value;
@@ -129,6 +131,7 @@ module mmu_qm_tb;
     .dr_grant              (dr_grant),
     .lr_valid              (lr_valid),
     .lr_value              (lr_value),
+    .lwq_hold              (lwq_hold),
     .lw0_valid             (lw0_valid),
     .lw0_slot              (lw0_slot),
     .lw0_value             (lw0_value),
@@ -222,6 +225,7 @@ module mmu_qm_tb;
   logic [LINK_W-1:0] link_memory [BANKS][BANK_CELLS];
   int                lwq_depth [BANKS];
   int                lwq_most = 0;
+  logic [BANKS-1:0]  lwq_hold_next;
   bit                read_valid_at [16][BANKS];
   int                read_slot_at [16][BANKS];
   bit                return_valid_at [16][BANKS];
@@ -570,6 +574,13 @@ module mmu_qm_tb;
       end
     end
     check($onehot0(lw0_valid) && $onehot0(lw1_valid), "two writes on one lane");
+
+    // Raise each bank's hold from 13 entries, two cycles after the queue is counted here, as the bank's
+    // input register and its hold register do
+    lwq_hold <= lwq_hold_next;
+    for (int b = 0; b < BANKS; b++) begin
+      lwq_hold_next[b] = lwq_depth[b] >= LWQ_HOLD_LEVEL;
+    end
     if (mark_cycle >= 0 && lw0_valid != '0) begin
       last_lane0_cycle = now;
     end
@@ -668,11 +679,8 @@ module mmu_qm_tb;
         ? return_value_at[(now + 1) & 15][b] : LINK_W'($urandom);
     end
 
-    // Return credits the cycle after a cell, unless a link-write queue or the QM holds them
+    // Return credits the cycle after a cell, unless the QM holds them
     hold = qm_hold;
-    for (int b = 0; b < BANKS; b++) begin
-      hold = hold || (lwq_depth[b] >= 4);
-    end
     for (int p = 0; p < 2; p++) begin
       if (desc_valid[p]) begin
         owed[p]++;
@@ -941,6 +949,8 @@ module mmu_qm_tb;
     gr_index = '0;
     dr_grant = 1'b0;
     lr_valid = '0;
+    lwq_hold = '0;
+    lwq_hold_next = '0;
     lr_value = '0;
     for (int b = 0; b < BANKS; b++) begin
       free_a[b*9 +: 9] = 9'd256;

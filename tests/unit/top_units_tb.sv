@@ -209,7 +209,6 @@ module top_units_tb;
   logic [1:0]                        credit;
   logic [BANKS-1:0][BANK_CELL_W-1:0] free_a = '0;
   logic [BANKS-1:0][BANK_CELL_W-1:0] free_b = '0;
-  logic [BANKS-1:0]                  lwq_hold = '0;
   logic                              qm_hold = 1'b0;
   logic [1:0]                        cfg_inject;
   logic [1:0][DATA_W-1:0]            write_data;
@@ -241,7 +240,6 @@ module top_units_tb;
     .free_a       (free_a),
     .free_b       (free_b),
     .init_done    (init_done),
-    .lwq_hold     (lwq_hold),
     .qm_hold      (qm_hold),
     .cfg_inject   (cfg_inject),
     .write_data   (write_data),
@@ -1057,16 +1055,10 @@ module top_units_tb;
                     write_errors, desc_errors, same_bank_errors));
     check(cells_sent[0] > 250 && cells_sent[1] > 250, "both ports kept sending");
 
-    $display("credit hold for link-write queues");
+    $display("credit hold for the link-write buffers");
     send_percent = 100;
     sender_on = 1'b1;
     step(20);
-    lwq_hold[2] = 1'b1;
-    step(2);
-    held_pulses = credit_pulses[0] + credit_pulses[1];
-    step(30);
-    check(credit_pulses[0] + credit_pulses[1] == held_pulses, "no credit while a bank holds");
-    lwq_hold[2] = 1'b0;
     qm_hold = 1'b1;
     step(2);
     held_pulses = credit_pulses[0] + credit_pulses[1];
