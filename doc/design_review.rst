@@ -7,8 +7,8 @@ step and recomputing its budgets. DR-1 to DR-10 were found before any design
 work. DR-11 to DR-15 were found in a second review of the corrected plan, and
 some of their fixes replace earlier ones. DR-16 to DR-19 are the hazards of the
 two ECOs (Suir-MMU specification, ECO revisions), and apply to the ECO
-revision. DR-20 was found by a directed test after the RTL freeze and is
-still open in both revisions. Each row gives the failing case, the
+revision. DR-20 was found by a directed test after the RTL freeze, and its
+fix changed the RTL of both revisions. Each row gives the failing case, the
 fix that the design now carries and the test or run that covers it. The tests
 are runs of the top-level testbench (Suir-MMU specification, Verification), and
 the pipeline model is the cycle-by-cycle Murphi model of the queue protocol.
@@ -160,7 +160,7 @@ the pipeline model is the cycle-by-cycle Murphi model of the queue protocol.
      - Each write port has a link-write buffer in the QM that holds unsent and
        recently sent writes and corrects every link return. A junction write
        whose parent has been dequeued is discarded, because that cell may
-       already be free. Credits are held while a buffer is nearly full.
+       already be free. Credits are held while a buffer is full (DR-20).
      - ``+test=conflict``, bursts of one-cell packets from both write ports
        on queues dequeued near the window depth. Pipeline model.
    * - DR-14
@@ -253,75 +253,24 @@ the pipeline model is the cycle-by-cycle Murphi model of the queue protocol.
        back to back. Each append puts seven junction writes for bank 0 into
        its port's link-write buffer at once, and both lanes then write bank 0
        in every cycle while its link-write queue drains one write per cycle.
-       ``lwq_hold`` rises at four entries, after the last cell has been sent,
-       and no buffer holds more than seven unsent writes, so ``qm_hold`` stays
-       low. The queue passes 16 entries and the writes beyond it are lost.
-     - None yet. The fault is open (see Open items).
-     - ``+test=link_queue_overflow`` (``make known-misses``), which fails on
-       the base and ECO RTL. It is in no default run.
+       The credit hold at four entries comes after the last cell has been
+       sent, the queue passes 16 entries and the writes beyond it are lost.
+       A 200-cell packet into an emptied bank 0 against appends to twenty
+       bank-0 tails from the other port does the same. The same hold stops
+       both write ports whenever one bank's queue reaches four entries, so
+       appends from both ports to a few queues lose up to 3% of the write
+       rate.
+     - A bank's hold at 13 entries stops the buffers from sending to that
+       bank, and the writes still on their way fill its queue to 16 at most.
+       The buffers have 32
+       entries, and only a buffer with 12 unsent writes holds the credits,
+       which leaves room for the 21 writes that can still come. The bounds
+       are derived in the Suir-MMU specification, Link memory.
+     - ``+test=link_queue_overflow`` (both cases, no overflow and every cell
+       read back) and ``+test=link_write_rate`` (2.000 writes per cycle with
+       7-cell and 8-cell packets). Both fail on the RTL without the fix.
 
 Open items
 ==========
 
-DR-20 is open, because the RTL is frozen and no fix has been made or
-reviewed. The traffic is legal. Every cell is sent on a credit and the
-packet framing sets no length limit (Suir-MMU interface specification, Write
-ports). The steering itself places every fourth cell of a lone write port in
-bank 0 when the buffer is empty (Suir-MMU specification, Steering). The
-specification requires the holds to bound the link writes and treats an
-overflow of the 16-entry queue as a design error (Suir-MMU specification,
-Link memory).
-
-The credit hold bounds the cells still to come, not the link writes that
-cells already sent will bring. A packet's seven junction writes are made only
-when its last cell is allocated, and all of them go to the bank of the
-queue's last seven cells. Once ``lwq_hold`` rises, both buffers can still
-send every write that they hold or will receive for packets already on their
-way, and ``qm_hold`` needs more than eight unsent writes in one buffer, which
-a single append does not reach. The 12 entries above the hold level are
-therefore too few when both lanes target one bank.
-
-The trace below is from ``+test=link_queue_overflow`` on the base RTL. The
-ECO RTL gives the same cycles.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 88
-
-   * - Cycle
-     - Event
-   * - 459
-     - both write ports start their three seven-cell packets, one cell per
-       cycle
-   * - 472
-     - each link-write buffer takes the seven junction writes of its first
-       packet
-   * - 475
-     - both lanes reach bank 0 in every cycle, and its link-write queue
-       grows by one entry per cycle
-   * - 478
-     - four entries, ``lwq_hold`` rises
-   * - 479
-     - the last cell of both ports is at the pins, and the second appends
-       enter the buffers
-   * - 480
-     - credits are held, with no cell left to send
-   * - 486
-     - the third appends enter the buffers
-   * - 490
-     - 16 entries, with two writes arriving and one draining, and the link
-       memory's overflow assertion fails
-   * - 495
-     - with assertions off, 22 entries, and six link writes are lost
-
-You can reproduce it with ``make known-misses``, which builds the testbench
-and fails while the fault is open. With the design's assertions left out, as
-in ``make bench-random-start``, the same run reads a wrong cell of queue 28
-during the drain, and the testbench reports it against the reference model.
-
-The likely fix makes the hold act on the link-write lanes as well as on the
-credits. A buffer would stop sending to a bank that raises ``lwq_hold``, and
-``qm_hold`` would rise early enough that each buffer can take the appends of
-every cell already allowed. A deeper bank queue, sized for the writes that
-can follow the hold, is the other choice. Either changes the frozen RTL and
-needs its own review and a rerun of the whole sign-off.
+No item is open.

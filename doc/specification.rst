@@ -431,9 +431,8 @@ cycles for its pipeline between seeing a credit and sending.
 A port is owed a credit while the sender holds fewer than four on it, counting
 the cell taken in this cycle as spent. Let O be the credits that the sender
 holds on both ports before this cycle's arrivals (at most 8). Owed credits are
-returned only while ``core_ready`` is high, no bank reports a nearly full
-link-write queue (``lwq_hold``, four or more entries) and the QM does not
-report a nearly full link-write buffer (``qm_hold``). One credit is then
+returned only while ``core_ready`` is high and the QM does not report a full
+link-write buffer (``qm_hold``, see Link memory). One credit is then
 returned when at least two banks have E of at least O + 1, and a credit to each
 port when at least two banks have E of at least O + 2. When both ports are owed
 a credit and only one fits, the two ports take turns.
@@ -607,10 +606,11 @@ to its slot.
   in cycle X returns the newest value for its slot among the register file,
   the link-write queue and the link-write input register in cycle X. Newest
   means the latest arrival, and lane 1 is newer than lane 0 in one cycle.
-- **QM link-write buffer.** Each write port has a 16-entry buffer that holds
+- **QM link-write buffer.** Each write port has a 32-entry buffer that holds
   the link writes that the QM has made and not yet sent, and each sent write
   for six cycles after it was sent. Each buffer sends its oldest unsent write,
-  one per cycle. Every link return is compared by slot with both buffers, and
+  one per cycle, while that write's bank does not hold (see Link-write flow
+  control). Every link return is compared by slot with both buffers, and
   the newest match replaces the returned value.
 
 A write sent at the end of cycle s is in the bank's input register from
@@ -624,10 +624,50 @@ cell may already be free and in use again. A link return for position q is
 written into the head window only when q lies between the head and the tail and
 the entry is still empty.
 
-The bank raises ``lwq_hold`` when its link-write queue holds four or more
-entries, and the QM raises ``qm_hold`` when either buffer holds more than eight
-unsent writes. Both hold the credits back, which bounds the link writes still
-to come. A link-write queue overflow is a design error and is asserted against.
+Link-write flow control
+-----------------------
+
+A bank raises ``lwq_hold`` when its link-write queue holds 13 or more entries
+at the end of a cycle. The QM registers the four holds at its pins. A buffer
+whose oldest unsent write is for a holding bank sends nothing until that hold
+falls, and the writes behind it wait too, so the writes to each slot keep
+their order. The QM raises ``qm_hold`` while either buffer holds 12 or more
+unsent writes, and the ingress then returns no credit. A bank's hold stops
+only the lanes, and the credits are held only while a buffer is full. Both
+write ports therefore keep two cells per cycle while the link writes spread
+over the banks. They lose rate only where more than one link write per cycle
+goes to one bank for long, for example when one write port sends a long
+packet into one bank while the other appends to queues whose last cells lie
+there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Bound
+     - Derivation
+   * - link-write queue, 16 entries
+     - A write that a buffer sends in cycle t enters the bank's queue at the
+       end of t+2 (lane register, bank input register). The hold of the
+       count at the end of cycle x is registered in the bank and at the QM
+       pins and stops the writes sent from x+2 on. The writes sent in x-1, x
+       and x+1 still arrive, three cycles of at most two arrivals and one
+       drain, so a queue that reaches 13 entries holds at most 16.
+   * - link-write buffer, 32 entries
+     - The writes of a cell enter its port's buffer seven cycles after the
+       cell is taken at the pins. A hold raised in cycle c is registered in
+       the QM and in the ingress and stops the credits from c+2. The writes
+       that enter from the end of c-1 on come from the cells taken from c-8
+       to c+1 (ten) and the four that the sender still holds. Each cell
+       brings at most one internal write, and the last cell of a packet adds
+       at most seven junction writes, whose cells may be taken earlier, so 14
+       cells bring at most 21 writes. A buffer with 11 unsent writes before
+       the hold then holds at most 32 entries, because a write kept after
+       sending was counted among the unsent ones or leaves within six cycles,
+       in which at most 12 writes arrive.
+
+A link-write queue or buffer overflow is a design error and is asserted
+against.
 
 Pushout
 =======
@@ -1147,7 +1187,7 @@ Verification
 
 The top-level testbench checks the block at its pins against a reference model
 of the queues, written from this specification and the interface
-specification. ``make bench`` builds it in the simulator and runs the ten runs
+specification. ``make bench`` builds it in the simulator and runs the twelve runs
 below, each of which reports its progress and ends with ``BENCH PASS`` or the
 first error. The figures are from the runs at 48 queues.
 
@@ -1197,6 +1237,16 @@ first error. The figures are from the runs at 48 queues.
      - ring reset alone, in each ring cycle of a crossing, and both resets
        together
      -
+   * - ``+test=link_queue_overflow +seed=1``
+     - appends from both write ports to six queues whose last cells lie in
+       bank 0, then a 200-cell packet on write port 0 into an emptied bank 0
+       while write port 1 appends to twenty queues whose last cells lie there
+     -
+   * - ``+test=link_write_rate +seed=10``
+     - 7-cell and then 8-cell packets from both write ports at full rate to
+       four queues, with random reads, 1,500 cycles each, at least 1.995
+       writes per cycle
+     - 2.000 writes per cycle for both lengths
 
 The same testbench also runs every run from random register and memory
 contents (``make bench-random-start``), ``+test=admission`` at 96 queues on a
@@ -1242,7 +1292,7 @@ ECO revisions
 -------------
 
 ``make eco-test`` lints each patched copy, runs the three unit testbenches on
-it, and runs the ten runs of the patched top-level testbench. The patched
+it, and runs the twelve runs of the patched top-level testbench. The patched
 reference model takes the free cells for admission as FREE_CELLS alone, fails
 when a lossless queue loses a packet that admission is known to have kept, and
 follows the turn of same-bank conflicts. A refusal next to a grant of the other
