@@ -42,6 +42,8 @@ module top_crossbar
   localparam int ENTRIES = 8;
   localparam int POINTER_W = 4;
   localparam int READ_STAGES = 5;
+  localparam int SLICES = 16;
+  localparam int SLICE_W = DATA_W / SLICES;
 
   for (genvar n = 0; n < 2; n++) begin : g_port
     logic [ENTRIES-1:0][CELL_W-1:0]          entry_cell;
@@ -61,6 +63,8 @@ module top_crossbar
     logic                                    complete;
     logic [CELL_W-1:0]                       head_cell;
     logic [DATA_W-1:0]                       data;
+    logic [SLICES-1:0]                       slice_full;
+    logic [SLICES-1:0]                       slice_load;
 
     // Follow the expected cell out of its bank
     assign arrival_pointer = stage_pointer[READ_STAGES-1];
@@ -151,9 +155,32 @@ module top_crossbar
     // Hold the data by its enable, not by a clock gate
     // A gate for 512 flops stood 330 ps up the clock tree, which took that
     // much from outN_ready's budget at its enable (-40 ps at SS after routing).
+    // Each 32-bit slice keeps its own copy of the valid flag, so that
+    // outN_ready meets the empty test near the flops that it enables instead
+    // of ahead of its whole fan-out tree (-51 ps at SS after routing).
     always_ff @(posedge clk) begin
-      if (load) begin
-        data <= rd_data[bank];
+      if (!rst_n) begin
+        slice_full <= '0;
+      end else begin
+        for (int s = 0; s < SLICES; s++) begin
+          if (slice_load[s]) begin
+            slice_full[s] <= arrive;
+          end
+        end
+      end
+    end
+
+    always_comb begin
+      for (int s = 0; s < SLICES; s++) begin
+        slice_load[s] = out_ready[n] | !slice_full[s];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int s = 0; s < SLICES; s++) begin
+        if (slice_load[s]) begin
+          data[s*SLICE_W +: SLICE_W] <= rd_data[bank][s*SLICE_W +: SLICE_W];
+        end
       end
     end
 
@@ -209,6 +236,8 @@ module top_crossbar
     assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(push[n] && reread[n]));
     assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       stage_valid[READ_STAGES-1] |-> rd_valid[bank]);
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+      slice_full == {SLICES{out_valid[n]}});
 `endif
   end
 
