@@ -62,18 +62,27 @@ foreach {grid cell} {bank_grid mmu_bank qm_grid mmu_qm} {
 # A macro grid takes the place of the top grid's straps on its own layers over the partition, so
 # each also repeats the top's M6 mesh at 10.8 um, with its M6 pairs clear of the band: the band
 # alone left the partitions' straps fed at one row (top-final-13).
+# The offsets below were set for a bank 169.29 um high and a queue manager 171.45 um high, and move
+# with each partition's middle when its height changes: the band by the whole shift, the meshes by
+# the shift less whole pitches.
+proc follow {offset shift pitch} {
+    return [format %.3f [expr {$offset + $shift - $pitch * round($shift / $pitch)}]]
+}
+set bank_shift [expr {[ord::dbu_to_microns $bank_height] / 2.0 - 84.645}]
+set qm_shift [expr {[ord::dbu_to_microns $qm_height] / 2.0 - 85.725}]
 # Banks: four VDD and VSS pairs, with a VDD and a VSS strap either side of the straps' middle,
 # 84.645 um up the bank, and an M8 pair at 83.345 and 85.945 um over them
-add_pdn_stripe -grid bank_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 3.453
-add_pdn_stripe -grid bank_grid -layer M8 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 7.745
-add_pdn_stripe -grid bank_grid -layer M6 -width 0.544 -spacing 0.072 -pitch 1.232 -offset 83.105 \
-    -number_of_straps 4 -starts_with POWER
+add_pdn_stripe -grid bank_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset [follow 3.453 $bank_shift 10.8]
+add_pdn_stripe -grid bank_grid -layer M8 -width 1.6 -spacing 1.0 -pitch 5.4 -offset [follow 7.745 $bank_shift 5.4]
+add_pdn_stripe -grid bank_grid -layer M6 -width 0.544 -spacing 0.072 -pitch 1.232 \
+    -offset [format %.3f [expr {83.105 + $bank_shift}]] -number_of_straps 4 -starts_with POWER
 # Queue manager: three pairs, with a VSS and a VDD strap either side of its middle, 85.725 um up,
 # the mesh's M6 pairs 5.4 um either side, and the M8 pair of the mesh at 84.34 and 86.94 um
-add_pdn_stripe -grid qm_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 4.533
-add_pdn_stripe -grid qm_grid -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 8.74 -starts_with POWER
-add_pdn_stripe -grid qm_grid -layer M6 -width 0.544 -spacing 0.072 -pitch 1.232 -offset 84.185 \
-    -number_of_straps 3 -starts_with GROUND
+add_pdn_stripe -grid qm_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset [follow 4.533 $qm_shift 10.8]
+add_pdn_stripe -grid qm_grid -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset [follow 8.74 $qm_shift 10.8] \
+    -starts_with POWER
+add_pdn_stripe -grid qm_grid -layer M6 -width 0.544 -spacing 0.072 -pitch 1.232 \
+    -offset [format %.3f [expr {84.185 + $qm_shift}]] -number_of_straps 3 -starts_with GROUND
 foreach grid {bank_grid qm_grid} {
     add_pdn_connect -grid $grid -layers {M5 M6}
     add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch {0.078 0.078}
