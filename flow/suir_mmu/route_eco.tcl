@@ -303,6 +303,46 @@ proc port_register_arrivals {} {
 }
 
 # The worst deviation from the mean, as a share of the allowed 5% of the period, and the register
+# Swap the weak buffers of the paths under a setup margin (ps) for stronger ones
+proc strengthen_paths {margin} {
+    set stronger {BUFx2 BUFx6f BUFx3 BUFx6f BUFx4 BUFx6f BUFx4f BUFx6f BUFx5 BUFx6f}
+    set cells {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+                      -slack_max $margin] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+                continue
+            }
+            set cell [get_cells -of_objects $pin]
+            if {[regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(.)$} [get_property $cell ref_name] -> size flavour]
+                && [dict exists $stronger $size] && [lsearch -exact $cells [get_full_name $cell]] < 0} {
+                lappend cells [get_full_name $cell]
+            }
+        }
+    }
+    set swapped 0
+    foreach name $cells {
+        set cell [get_cells $name]
+        set master [get_property $cell ref_name]
+        regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(.)$} $master -> size flavour
+        set before [sta::worst_slack -max]
+        replace_cell $cell [dict get $stronger $size]_ASAP7_75t_$flavour
+        if {[sta::worst_slack -max] < $before} {
+            replace_cell $cell $master
+            continue
+        }
+        incr swapped
+        foreach term [[sta::sta_to_db_inst $cell] getITerms] {
+            set net [$term getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    puts "route_eco: [llength $cells] weak buffers on paths under $margin ps, $swapped made stronger"
+}
+
 proc port_skew_worst {} {
     set worst 0.0
     set where ""
@@ -505,6 +545,16 @@ if {$::env(SESSION_CORNER) eq "slow"} {
     }
     repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
     puts [format "route_eco: functional mode repaired, setup WNS %.1f ps" [sta::worst_slack -max]]
+
+    # Strengthen weak buffers on the paths still under the margin
+    # After the repair the worst paths of top-trial-3 ran from the west strip's write-data registers
+    # to bank 1 and from bank 0's read data to the east edge, and sign-off read them 27 ps short.
+    # Each held two BUFx2 that drove 14 to 17 fF of routed wire in 113 to 128 ps, which the repair
+    # left as they were. A swap that leaves the worst slack lower is taken back.
+    if {[sta::worst_slack -max] < $::env(ROUTE_SETUP_MARGIN)} {
+        strengthen_paths $::env(ROUTE_SETUP_MARGIN)
+        puts [format "route_eco: weak buffers strengthened, setup WNS %.1f ps" [sta::worst_slack -max]]
+    }
 
     # Repair shift mode's setup too
     # Sign-off times shift mode with the raw resets bounded at 1 ns; rst_n through the test bypass
