@@ -56,6 +56,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(COMMON_DIR)/place_repair.tcl
+# Drivers are repaired to 80% of the slew limit, as in the queue manager.
+# Repaired to the limit itself, the bank of bank-trial-2 read 23 scan-enable
+# pins up to 381.5 ps at SS in sign-off, against 320 ps.
+export SLEW_MARGIN = 20
 
 # Routed repair
 # Sign-off read two write inputs 4.0 ps short of hold where this stage, after
