@@ -2971,6 +2971,61 @@ module suir_mmu_tb;
     check_counters_quiet(no_baseline, 0);
   endtask
 
+  // Junction writes that wait while their queue is read. Write port 0 alone builds a long queue (a
+  // 44-cell head and a tail of LISTS cells in bank 0) and ten tails of LISTS cells in bank 0. Then both
+  // write ports append LISTS cells to five tails each, which holds bank 0 for about thirty cycles, and
+  // write port 1 appends to the long queue last. Read port 0 takes a cell of the long queue in every
+  // cycle meanwhile, so more than 31 of its cells leave while its junction writes wait for bank 0.
+  localparam int WAIT_HEAD_CELLS = 44;
+  localparam int WAIT_REQUEST_DELAY = 36;
+  localparam int WAIT_REQUESTS = 60;
+
+  task automatic run_link_write_wait();
+    int long_queue = 0;
+    int tails [11];
+    int filler = PORT_QUEUES - 1;
+    foreach (tails[index])
+      tails[index] = index + 1;
+    tails[10] = long_queue;
+    read_mode[0] = READ_IDLE;
+    read_mode[1] = READ_IDLE;
+    if (cells_in_buffer() != 0)
+      fail("bench meant to build the bank-0 tails from an empty buffer");
+
+    // Build the long queue and the tails from write port 0 alone, so that the steering takes the banks in turn
+    note($sformatf("link_write_wait: a %0d-cell queue and %0d tails, each ending in %0d cells in bank 0",
+                   WAIT_HEAD_CELLS + LISTS, $size(tails) - 1, LISTS));
+    for (int step = 0; step < WAIT_HEAD_CELLS; step++)
+      write_script[0].push_back('{queue: long_queue, length: 1});
+    for (int step = 0; step < 4 * LISTS * $size(tails); step++)
+      write_script[0].push_back('{queue: (step % 4 == 0) ? tails[step / 4 % $size(tails)] : filler, length: 1});
+    write_mode[0] = WRITE_SCRIPT;
+    write_mode[1] = WRITE_IDLE;
+    wait_settled(2000);
+
+    // Append to the tails from both write ports, the long queue last, and read the long queue meanwhile
+    note($sformatf("link_write_wait: appends of %0d cells to the bank-0 tails while queue %0d is read", LISTS,
+                   long_queue));
+    for (int index = 0; index < 5; index++) begin
+      write_script[0].push_back('{queue: tails[index], length: LISTS});
+      write_script[1].push_back('{queue: tails[5 + index], length: LISTS});
+    end
+    write_script[1].push_back('{queue: long_queue, length: LISTS});
+    write_mode[0] = WRITE_SCRIPT;
+    write_mode[1] = WRITE_SCRIPT;
+    wait_cycles(WAIT_REQUEST_DELAY);
+    for (int step = 0; step < WAIT_REQUESTS; step++)
+      read_script[0].push_back(long_queue);
+    read_mode[0] = READ_SCRIPT;
+    wait_writes_done(2000);
+    wait_reads_done(2000);
+    read_mode[0] = READ_IDLE;
+    wait_cycles(LINK_PAUSE);
+    note("link_write_wait: drain and compare every cell with the model");
+    drain(4000);
+    check_counters_quiet(no_baseline, 0);
+  endtask
+
   // Packets of LISTS and then LISTS + 1 cells on both write ports at full rate, each to a random one of four
   // queues, two of each read port, and each read port asking for one of its two queues in every cycle. Both
   // write ports append to every queue, and the queues stay long enough that each append makes LISTS junction
@@ -3071,6 +3126,7 @@ module suir_mmu_tb;
       "snapshot_reset": run_snapshot_reset();
       "link_writes": begin
         run_link_queue_overflow();
+        run_link_write_wait();
         run_link_write_rate();
       end
       default: fail($sformatf("unknown test %s", test_name));
