@@ -420,10 +420,8 @@ module mmu_qm
   logic [1:0][LINK_W-1:0]               insert_internal_link;
   logic [1:0][2:0]                      insert_first;
   logic [1:0][2:0]                      insert_last;
-  logic [1:0][QUEUE_W-1:0]              insert_queue;
   logic [1:0][LISTS-1:0][CELL_W-1:0]    insert_parent;
   logic [1:0][LISTS-1:0][LINK_W-1:0]    insert_child;
-  logic [1:0][LISTS-1:0][4:0]           insert_distance;
   logic [1:0]                           refuse_valid;
   logic [1:0][CELL_W-1:0]               refuse_cell;
   logic [1:0]                           drop_admission;
@@ -479,10 +477,8 @@ module mmu_qm
       .insert_internal_link (insert_internal_link[n]),
       .insert_first         (insert_first[n]),
       .insert_last          (insert_last[n]),
-      .insert_queue         (insert_queue[n]),
       .insert_parent        (insert_parent[n]),
       .insert_child         (insert_child[n]),
-      .insert_distance      (insert_distance[n]),
       .refuse_valid         (refuse_valid[n]),
       .refuse_cell          (refuse_cell[n]),
       .drop_admission       (drop_admission[n]),
@@ -514,12 +510,10 @@ module mmu_qm
     .insert_internal_link (insert_internal_link[0]),
     .insert_first         (insert_first[0]),
     .insert_last          (insert_last[0]),
-    .insert_queue         (insert_queue[0]),
     .insert_parent        (insert_parent[0]),
     .insert_child         (insert_child[0]),
-    .insert_distance      (insert_distance[0]),
     .pop_valid            (pop_valid),
-    .pop_queue            (pop_queue),
+    .pop_cell             (expect_cell),
     .query_valid          (query_valid),
     .query_slot           (query_slot),
     .forward_hit          (forward_hit[0]),
@@ -540,12 +534,10 @@ module mmu_qm
     .insert_internal_link (insert_internal_link[1]),
     .insert_first         (insert_first[1]),
     .insert_last          (insert_last[1]),
-    .insert_queue         (insert_queue[1]),
     .insert_parent        (insert_parent[1]),
     .insert_child         (insert_child[1]),
-    .insert_distance      (insert_distance[1]),
     .pop_valid            (pop_valid),
-    .pop_queue            (pop_queue),
+    .pop_cell             (expect_cell),
     .query_valid          (query_valid),
     .query_slot           (query_slot),
     .forward_hit          (forward_hit[1]),

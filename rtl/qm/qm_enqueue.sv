@@ -73,10 +73,8 @@ module qm_enqueue
   output logic [LINK_W-1:0]                         insert_internal_link,
   output logic [2:0]                                insert_first,
   output logic [2:0]                                insert_last,
-  output logic [QUEUE_W-1:0]                        insert_queue,
   output logic [LISTS-1:0][CELL_W-1:0]              insert_parent,
   output logic [LISTS-1:0][LINK_W-1:0]              insert_child,
-  output logic [LISTS-1:0][4:0]                     insert_distance,
 
   // Cells of refused and bad-queue packets
   output logic                                      refuse_valid,
@@ -351,10 +349,6 @@ module qm_enqueue
   logic [LISTS-1:0]             in_packet;
   logic [LISTS-1:0][LINK_W-1:0] child;
   logic [LISTS-1:0][CELL_W-1:0] parent;
-  logic [5:0]                   table_short;
-  logic [5:0]                   earlier_short;
-  logic [6:0]                   short_sum;
-  logic [5:0]                   base_short;
 
   assign length_clip = (a1_length >= POS_W'(LISTS)) ? 3'd7 : a1_length[2:0];
   assign first = 3'd7 - base_clip;
@@ -366,12 +360,6 @@ module qm_enqueue
       parent[j] = base_row[mod7_add(base_tail, 3'(j))];
     end
   end
-
-  // Keep the count after the pops up to 63 for the junction writes' distances
-  assign table_short = (table_count[POS_W-1:6] != '0) ? 6'd63 : table_count[5:0];
-  assign earlier_short = (earlier_add[POS_W-1:6] != '0) ? 6'd63 : earlier_add[5:0];
-  assign short_sum = 7'(table_short) - 7'(pop_hit) + 7'(earlier_short);
-  assign base_short = (short_sum >= 7'd63) ? 6'd63 : short_sum[5:0];
 
   // Update the queue and the tail window
   assign append_valid = a1_append;
@@ -389,9 +377,9 @@ module qm_enqueue
   end
 
   // Register the link writes and the direct fills
-  logic             a2_append;
-  logic [2:0]       a2_tail;
-  logic [5:0]       a2_short;
+  logic               a2_append;
+  logic [QUEUE_W-1:0] a2_queue;
+  logic [2:0]         a2_tail;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -410,29 +398,19 @@ module qm_enqueue
   always_ff @(posedge clk) begin
     insert_internal_slot <= a1_internal_slot;
     insert_internal_link <= a1_internal_link;
-    insert_queue <= a1_queue;
+    a2_queue <= a1_queue;
     insert_parent <= parent;
     insert_child <= child;
     a2_tail <= base_tail;
-    a2_short <= base_short;
     tail_write_mask <= tail_mask;
     tail_write_cell <= tail_cell;
   end
 
   assign tail_write_valid = a2_append;
 
-  // Count the pops each junction write waits for, up to 31
-  always_comb begin
-    for (int j = 0; j < LISTS; j++) begin
-      logic [6:0] distance;
-      distance = 7'(a2_short) + 7'(j) - 7'd6;
-      insert_distance[j] = (distance >= 7'd31) ? 5'd31 : distance[4:0];
-    end
-  end
-
   // Fill the cells whose parents have left the queue, a cycle after the append
   assign fill_valid = a2_append;
-  assign fill_queue = insert_queue;
+  assign fill_queue = a2_queue;
 
   always_comb begin
     for (int e = 0; e < LISTS; e++) begin

@@ -13,14 +13,12 @@ module qm_link_write_buffer
   input  logic [LINK_W-1:0]                 insert_internal_link,
   input  logic [2:0]                        insert_first,
   input  logic [2:0]                        insert_last,
-  input  logic [QUEUE_W-1:0]                insert_queue,
   input  logic [LISTS-1:0][CELL_W-1:0]      insert_parent,
   input  logic [LISTS-1:0][LINK_W-1:0]      insert_child,
-  input  logic [LISTS-1:0][4:0]             insert_distance,
 
-  // Pops, one lane per read port
+  // Popped cells, one lane per read port
   input  logic [1:0]                        pop_valid,
-  input  logic [1:0][QUEUE_W-1:0]           pop_queue,
+  input  logic [1:0][CELL_W-1:0]            pop_cell,
 
   // Forwarding to the expected link returns of both read ports
   input  logic [1:0]                        query_valid,
@@ -53,9 +51,7 @@ module qm_link_write_buffer
   logic [DEPTH-1:0]                 entry_live;
   logic [DEPTH-1:0][CELL_W-1:0]     entry_slot;
   logic [DEPTH-1:0][LINK_W-1:0]     entry_link;
-  logic [DEPTH-1:0]                 entry_junction;
-  logic [DEPTH-1:0][QUEUE_W-1:0]    entry_queue;
-  logic [DEPTH-1:0][4:0]            entry_distance;
+  logic [DEPTH-1:0]                 entry_popped;
   logic [DEPTH-1:0]                 entry_just_popped;
 
   // Pointers: write, next to send, oldest kept
@@ -71,16 +67,12 @@ module qm_link_write_buffer
   assign junction_count = (insert_last > insert_first) ? 4'(insert_last - insert_first) : 4'd0;
   assign insert_count = junction_count + 4'(insert_internal);
 
-  // Count one pop of a queue
-  function automatic logic popped(input logic [QUEUE_W-1:0] queue,
+  // Match a slot with the popped cells
+  function automatic logic popped(input logic [CELL_W-1:0] slot,
                                   input logic [1:0] valid,
-                                  input logic [1:0][QUEUE_W-1:0] queues);
-    return (valid[0] && (queues[0] == queue)) || (valid[1] && (queues[1] == queue));
+                                  input logic [1:0][CELL_W-1:0] cells);
+    return (valid[0] && (cells[0] == slot)) || (valid[1] && (cells[1] == slot));
   endfunction
-
-  logic insert_popped;
-
-  assign insert_popped = popped(insert_queue, pop_valid, pop_queue);
 
   // Place the writes at the write pointer, the internal write first
   logic [DEPTH-1:0]               place;
@@ -99,7 +91,7 @@ module qm_link_write_buffer
   logic [7:0]                   group_internal;
   logic [7:0][CELL_W-1:0]       group_slot;
   logic [7:0][LINK_W-1:0]       group_link;
-  logic [7:0][4:0]              group_distance;
+  logic [7:0]                   group_popped;
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
@@ -110,13 +102,14 @@ module qm_link_write_buffer
       group_internal[k] = insert_internal && (order == 3'd0);
       group_slot[k] = group_internal[k] ? insert_internal_slot : insert_parent[junction];
       group_link[k] = group_internal[k] ? insert_internal_link : insert_child[junction];
-      group_distance[k] = insert_distance[junction];
+      group_popped[k] = popped(group_slot[k], pop_valid, pop_cell);
     end
   end
 
-  // Send the oldest unsent write, or drop a junction write whose parent has left the queue
+  // Send the oldest unsent write, or drop it once its parent cell has been popped
   // A write for a holding bank waits, and so do the writes behind it, which keeps the order of the
-  // writes to each slot.
+  // writes to each slot. A write can wait longer than its parent takes to be popped, freed and
+  // written again, so a write whose parent has been popped must never reach its bank.
   logic                 send_any;
   logic [ENTRY_W-1:0]   send_entry;
   logic [1:0]           send_bank;
@@ -127,9 +120,7 @@ module qm_link_write_buffer
   assign send_any = send_pointer != write_pointer;
   assign send_entry = send_pointer[ENTRY_W-1:0];
   assign send_bank = entry_slot[send_entry][CELL_W-1:BANK_CELL_W];
-  assign send_gone = entry_junction[send_entry]
-    && ((entry_distance[send_entry] == 5'd0)
-        || ((entry_distance[send_entry] == 5'd1) && popped(entry_queue[send_entry], pop_valid, pop_queue)));
+  assign send_gone = entry_popped[send_entry];
   assign send_held = bank_hold[send_bank] && !send_gone;
   assign send_done = send_any && !send_held;
 
@@ -163,7 +154,7 @@ module qm_link_write_buffer
     end
   end
 
-  // Write new entries and count the pops to each junction write's parent
+  // Write new entries
   always_ff @(posedge clk) begin
     for (int e = 0; e < DEPTH; e++) begin
       if (!reset_n) begin
@@ -177,16 +168,9 @@ module qm_link_write_buffer
   end
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
-    logic                internal;
-    logic [4:0]          distance;
     logic                entry_clk;
-    logic [QUEUE_W-1:0]  stored_queue;
-    logic                stored_junction;
     logic [CELL_W-1:0]   stored_slot;
     logic [LINK_W-1:0]   stored_link;
-
-    assign internal = group_internal[e % 8];
-    assign distance = group_distance[e % 8];
 
     // Write the entry through its own clock gate
     mmu_clock_gate u_gate (
@@ -197,34 +181,29 @@ module qm_link_write_buffer
     );
 
     always_ff @(posedge entry_clk) begin
-      stored_queue <= insert_queue;
-      stored_junction <= !internal;
       stored_slot <= group_slot[e % 8];
       stored_link <= group_link[e % 8];
     end
 
-    assign entry_queue[e] = stored_queue;
-    assign entry_junction[e] = stored_junction;
     assign entry_slot[e] = stored_slot;
     assign entry_link[e] = stored_link;
 
-    // Count down the pops to a junction write's parent
+    // Note the first pop of the parent cell after the write was made
+    // Only the first pop counts, because a later one belongs to the cell's next use.
     always_ff @(posedge clk) begin
       if (place[e]) begin
-        entry_distance[e] <= internal ? 5'd0 : distance - 5'(insert_popped);
-        entry_just_popped[e] <= !internal && insert_popped && (distance == 5'd1);
-      end else if (entry_junction[e] && (entry_distance[e] != 5'd0)
-                   && popped(entry_queue[e], pop_valid, pop_queue)) begin
-        entry_distance[e] <= entry_distance[e] - 5'd1;
-        entry_just_popped[e] <= entry_distance[e] == 5'd1;
+        entry_popped[e] <= group_popped[e % 8];
+        entry_just_popped[e] <= group_popped[e % 8];
       end else begin
-        entry_just_popped[e] <= 1'b0;
+        entry_popped[e] <= entry_popped[e] || popped(entry_slot[e], pop_valid, pop_cell);
+        entry_just_popped[e] <= !entry_popped[e] && popped(entry_slot[e], pop_valid, pop_cell);
       end
     end
   end
 
-  // Forward the newest matching write. A junction write matches only the return of its own
-  // parent, so a write left over from a cell's earlier use is never forwarded.
+  // Forward the newest matching write. A link return is always that of a cell popped in the
+  // cycle before, so a write matches only the return of its own parent, and a write left over
+  // from a cell's earlier use is never forwarded.
   logic [DEPTH-1:0] newer_half;
 
   always_comb begin
@@ -240,8 +219,8 @@ module qm_link_write_buffer
       logic [DEPTH-1:0] newest;
       logic             later;
       for (int e = 0; e < DEPTH; e++) begin
-        match[e] = query_valid[n] && entry_live[e] && (entry_slot[e] == query_slot[n])
-          && (!entry_junction[e] || entry_just_popped[e]);
+        match[e] = query_valid[n] && entry_live[e] && entry_just_popped[e]
+          && (entry_slot[e] == query_slot[n]);
       end
       chosen = ((match & newer_half) != '0) ? (match & newer_half) : (match & ~newer_half);
       later = 1'b0;
@@ -290,6 +269,45 @@ module qm_link_write_buffer
     occupancy - POINTER_W'(sent_history[RETAIN-1]) + POINTER_W'(insert_count) <= POINTER_W'(DEPTH));
   a_one_write_per_lane: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
     $onehot0(lw_valid));
+
+  // Check each send and drop against the last pop of its parent cell
+  // The cycle stamps per cell are kept apart from the entry flags. A pop in the cycle of the send
+  // is allowed, because the write then reaches its bank long before the cell can be used again.
+  int unsigned stamp_cycle;
+  int unsigned pop_stamp [2**CELL_W];
+  int unsigned place_stamp [DEPTH];
+  logic        parent_gone;
+
+  initial begin
+    stamp_cycle = 1;
+    for (int c = 0; c < 2**CELL_W; c++) begin
+      pop_stamp[c] = 0;
+    end
+    for (int e = 0; e < DEPTH; e++) begin
+      place_stamp[e] = 0;
+    end
+  end
+
+  always @(posedge clk) begin
+    stamp_cycle <= stamp_cycle + 1;
+    for (int n = 0; n < 2; n++) begin
+      if (pop_valid[n]) begin
+        pop_stamp[pop_cell[n]] <= stamp_cycle;
+      end
+    end
+    for (int e = 0; e < DEPTH; e++) begin
+      if (place[e]) begin
+        place_stamp[e] <= stamp_cycle;
+      end
+    end
+  end
+
+  assign parent_gone = pop_stamp[entry_slot[send_entry]] >= place_stamp[send_entry];
+
+  a_drop_after_parent_pop: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
+    send_any && send_gone |-> parent_gone);
+  a_send_before_parent_pop: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
+    send_done && !send_gone |-> !parent_gone);
 `endif
 
 endmodule
