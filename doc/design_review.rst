@@ -7,7 +7,7 @@ step and recomputing its budgets. DR-1 to DR-10 were found before any design
 work. DR-11 to DR-15 were found in a second review of the corrected plan, and
 some of their fixes replace earlier ones. DR-16 to DR-19 are the hazards of the
 two ECOs (Suir-MMU specification, ECO revisions), and apply to the ECO
-revision. DR-20 and DR-21 were found after the RTL freeze, and their fixes
+revision. DR-20 to DR-22 were found after the RTL freeze, and their fixes
 changed the RTL of both revisions. Each row gives the failing case, the
 fix that the design now carries and the test or run that covers it. The tests
 are runs of the top-level testbench (Suir-MMU specification, Verification), and
@@ -165,9 +165,10 @@ the pipeline model is the cycle-by-cycle Murphi model of the queue protocol.
        only writes that have reached it, so a link read of a slot whose write
        is still in the QM returns the old value and the cell is lost.
      - Each write port has a link-write buffer in the QM that holds unsent and
-       recently sent writes and corrects every link return. A junction write
-       whose parent has been dequeued is discarded, because that cell may
-       already be free. Credits are held while a buffer is full (DR-20).
+       recently sent writes and corrects every link return. A link write
+       whose parent cell has been popped is discarded, because that cell may
+       already be free (DR-22). Credits are held while a buffer is full
+       (DR-20).
      - ``+test=conflict``, bursts of one-cell packets from both write ports
        on queues dequeued near the window depth. Pipeline model.
    * - DR-14
@@ -297,6 +298,24 @@ the pipeline model is the cycle-by-cycle Murphi model of the queue protocol.
        every ring cycle, with both toggles at 0 and at 1, at each ``clk``
        offset in a ring cycle. An RTL assertion fails when the held registers
        change in a ring cycle at whose end node 2 or 3 takes them.
+   * - DR-22
+     - serious
+     - After DR-20 a link write waits while its bank holds, 34 cycles in
+       ``+test=link_writes``. A 51-cell queue is read in every cycle while the
+       seven junction writes of its append wait behind appends to ten other
+       bank-0 tails. Their count of pops to the parent stops at 31, so it
+       reaches 0 and the writes are dropped while their parents are still in
+       the queue, and a wrong cell is read. An internal write can likewise
+       still wait when its parent has been popped, freed, allocated again and
+       written by the other buffer, which takes 22 cycles at the least, and it
+       then lands last in the slot.
+     - Each write notes the first pop of its parent cell by comparing its
+       slot with both pop lanes, and is discarded once that pop has come. A
+       link return is corrected only by writes whose parent was popped in the
+       cycle before.
+     - ``+test=link_writes``, the appends to bank-0 tails while a 51-cell
+       queue is read, which fails on the RTL without the fix. RTL assertions
+       fail when a write is sent after its parent's pop or dropped before it.
 
 Open items
 ==========

@@ -467,8 +467,8 @@ resource.
        bank forwards from its link-write queue, and the QM corrects each link
        return from its link-write buffers.
    * - A link write to a slot whose parent cell has been dequeued
-     - The write is discarded, and the child cell goes straight into the head
-       window.
+     - The write is discarded. The child cell goes straight into the head
+       window at the append, or it came with the parent's own link return.
    * - Both ports request cells in one bank
      - Base revision: port 0 is granted and port 1 is refused. ECO revision:
        the port that lost the last such conflict is granted and the other is

@@ -658,19 +658,26 @@ to its slot.
   the link writes that the QM has made and not yet sent, and each sent write
   for six cycles after it was sent. Each buffer sends its oldest unsent write,
   one per cycle, while that write's bank does not hold (see Link-write flow
-  control). Every link return is compared by slot with both buffers, and
-  the newest match replaces the returned value.
+  control). Every link return is compared by slot with the writes of both
+  buffers whose parent cell was first popped in the cycle before, and the
+  newest match replaces the returned value.
 
 A write sent at the end of cycle s is in the bank's input register from
 cycle s+2. A read that reached the bank in cycle s+1 or earlier misses it and
 is compared with the buffer no later than cycle s+4. Six cycles of retention
 leave two cycles of margin.
 
-A junction write carries its queue and the parent's position. It is discarded
-instead of sent when the parent has been dequeued by then, because the parent
-cell may already be free and in use again. A link return for position q is
-written into the head window only when q lies between the head and the tail and
-the entry is still empty.
+The parent of a link write is the cell whose slot it writes. Each write
+compares its slot with the cells on both pop lanes, from the cycle in which it
+enters its buffer, and notes the first pop of its parent. The link return of
+that pop is the only one that the write corrects, so a write left over from a
+cell's earlier use is never forwarded. A write whose parent has been popped is
+discarded instead of sent, because the parent may already be free and in use
+again, and its own link return has already been corrected from the buffer. A
+write whose parent is popped in the cycle of its send still goes out and
+reaches the bank's queue ahead of any write for the cell's next use. A link
+return for position q is written into the head window only when q lies
+between the head and the tail and the entry is still empty.
 
 Link-write flow control
 -----------------------
@@ -679,7 +686,12 @@ A bank raises ``lwq_hold`` when its link-write queue holds 13 or more entries
 at the end of a cycle. The QM registers the four holds at its pins. A buffer
 whose oldest unsent write is for a holding bank sends nothing until that hold
 falls, and the writes behind it wait too, so the writes to each slot keep
-their order. The QM raises ``qm_hold`` while either buffer holds 12 or more
+their order. A write can wait for tens of cycles (34 in ``+test=link_writes``).
+That is longer than its parent can take to be popped, freed, allocated again
+and given a new link write by the other port's buffer, 22 cycles after the
+write enters its buffer (19 when pushout drops the parent), so only the
+discard on the parent's pop keeps the writes to a slot in order across the
+cell's uses. The QM raises ``qm_hold`` while either buffer holds 12 or more
 unsent writes, and the ingress then returns no credit. A bank's hold stops
 only the lanes, and the credits are held only while a buffer is full. Both
 write ports therefore keep two cells per cycle while the link writes spread
@@ -1310,7 +1322,9 @@ the first error. The figures are from the runs at 48 queues.
        while write port 1 appends to twenty queues whose last cells lie there,
        then 7-cell and 8-cell packets from both write ports at full rate to
        four queues, with random reads, 1,500 cycles each, at least 1.995
-       writes per cycle
+       writes per cycle. Between them, appends from both write ports to ten
+       queues whose last cells lie in bank 0, the last to a 51-cell queue that
+       read port 0 reads in every cycle while its junction writes wait
      - 2.000 writes per cycle for both lengths
 
 The same testbench also runs every run from random register and memory
