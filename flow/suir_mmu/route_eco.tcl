@@ -303,22 +303,28 @@ proc port_register_arrivals {} {
 }
 
 # The worst deviation from the mean, as a share of the allowed 5% of the period, and the register
-# Swap the weak buffers of the paths under a setup margin (ps) for stronger ones
+# Swap the slow buffers of the paths under a setup margin (ps) for stronger ones
+# A buffer counts as slow where its stage takes more than 80 ps, which in practice is a small
+# buffer on a long wire.
 proc strengthen_paths {margin} {
+    set slow 80.0
     set stronger {BUFx2 BUFx6f BUFx3 BUFx6f BUFx4 BUFx6f BUFx4f BUFx6f BUFx5 BUFx6f}
     set cells {}
     foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
                       -slack_max $margin] {
+        set previous ""
         foreach point [get_property $path points] {
             set pin [get_property $point pin]
-            if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
-                continue
+            set arrival [get_property $point arrival]
+            if {$previous ne "" && ![get_property $pin is_port] && [get_property $pin direction] eq "output"
+                && $arrival - $previous > $slow} {
+                set cell [get_cells -of_objects $pin]
+                if {[regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(.)$} [get_property $cell ref_name] -> size flavour]
+                    && [dict exists $stronger $size] && [lsearch -exact $cells [get_full_name $cell]] < 0} {
+                    lappend cells [get_full_name $cell]
+                }
             }
-            set cell [get_cells -of_objects $pin]
-            if {[regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(.)$} [get_property $cell ref_name] -> size flavour]
-                && [dict exists $stronger $size] && [lsearch -exact $cells [get_full_name $cell]] < 0} {
-                lappend cells [get_full_name $cell]
-            }
+            set previous $arrival
         }
     }
     set swapped 0
@@ -340,7 +346,7 @@ proc strengthen_paths {margin} {
             }
         }
     }
-    puts "route_eco: [llength $cells] weak buffers on paths under $margin ps, $swapped made stronger"
+    puts "route_eco: [llength $cells] slow buffers on paths under $margin ps, $swapped made stronger"
 }
 
 proc port_skew_worst {} {
@@ -546,14 +552,16 @@ if {$::env(SESSION_CORNER) eq "slow"} {
     repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
     puts [format "route_eco: functional mode repaired, setup WNS %.1f ps" [sta::worst_slack -max]]
 
-    # Strengthen weak buffers on the paths still under the margin
+    # Strengthen slow buffers on the paths still under the margin
     # After the repair the worst paths of top-trial-3 ran from the west strip's write-data registers
     # to bank 1 and from bank 0's read data to the east edge, and sign-off read them 27 ps short.
     # Each held two BUFx2 that drove 14 to 17 fF of routed wire in 113 to 128 ps, which the repair
-    # left as they were. A swap that leaves the worst slack lower is taken back.
+    # left as they were. Every small buffer on such paths (top-trial-4) was 12,385 cells and gained
+    # nothing, so only the slow stages are taken. A swap that leaves the worst slack lower is taken
+    # back.
     if {[sta::worst_slack -max] < $::env(ROUTE_SETUP_MARGIN)} {
         strengthen_paths $::env(ROUTE_SETUP_MARGIN)
-        puts [format "route_eco: weak buffers strengthened, setup WNS %.1f ps" [sta::worst_slack -max]]
+        puts [format "route_eco: slow buffers strengthened, setup WNS %.1f ps" [sta::worst_slack -max]]
     }
 
     # Repair shift mode's setup too
