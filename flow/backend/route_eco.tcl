@@ -56,8 +56,112 @@ foreach bterm [$block getBTerms] {
 }
 puts "route_eco: [llength $shared_ports] ports share their net with logic"
 
-if {$::env(ROUTE_ECO) && ([llength $shared_ports] || [sta::worst_slack -max] < $::env(ROUTE_ECO_SETUP_MARGIN) || [sta::worst_slack -min] < $::env(ROUTE_ECO_HOLD_MARGIN))} {
+# Find nets over the slew target on the routed wires
+# The placement repair keeps slews SLEW_MARGIN percent under the kit's 320 ps at SS, but sign-off
+# read 23 scan-enable pins of the bank up to 381.5 ps (bank-trial-2), a tree that the repair and
+# this stage's timer both see as constant. So a net whose extracted slew, without the constants,
+# passes the same target gets a stronger driver here.
+set slew_limit 320.0
+set slew_target [expr {$slew_limit * (1.0 - [expr {[info exists ::env(SLEW_MARGIN)] ? $::env(SLEW_MARGIN) : 0}] / 100.0)}]
+proc net_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+# The constraints' constants stop the slews on scan_en's tree, which sign-off still judges, so the
+# slews are read without them, and the constants come back after the repair below.
+set constants {}
+set sdc [open $::env(LEVEL_SDC)]
+foreach line [split [read $sdc] "\n"] {
+  if {[regexp {^\s*set_case_analysis\s+(\S+)\s+\[get_ports\s+(\S+)\]} $line -> value port]} {
+    lappend constants $port $value
+    unset_case_analysis [get_ports $port]
+  }
+}
+close $sdc
+set slow_nets {}
+foreach net [get_nets *] {
+  set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+  if {[llength $driver] != 1 || [get_property $driver is_port]} {
+    continue
+  }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch] || [[sta::sta_to_db_net $net] isDoNotTouch]} {
+    continue
+  }
+  if {[net_slew $net] > $slew_target} {
+    lappend slow_nets [get_full_name $net]
+  }
+}
+puts [format "route_eco: %d nets over the slew target of %.0f ps" [llength $slow_nets] $slew_target]
+
+# Stronger cells of the same function and flavour, weakest first, leaving out the cells that the
+# layout may not use
+proc stronger_masters {master} {
+  if {![regexp {^(.+?)x[0-9p]+f?_ASAP7_75t_(.)$} [$master getName] -> function flavour]} {
+    return {}
+  }
+  set found {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach other [$lib getMasters] {
+      set name [$other getName]
+      if {![regexp "^${function}x\[0-9p\]+f?_ASAP7_75t_${flavour}\$" $name] || [$other getWidth] <= [$master getWidth]} {
+        continue
+      }
+      set barred 0
+      foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $name]} {
+          set barred 1
+        }
+      }
+      if {!$barred} {
+        lappend found [list [$other getWidth] $name]
+      }
+    }
+  }
+  return [lmap item [lsort -integer -index 0 $found] {lindex $item 1}]
+}
+
+if {!$::env(ROUTE_ECO) || [llength $slow_nets] == 0} {
+  foreach {port value} $constants {
+    set_case_analysis $value [get_ports $port]
+  }
+}
+if {$::env(ROUTE_ECO) && ([llength $shared_ports] || [llength $slow_nets] || [sta::worst_slack -max] < $::env(ROUTE_ECO_SETUP_MARGIN) || [sta::worst_slack -min] < $::env(ROUTE_ECO_HOLD_MARGIN))} {
   global_route -start_incremental
+
+  # Give each slow net the weakest stronger driver that brings it under the target, or the
+  # strongest, and route it again
+  set block [ord::get_db_block]
+  foreach name $slow_nets {
+    set net [get_nets $name]
+    set cell [get_cells -of_objects [get_pins -of_objects $net -filter "direction==output"]]
+    set inst [sta::sta_to_db_inst $cell]
+    set before [net_slew $net]
+    set from [[$inst getMaster] getName]
+    foreach candidate [stronger_masters [$inst getMaster]] {
+      replace_cell $cell $candidate
+      if {[net_slew $net] <= $slew_target} {
+        break
+      }
+    }
+    puts [format "route_eco: net %s, %.1f ps at %s, %.1f ps at %s" $name $before $from [net_slew $net] \
+      [[$inst getMaster] getName]]
+    foreach term [$inst getITerms] {
+      set wire_net [$term getNet]
+      if {$wire_net ne "NULL" && [$wire_net getSigType] eq "SIGNAL" && [$wire_net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$wire_net getWire]
+      }
+    }
+  }
+  foreach {port value} $constants {
+    set_case_analysis $value [get_ports $port]
+  }
 
   # Give each such port a buffer of its own beside its pin
   # An input's buffer drives the wire to the flops that the port drove. In the
