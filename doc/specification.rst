@@ -870,37 +870,37 @@ project's own script.
      - bank
      - QM
    * - Run
-     - bank-final-2
-     - qm-final-3
+     - bank-trial-5
+     - qm-trial-5
    * - Synthesized cells (plan's estimate)
-     - 14,615 (19,000)
-     - 54,632 (22,000)
+     - 14,550 (19,000)
+     - 57,852 (22,000)
    * - Registers
      - 3,100
-     - 12,674
+     - 13,120
    * - Macro area (um2)
      - 13,202.1
      - 408.6
    * - Standard-cell area (um2)
-     - 2,202.1
-     - 8,756.5
+     - 2,205.6
+     - 9,199.7
    * - Utilization
-     - 45.97%
+     - 46.0%
      - 48.0%
    * - Core (um)
      - 200.50 x 167.13
-     - 112.86 x 169.29
+     - 115.56 x 173.34
    * - Die (um)
      - 202.66 x 169.29
-     - 115.02 x 171.45
+     - 117.72 x 175.50
    * - Worst setup slack after routing, SS (ps)
-     - -8.3
-     - +16.2
+     - +0.6
+     - +7.9
 
 The plan's QM of about 80 x 120 um for 22,000 cells no longer holds. The
 seven-entry head and tail windows alone are 8,064 flops at 48 queues (see
 Queues). Both runs are routed with no violation left, and their hold slack at
-FF is +3.7 ps (bank) and -1.4 ps (QM), by the flow's final report.
+FF is +15.2 ps (bank) and -0.5 ps (QM), by the flow's final report.
 
 .. list-table::
    :header-rows: 1
@@ -988,10 +988,10 @@ crossbar) and the west strip (about 36 um). The top's cells fill only a small
 part of the strips. The partitions and the aspect ratio set the top's size.
 
 The measured partitions change these terms. The banks are 202.66 x 169.29 um
-and the QM is 115.02 um wide. The bank columns, their channels and the QM
-alone then take 588.7 um of the width, so the top floorplan keeps the 1.3:1
-ratio with a taller north strip (98.7 um). The measured outline is 588.8 x
-453.6 um (267,087 um2), a ratio of 1.298 (run top-final-2).
+and the QM is 117.72 um wide. The bank columns, their channels and the QM
+alone then take 591.4 um of the width, so the top floorplan keeps the 1.3:1
+ratio with a taller north strip (100.9 um). The measured outline is 591.4 x
+455.8 um (269,540 um2), a ratio of 1.298 (run top-trial-7).
 
 Pin edges and M6 tracks
 -----------------------
