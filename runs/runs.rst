@@ -1116,6 +1116,281 @@ the layout columns empty.
      - 0
      -
      - 4,796.2
+   * - qm-trial-1
+     - 0796da7
+     - mmu_qm
+     - final report; the pushout sampler's check on the queue counts
+     - +1.6
+     - 0
+     - -3.6
+     -
+     -
+     - 64,516
+     - 10,620.3
+   * - top-trial-1
+     - 85ab1c8
+     - suir_mmu
+     - routed repair, two-corner report, on qm-trial-1; the empty output register loads through one OR2 ahead of the outN_ready tree, -50.8 ps on out0_ready to the output data register
+     - -50.8
+     -
+     - +11.2
+     -
+     -
+     -
+     -
+   * - top-trial-2
+     - ac1c3d4
+     - suir_mmu
+     - floorplan, stopped by the grid's own check: VDD band of u_qm 0.171 um off the middle of its straps
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - bank-trial-2
+     - 19557a5
+     - mmu_bank
+     - final report; the link-write hold at 13 entries
+     - 0.0
+     - 0
+     - +15.2
+     -
+     -
+     - 21,133
+     - 2,997.0
+   * - qm-trial-2
+     - 19557a5
+     - mmu_qm
+     - final report; 32-entry link-write buffers with pop counters, 61,208 cells synthesized
+     - -2.9
+     - -3.5
+     - +1.3
+     -
+     -
+     - 72,355
+     - 11,758.0
+   * - qm-slack-1
+     - 19557a5
+     - mmu_qm
+     - sign-off slack on qm-trial-2: PASS
+     - +1.5
+     -
+     - +0.5
+     -
+     -
+     -
+     -
+   * - top-trial-3
+     - 3ce86fd
+     - suir_mmu
+     - routed repair, two-corner report, on bank-trial-2 and qm-trial-2; a valid copy for each slice of the output register, +2.1 ps after the functional repair in one corner
+     - -15.9
+     -
+     - +9.5
+     -
+     -
+     -
+     -
+   * - top-slack-1
+     - 3ce86fd
+     - suir_mmu
+     - sign-off slack on top-trial-3: FAIL, 43 endpoints short (write data to bank 1, bank 0's read data to the east edge)
+     - -27.0
+     - -225.2
+     - +12.2
+     -
+     -
+     -
+     -
+   * - eco-a-trial-1
+     - 3ce86fd
+     - mmu_qm (eco)
+     - ECO A on qm-trial-2: 44 cells added, 39 removed
+     - +0.8
+     - 0
+     - +1.3
+     -
+     -
+     - 72,360
+     - 11,758.3
+   * - signoff-bank-rtl-1
+     - 380ffed
+     - mmu_bank
+     - whole sign-off of bank-trial-2 with --record: SIGNOFF FAIL, 27 passed, electrical failed (23 scan-enable pins up to 381.5 ps at SS)
+     - +6.9
+     -
+     - +14.9
+     -
+     - 0
+     -
+     -
+   * - top-trial-4
+     - 380ffed
+     - suir_mmu
+     - routed repair, two-corner report; every small buffer on paths under 25 ps made stronger (12,385 cells)
+     - -16.5
+     -
+     - +9.7
+     -
+     -
+     -
+     -
+   * - top-trial-5
+     - e13e919
+     - suir_mmu
+     - routed repair, two-corner report; only buffers whose stage takes over 80 ps made stronger (17 cells)
+     - -1.4
+     -
+     - +9.2
+     -
+     -
+     -
+     -
+   * - bank-trial-3
+     - e13e919
+     - mmu_bank
+     - final report; a 20% slew margin in the placement repair, layout the same as bank-trial-2
+     - 0.0
+     - 0
+     - +15.2
+     -
+     -
+     - 21,133
+     - 2,997.0
+   * - qm-trial-3
+     - e13e919
+     - mmu_qm
+     - final report; every link write dropped on its parent's pop, 57,852 cells synthesized
+     - +7.9
+     - 0
+     - -0.5
+     -
+     -
+     - 68,463
+     - 11,205.3
+   * - bank-trial-4
+     - e13e919
+     - mmu_bank
+     - final report; a first routed slew step that read slews with the scan constants in place and found no net
+     - 0.0
+     - 0
+     - +15.2
+     -
+     -
+     - 21,133
+     - 2,997.0
+   * - qm-trial-4
+     - e13e919
+     - mmu_qm
+     - final report; the same first slew step, no net found
+     - +7.9
+     - 0
+     - -0.5
+     -
+     -
+     - 68,463
+     - 11,205.3
+   * - bank-trial-5
+     - 595e961
+     - mmu_bank
+     - final report; the routed slew step with the constants lifted, scan-enable net from 394.4 to 231.5 ps
+     - +0.6
+     - 0
+     - +15.2
+     -
+     - 0
+     - 21,116
+     - 3,023.1
+   * - qm-trial-5
+     - 595e961
+     - mmu_qm
+     - final report; the same step on four nets
+     - +7.9
+     - 0
+     - -0.5
+     -
+     - 0
+     - 68,463
+     - 11,205.4
+   * - bank-se-2
+     - 595e961
+     - mmu_bank
+     - sign-off slack and electrical on bank-trial-5: PASS
+     - +8.1
+     -
+     - +14.9
+     -
+     -
+     -
+     -
+   * - qm-se-2
+     - 595e961
+     - mmu_qm
+     - sign-off slack and electrical on qm-trial-5: PASS
+     - +2.9
+     -
+     - +0.8
+     -
+     -
+     -
+     -
+   * - top-trial-6
+     - e13e919
+     - suir_mmu
+     - stopped at placement, since the partitions were laid out again
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - top-trial-7
+     - 595e961
+     - suir_mmu
+     - routed repair, two-corner report, on bank-trial-5 and qm-trial-5
+     - +20.7
+     -
+     - +10.2
+     -
+     - 0
+     -
+     -
+   * - top-se-2
+     - 595e961
+     - suir_mmu
+     - sign-off slack and electrical on top-trial-7: PASS
+     - +8.3
+     -
+     - +9.9
+     -
+     -
+     -
+     -
+   * - eco-a-trial-2
+     - 595e961
+     - mmu_qm (eco)
+     - ECO A on qm-trial-5: 34 cells added, 44 removed
+     - +2.8
+     - 0
+     - +1.1
+     -
+     -
+     - 68,453
+     - 11,204.8
+   * - eco-b-trial-2
+     - 7f4dfde
+     - suir_mmu (eco)
+     - ECO B on top-trial-7: the patch added 158 cells and a register on a deep replay path (-141.2 ps through it), and the repair grew it to 1,135 added, 260 resized, 59 moved
+     - -141.6
+     - -895.3
+     - +10.2
+     -
+     -
+     - 45,598
+     - 5,463.4
 
 Records of the runs that decided something:
 
@@ -1135,3 +1410,4 @@ Records of the runs that decided something:
 - ``records/closure-3.rst``: slew on the routed top, the supply bands' width and M8 over them, and the top's whole sign-off on top-final-22
 - ``records/closure-4.rst``: the pins' own wires in the abstracts, M8 over the banks, the top's whole sign-off on top-final-27 and ECO B's repair
 - ``records/release.rst``: the release sign-off target, the base revision's clean ``make signoff``, the router hooks, the ECO SPEF's coupling, the ECO layout's slew step and both ECOs' whole runs
+- ``records/rtl-repairs.rst``: the RTL repairs after the freeze and the layouts of both revisions that they changed

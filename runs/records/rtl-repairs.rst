@@ -1,0 +1,165 @@
+=====================================
+RTL repairs after the freeze, layouts
+=====================================
+
+Directed tests at the pins found six faults in the frozen RTL of both
+revisions, and each was mended in the RTL and in the ECO patches where they
+touch the same lines (design review, DR-7, DR-13, DR-19 to DR-22). This record
+covers the layouts that the repairs changed: every level of both revisions
+was laid out again from the sources. Figures marked "flow" come from the
+router's timer on its own extraction; figures marked "sign-off" come from
+``signoff run`` with the checks named, or from the whole run where that is
+said.
+
+The repairs
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Fault
+     - Level
+     - Change
+   * - Pushout reserved a queue whose last cell had just been popped
+     - QM
+     - the sampler's table check reads the queue counts, not the registered
+       ``qstat_nonempty``
+   * - A replay read waited without bound beside the other port's reads
+     - top
+     - a replay read claims its bank after three cycles of waiting, and a
+       drop link read after two refusals
+   * - A read port stopped for good under a periodic ``outN_ready``
+     - top
+     - an empty output register loads whatever ``outN_ready`` is
+   * - Link-write queue overflow (DR-20) and lost write rate
+     - bank, QM, top
+     - a bank's hold stops the link-write lanes to it, buffers of 32 entries,
+       credits held by a full buffer alone
+   * - A junction write was dropped before its parent left the queue
+     - QM
+     - every link write is dropped once its parent cell has been popped
+   * - The held snapshot changed across a core reset
+     - top
+     - no reset reaches the held snapshot, and the ring reads it as 0 until a
+       snapshot is taken with the core ready
+
+The testbench keeps its twelve runs: ``+test=ready`` also runs the periodic
+``outN_ready`` patterns and the replay beside reads of its bank, and
+``+test=link_writes`` runs both overflow cases, the waiting junction writes
+and the write-rate window. The twelve runs took 37.4 s together on this
+machine with two layouts running beside them.
+
+Layout changes
+==============
+
+The queue manager grew with the link-write buffers. Synthesis gave 54,632
+cells before the repairs and 57,852 after them (61,208 with the buffers'
+first version, whose pop counters the drop on the parent's pop replaced), and
+its floorplan, sized for 48% utilization, went from 112.86 x 169.29 um to
+115.56 x 173.34 um of core.
+
+Power bands
+   The top's grids over the partitions placed their M6 band and mesh at
+   offsets set for a 171.45 um queue manager. The first top floorplan with a
+   taller queue manager stopped on the grid's own check (VDD band of u_qm
+   0.171 um off the middle of its straps). The offsets now follow each
+   partition's middle (3ce86fd).
+
+Output register enable
+   The empty-register load put ``outN_ready`` through an OR2 ahead of its
+   fan-out tree to the 512 data enables. On top-trial-1 the routed top read
+   -50.8 ps at SS (flow, two corners) on ``out0_ready`` to
+   ``u_crossbar.g_port[0].data[59]``, 71.7 ps of it in the OR2x6. Each 32-bit
+   slice now has its own copy of the valid flag (ac1c3d4), and top-trial-3 read
+   +2.1 ps after the functional repair (flow, one corner).
+
+Slow buffers on long wires
+   Sign-off's slack check on top-trial-3 read -27.0 ps at SS, 43 endpoints
+   short, from the west strip's write-data registers to bank 1 and from bank
+   0's read data to the east edge's output registers:
+
+   .. code-block:: text
+
+      fail setup/func/SS: -0.027048 ns (at least 0),
+        u_ingress.write_data[997]$_DFF_P_/QN to u_bank1/wr_data1[485];
+        43 of 11643 endpoints miss, by 0.2252 ns in all
+
+   Each of the worst paths held two BUFx2 driving 14 to 17 fF of routed wire
+   in 113 to 128 ps, which the repair had left. The routed repair now gives
+   such buffers a stronger cell. Taking every small buffer on paths under the
+   margin (top-trial-4) swapped 12,385 cells and gained nothing. Taking only
+   stages over 80 ps (top-trial-5) swapped 17, and the routed top's two-corner
+   report went from -16.5 to -1.4 ps.
+
+Slew of the bank's scan enable
+   The bank's whole sign-off on bank-trial-2 (run signoff-bank-rtl-1) passed
+   27 checks and failed the electrical check:
+
+   .. code-block:: text
+
+      fail slew/func/SS: 23 pins over; worst u_read_path.u_output_gate.u_icg/SE
+        0.3815 ns (at most 0.32), u_free_list.push_cell[2][8]$_DFF_P_/SE 0.3552 ns
+
+   The placement repair's 20% slew margin, which the queue manager already
+   had, did not move the bank's layout at all (bank-trial-3 repeated
+   bank-trial-2). The functional constraints hold ``scan_en`` at 0, so
+   neither the repair nor the flow's timer propagates a slew on its tree,
+   and a first routed slew step that read the slews with the constants in
+   place found no net (bank-trial-4). The partitions' routed repair now lifts
+   the SDC's case-analysis constants while it reads the extracted slews,
+   gives each net over 80% of the limit the weakest stronger driver of its
+   function that brings it under, routes it again and puts the constants
+   back (595e961). On bank-trial-5 it took the scan-enable net from 394.4 to
+   231.5 ps (BUFx3 to BUFx8), and on qm-trial-5 four nets under 256 ps.
+
+.. code-block:: text
+
+   route_eco: 2 nets over the slew target of 256 ps
+   route_eco: net net1857, 275.1 ps at BUFx2_ASAP7_75t_R, 208.6 ps at BUFx3_ASAP7_75t_R
+   route_eco: net net1884, 394.4 ps at BUFx3_ASAP7_75t_R, 231.5 ps at BUFx8_ASAP7_75t_R
+
+Results on the new layouts
+==========================
+
+Sign-off's slack and electrical checks passed on each base level of the new
+layouts (runs bank-se-2, qm-se-2 and top-se-2, commit 595e961):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layout
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - ``mmu_bank``
+     - bank-trial-5
+     - +8.1
+     - +14.9
+   * - ``mmu_qm``
+     - qm-trial-5
+     - +2.9
+     - +0.8
+   * - ``suir_mmu``
+     - top-trial-7
+     - +8.3
+     - +9.9
+
+The top gained most from the partitions' new views: its routed layout read
+-24.9 ps before the routed repair and +24.9 ps after it, against -83.6 and
++2.1 ps on top-trial-3, and the slow-buffer step found nothing to do.
+
+ECO A on qm-trial-5 adds 34 cells and removes 44 (eco-a-trial-2). ECO B on
+top-trial-7 does not close (eco-b-trial-2). The patch's rectification added
+158 cells and a register and removed 93, and four of its cells stand in
+series on a replay path that was already deep in the repaired arbiter:
+
+.. code-block:: text
+
+   u_crossbar.g_port[1].issue[1] ... eco_cell_54 (OR3x2), eco_cell_56 (AND2x4),
+     eco_cell_58 (AND4x2), eco_cell_62 (AO32x2) ... u_arbiter.rc_cell[20]
+   slack -141.6 ps at SS (flow)
+
+The ECO's repair then grew the patch to 1,135 cells added, 260 resized and 59
+moved, past the specification's limit of 150 added, and left the slack as it
+was.
