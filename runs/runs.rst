@@ -1391,6 +1391,17 @@ the layout columns empty.
      -
      - 45,598
      - 5,463.4
+   * - signoff-bank-rtl-2
+     - 595e961
+     - mmu_bank
+     - whole sign-off of bank-trial-5 with --record: SIGNOFF PASS, 28 passed; figures written to runs/signoff.csv
+     - +8.1
+     -
+     - +14.9
+     -
+     - 0
+     - 21,116
+     - 3,023.1
 
 Records of the runs that decided something:
 

@@ -3,19 +3,21 @@ mmu_bank,bench_directed_reads_per_cycle,2
 mmu_bank,bench_directed_writes_per_cycle,2
 mmu_bank,bench_latency_max_cycles,8
 mmu_bank,bench_latency_min_cycles,8
-mmu_bank,bench_uniform_reads_per_cycle,1.729
-mmu_bank,cell_area_um2,2949.94
+mmu_bank,bench_link_write_rate_7_cells,2
+mmu_bank,bench_link_write_rate_8_cells,2
+mmu_bank,bench_uniform_reads_per_cycle,1.736
+mmu_bank,cell_area_um2,3023.06
 mmu_bank,core_area_um2,33509.9
 mmu_bank,die_area_um2,34308.6
 mmu_bank,excepted_endpoints,0
 mmu_bank,exceptions,3
-mmu_bank,hold_slack_ns,0.013296
+mmu_bank,hold_slack_ns,0.014917
 mmu_bank,period_ns,1
-mmu_bank,power_mw,74.1742
-mmu_bank,setup_slack_ns,0.025042
-mmu_bank,synth_cells,14603
+mmu_bank,power_mw,74.4518
+mmu_bank,setup_slack_ns,0.008143
+mmu_bank,synth_cells,14538
 mmu_bank,timed_endpoints,16448
-mmu_bank,wire_length_um,377807
+mmu_bank,wire_length_um,382822
 mmu_qm,bench_directed_reads_per_cycle,2
 mmu_qm,bench_directed_writes_per_cycle,2
 mmu_qm,bench_latency_max_cycles,8
