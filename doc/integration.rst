@@ -3,20 +3,24 @@ Suir-MMU integration notes
 ===========================
 
 Suir-MMU is the shared cell buffer of one egress slice, delivered as one hard
-block in ASAP7 with an outline of 588.816 x 453.600 um. It takes cells from
-the slice's ingress pipeline at its west edge and serves the slice's egress
-scheduler at its east edge. The ring, the clocks, the resets and the scan pins
-are on its north edge, and the south edge has no pins. Inside it holds four
-bank partitions (``mmu_bank``) and the queue-manager partition (``mmu_qm``),
-each delivered with views of its own. The block comes in two revisions, base
-and ECO, with the same outline, pins, power grid and clock tree (see
-Revisions).
+block in ASAP7 with an outline of 591.408 x 455.760 um (top-trial-7). It takes
+cells from the slice's ingress pipeline at its west edge and serves the slice's
+egress scheduler at its east edge. The ring, the clocks, the resets and the
+scan pins are on its north edge, and the south edge has no pins. Inside it
+holds four bank partitions (``mmu_bank``) and the queue-manager partition
+(``mmu_qm``), each delivered with views of its own. The block comes in two
+revisions, base and ECO, with the same outline, pins, power grid and clock
+tree (see Revisions).
 
 The behaviour at the pins is specified in the Suir-MMU interface
 specification, and the design in the Suir-MMU specification. This guide gives
-what you need to place the block in the chip. The base revision is signed off
-at every level (the README's Targets and results give the run); the ECO
-revision is not, and release 1.0 is not declared. Open items stand in
+what you need to place the block in the chip. Its figures are those of the
+base layouts bank-trial-5, qm-trial-5 and top-trial-7 unless a figure is marked
+as one from the layouts before the RTL repairs. The bank has passed a whole
+sign-off on its new layout (signoff-bank-rtl-2), and the queue manager and the
+top are being signed off. The README's Targets and results give the state of
+each level. The ECO revision of the repaired design cannot be delivered yet
+(see Revisions), and release 1.0 is not declared. Open items stand in
 ``signoff/pending``.
 
 Hand-off views
@@ -93,8 +97,8 @@ Pins
 
 Every signal pin of the top is on M4 at the west and east edges and on M5 at
 the north edge. The table lists the pins along each edge, with their place
-measured from the die's south-west corner on the base top's final DEF
-(top-final-27, the database of run views-5).
+measured from the die's south-west corner to the pin's centre on the base
+top's final DEF (top-trial-7, the database of run views-8).
 
 .. list-table::
    :header-rows: 1
@@ -107,7 +111,7 @@ measured from the die's south-west corner on the base top's final DEF
    * - west
      - M4
      - ``wr0_data[511:0]``, ``wr1_data[511:0]``
-     - y 2.3 to 451.2
+     - y 2.3 to 453.3
    * - west
      - M4
      - ``wrN_valid``, ``wrN_sop``, ``wrN_eop``, ``wrN_queue[6:0]``,
@@ -117,40 +121,40 @@ measured from the die's south-west corner on the base top's final DEF
      - M4
      - ``out0_data[511:0]``, ``out1_data[511:0]``, bit k of both ports side by
        side
-     - y 2.2 to 451.3
+     - y 2.2 to 453.4
    * - east
      - M4
      - ``out1_valid``, ``out1_eop``, ``out1_error``, ``out1_ready``
-     - y 85.5 to 90.0
+     - y 83.3 to 87.8
    * - east
      - M4
      - ``deq0_valid``, ``deq0_queue[6:0]``, ``deq0_grant``
-     - y 91.3 to 110.2
+     - y 89.1 to 108.5
    * - east
      - M4
      - ``deq1_valid``, ``deq1_queue[6:0]``, ``deq1_grant``
-     - y 112.9 to 131.8
+     - y 111.2 to 130.6
    * - east
      - M4
      - ``qstat_nonempty[47:0]``
-     - y 134.6 to 261.7
+     - y 133.4 to 263.5
    * - east
      - M4
      - ``out0_valid``, ``out0_eop``, ``out0_error``, ``out0_ready``
-     - y 262.9 to 267.4
+     - y 264.8 to 269.3
    * - north
      - M5
      - ``ring_in_data[39:0]``, ``ring_in_valid``
-     - x 29.1 to 282.5
+     - x 29.1 to 283.9
    * - north
      - M5
      - ``ring_rst_n``, ``scan_in[4:0]``, ``ring_clk``, ``clk``,
        ``scan_out[4:0]``, ``scan_en``, ``test_mode``, ``rst_n``
-     - x 286.5 to 308.9
+     - x 287.8 to 310.3
    * - north
      - M5
      - ``ring_out_data[39:0]``, ``ring_out_valid``
-     - x 312.9 to 566.3
+     - x 314.2 to 569.0
 
 The west edge has 1,046 pins, the east edge 1,098 and the north edge 98. The
 write data pins of each bit are placed as far from the middle of the edge as
@@ -176,26 +180,25 @@ Clocks
    * - ``clk``
      - 1.0 ns (func), 10 ns (shift)
      - everything but the ring
-     - 497.9 to 582.9
-     - 385.2 to 434.1
-     - 300.2 to 354.0
+     - 535.5 to 642.3
+     - 416.3 to 485.1
+     - 328.1 to 391.1
    * - ``ring_clk``
      - 10 ns, asynchronous to ``clk``
      - ring nodes and ring-side registers
-     - 225.8 to 246.1
-     - 164.6 to 176.8
-     - 127.0 to 136.9
+     - 245.9 to 259.7
+     - 179.7 to 189.7
+     - 141.2 to 149.9
 
 The insertion delays are the earliest and latest arrival of the rising clock
 edge at a register of the block, the partitions' registers included, as the
 top's timing models give them (minimum and maximum clock-tree path at 0 ps
-input transition, without derates) in run views-5. The ECO top's models of
-run views-7 give the same figures. The models carry these
+input transition, without derates) in run views-8. The models carry these
 delays in their arcs, so you need not add them. The block needs no phase
 relation between the two clocks. Every path between them ends at a two-stage
 synchronizer or at held data qualified by a synchronized toggle.
 
-.. list-table:: Insertion delays of the partitions alone, from their own views (ps, run views-5)
+.. list-table:: Insertion delays of the partitions alone, from their own views (ps, run views-8)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -204,13 +207,13 @@ synchronizer or at held data qualified by a synchronized toggle.
      - TT
      - FF
    * - ``mmu_bank``
-     - 202.4 to 251.8
-     - 167.2 to 194.2
-     - 137.7 to 166.7
+     - 258.9 to 313.7
+     - 205.7 to 246.3
+     - 170.2 to 207.8
    * - ``mmu_qm``
-     - 240.7 to 285.4
-     - 186.7 to 217.8
-     - 155.4 to 179.6
+     - 270.5 to 315.2
+     - 206.8 to 240.8
+     - 170.2 to 200.0
 
 Resets
 ======
@@ -312,17 +315,19 @@ Power
 The block has one supply, ``VDD`` and ``VSS``, at 0.63 V (SS), 0.70 V (TT) or
 0.77 V (FF), with no power switching. Its supply pins are 27 ``VDD`` and 27
 ``VSS`` stripes on M9, 1.6 um wide and running north to south from y = 2.151
-um to y = 451.449 um. The ``VDD`` stripes stand at x = 14.76 um and then every
-21.6 um, and each ``VSS`` stripe lies 2.6 um west of a ``VDD`` stripe. The
+um to y = 453.609 um. The west edges of the ``VDD`` stripes stand at x = 14.76
+um and then every 21.6 um, and each ``VSS`` stripe lies 2.6 um west of a
+``VDD`` stripe. The ``VSS`` pin also has a shorter M9 stripe off that pitch,
+from x = 234.916 um to 236.516 um and from y = 2.151 um to 362.060 um. The
 stripes stand for the bumps that feed the slice.
 
 The static IR-drop limit of the block is 3% of the supply per rail (21 mV at
 0.70 V). The drops of the levels add, so the limit is shared out as 1.5% for
 the top, from the M9 pins to the partitions' pins, and 1.5% inside each
 partition. The block's analysis holds every M9 stripe at the supply over its
-whole length. You must therefore connect each of the 54 stripes along its
-length, with bumps on every stripe or a chip grid strapped to it, and the drop
-from the chip's supply to the stripes is part of the chip's own budget.
+whole length. You must therefore connect each M9 stripe along its length,
+with bumps on every stripe or a chip grid strapped to it, and the drop from the
+chip's supply to the stripes is part of the chip's own budget.
 
 .. list-table::
    :header-rows: 1
@@ -334,16 +339,16 @@ from the chip's supply to the stripes is part of the chip's own budget.
      - Run
    * - ``mmu_bank``
      - 1.5%
-     - 0.58%
-     - bank-final-14
+     - 0.48% of VDD, 0.47% of VSS
+     - signoff-bank-rtl-2, on bank-trial-5
    * - ``mmu_qm``
      - 1.5%
      - 0.70%
-     - qm-final-4
+     - qm-final-4, before the RTL repairs
    * - ``suir_mmu``
      - 1.5%
      - 1.39% of VDD, 1.41% of VSS, both in the west strip
-     - top-final-27
+     - top-final-27, before the RTL repairs
 
 Each partition is fed from the top's M6 straps, which cross its M5 supply
 straps every 10.8 um, and from a band of M6 straps across the middle of its
@@ -354,8 +359,9 @@ load straight up to the M9 pins. If you replace a partition, keep its supply
 straps on M5, and keep their middles at the same height, or move the band
 with them (the floorplan's power-grid script checks that every band meets
 the middle of its partition's straps). The partitions' power in the top's
-analysis is each one's own sign-off figure: 74.2 mW a bank and 35.9 mW the
-queue manager.
+analysis is each one's own sign-off figure. A bank takes 74.45 mW
+(signoff-bank-rtl-2). The queue manager's 35.9 mW is from its sign-off before
+the RTL repairs.
 
 Scan
 ====
@@ -369,7 +375,7 @@ of bank 0, bank 2, bank 1, bank 3 and the queue manager, then through a share
 of the top's own flops, and leaves at ``scan_out[k]``. Chain 4 holds the ring
 domain's flops.
 
-.. list-table:: Chain lengths in flops (run gate-5, on top-final-27)
+.. list-table:: Chain lengths in flops (run gate-6, on top-trial-7)
    :header-rows: 1
    :widths: 16 16 16 16 16 20
 
@@ -382,21 +388,21 @@ domain's flops.
    * - 0, 1, 2
      - ``clk``
      - 775
-     - 3,169
-     - 795
-     - 7,064
+     - 3,280
+     - 805
+     - 7,185
    * - 3
      - ``clk``
      - 775
-     - 3,167
-     - 794
-     - 7,061
+     - 3,280
+     - 803
+     - 7,183
    * - 4
      - ``ring_clk``
      -
      -
-     - 224
-     - 224
+     - 225
+     - 225
 
 The scan flops of the kit have only an inverting output, so a value is
 inverted at every flop it passes. Your test patterns must allow for it.
@@ -406,8 +412,8 @@ Revisions
 
 The ECO revision changes the queue manager (ECO A) and the top (ECO B). The
 bank is the same in both revisions, and so are the outline, the pins, the ring
-registers, the power grid and the clock tree. Each ECO adds at most 150 cells
-and moves or resizes at most 400.
+registers, the power grid and the clock tree. The specification allows each
+ECO at most 150 added cells and 400 moved or resized.
 
 .. list-table::
    :header-rows: 1
@@ -434,10 +440,10 @@ turns. The Suir-MMU specification, ECO revisions, gives the rules. Build and
 deliver the views of one revision together, because the ECO top's models and
 netlist assume the ECO A queue manager.
 
-The ECO views of run views-7 come from ECO A on the queue manager of
-qm-final-4 and ECO B on the top of top-final-27, and their SPEF files hold
-coupling as the base's do. ECO A adds 39 cells and removes 40 (run
-eco-gc-1). ECO B adds 120 cells, removes 13, resizes 174 and moves 14 (run
-eco-slew-1). ECO A passed its whole sign-off (signoff-eco_a-4, +4.8 ps at SS
-and +2.9 ps at FF). ECO B's whole sign-off is given in the README; until the
-README declares a release, treat the ECO views as provisional.
+The ECO revision of the repaired design has no top views yet, so it cannot be
+delivered. ECO A has been applied to the queue manager of qm-trial-5, but ECO B
+does not close on top-trial-7. Its patch misses setup by 141.6 ps at SS and
+adds more than the specification's 150 cells (eco-b-trial-2). The ECO views of
+run views-7 came from ECO A on qm-final-4 and ECO B on top-final-27, the
+layouts before the RTL repairs, and they do not fit the base views of run
+views-8.

@@ -1402,6 +1402,50 @@ the layout columns empty.
      - 0
      - 21,116
      - 3,023.1
+   * - targets-10
+     - 595e961
+     - all
+     - make targets-check on bank-trial-5, qm-trial-5 and top-trial-7: FAIL, flat timing hold -8.8 ps at SS on 13 endpoints of read port 1's output register from out1_ready; SLVT share, utilization, channels and clock latency passed
+     - +25.3
+     -
+     - -8.8
+     -
+     -
+     -
+     -
+   * - gate-6
+     - 595e961
+     - suir_mmu
+     - make gate-simulations on the final netlists of top-trial-7: workload 1.736 reads per cycle, latency 8 to 8, directed 2.000 reads and writes; PASS
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - views-8
+     - 595e961
+     - all
+     - make views-base: all nine views of each level pass their check; the top's view sessions read hold -1.7 ps at SS and -14.8 ps at FF without driving cells
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ci-1
+     - 1888bb8
+     - all
+     - CI from a clean clone: PASS; sign-off on the sources 99.86% of lines, 99.59% of branches, mutants 90% and 100% of control
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records of the runs that decided something:
 
