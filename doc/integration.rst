@@ -16,9 +16,9 @@ The behaviour at the pins is specified in the Suir-MMU interface
 specification, and the design in the Suir-MMU specification. This guide gives
 what you need to place the block in the chip. Its figures are those of the
 base layouts bank-trial-5, qm-trial-5 and top-trial-7 unless a figure is marked
-as one from the layouts before the RTL repairs. The bank has passed a whole
-sign-off on its new layout (signoff-bank-rtl-2), and the queue manager and the
-top are being signed off. The README's Targets and results give the state of
+as one from the layouts before the RTL repairs. The bank and the queue manager
+have passed a whole sign-off on their new layouts (signoff-bank-rtl-2,
+signoff-qm-rtl-1), and the top is being signed off. The README's Targets and results give the state of
 each level. The ECO revision of the repaired design cannot be delivered yet
 (see Revisions), and release 1.0 is not declared. Open items stand in
 ``signoff/pending``.
@@ -343,8 +343,8 @@ chip's supply to the stripes is part of the chip's own budget.
      - signoff-bank-rtl-2, on bank-trial-5
    * - ``mmu_qm``
      - 1.5%
-     - 0.70%
-     - qm-final-4, before the RTL repairs
+     - 0.69% of VDD, 0.70% of VSS
+     - signoff-qm-rtl-1, on qm-trial-5
    * - ``suir_mmu``
      - 1.5%
      - 1.39% of VDD, 1.41% of VSS, both in the west strip
@@ -360,8 +360,7 @@ straps on M5, and keep their middles at the same height, or move the band
 with them (the floorplan's power-grid script checks that every band meets
 the middle of its partition's straps). The partitions' power in the top's
 analysis is each one's own sign-off figure. A bank takes 74.45 mW
-(signoff-bank-rtl-2). The queue manager's 35.9 mW is from its sign-off before
-the RTL repairs.
+(signoff-bank-rtl-2), and the queue manager 37.30 mW (signoff-qm-rtl-1).
 
 Scan
 ====

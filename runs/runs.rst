@@ -1446,6 +1446,17 @@ the layout columns empty.
      -
      -
      -
+   * - signoff-qm-rtl-1
+     - 5b89416
+     - mmu_qm
+     - whole sign-off of qm-trial-5 (layout of 595e961) with --record: SIGNOFF PASS, 28 passed; drop 0.70% of VSS, 37.3 mW; figures written to runs/signoff.csv
+     - +2.9
+     -
+     - +0.8
+     -
+     - 0
+     - 68,463
+     - 11,205.4
 
 Records of the runs that decided something:
 
