@@ -1457,6 +1457,17 @@ the layout columns empty.
      - 0
      - 68,463
      - 11,205.4
+   * - eco-a-se-2
+     - 595e961
+     - mmu_qm (eco)
+     - sign-off slack and electrical on eco-a-trial-2: PASS
+     - +3.2
+     -
+     - +0.7
+     -
+     -
+     -
+     -
 
 Records of the runs that decided something:
 

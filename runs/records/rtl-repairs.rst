@@ -149,6 +149,39 @@ The top gained most from the partitions' new views: its routed layout read
 -24.9 ps before the routed repair and +24.9 ps after it, against -83.6 and
 +2.1 ps on top-trial-3, and the slow-buffer step found nothing to do.
 
+Whole sign-off
+==============
+
+The bank (signoff-bank-rtl-2) and the queue manager (signoff-qm-rtl-1) each
+passed their whole sign-off with --record, 28 checks each, on the layouts of
+commit 595e961. The bank read +8.1 ps of setup at SS, +14.9 ps of hold at FF
+and 0.48% drop, the queue manager +2.9 ps, +0.8 ps and 0.70%.
+
+The project's own checks
+========================
+
+The gate-level workload and directed runs passed on the final netlists of the
+new base (gate-6: 1.736 reads per cycle, latency 8 to 8, 2.000 directed reads
+and writes), and so did the check of every hand-off view (views-8). The
+target checks (targets-10) passed the SLVT share (4.16% of the top), the
+starting utilization, the channels and the clock latency, and failed the flat
+timing on hold at SS:
+
+.. code-block:: text
+
+   flat func slow: hold WNS -8.8 ps, TNS -86.4 ps, 13 violating endpoints
+   flat func fast: hold WNS 10.2 ps, TNS 0.0 ps, 0 violating endpoints
+
+Each failing path runs from ``out1_ready`` to read port 1's output data
+register, through the slice's OR2 in 118 ps. The flat session takes its input
+delays from the register nearest the mean clock arrival of all registers, the
+partitions' included, and that register's clock comes 102 ps before the output
+register's. The top's own sessions take the mean of the top's registers and
+read +9.9 ps at FF (top-se-2). The timing models' sessions of views-8, which
+have no driving cell on the inputs, read -1.7 ps at SS and -14.8 ps at FF on
+the same cone. The cone's setup slack is +8.3 ps at SS, the top's worst, so a
+hold delay there would cost setup. The failure stands open.
+
 ECO A on qm-trial-5 adds 34 cells and removes 44 (eco-a-trial-2). ECO B on
 top-trial-7 does not close (eco-b-trial-2). The patch's rectification added
 158 cells and a register and removed 93, and four of its cells stand in
