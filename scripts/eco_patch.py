@@ -788,6 +788,8 @@ def main():
     parser.add_argument("--patterns", type=int, default=8192)
     parser.add_argument("--solver", default="z3 -dimacs", help="SAT solver command that reads a DIMACS file")
     parser.add_argument("--rounds", type=int, default=8, help="searches for pin moves, each with the last counterexamples")
+    parser.add_argument("--witnesses", type=int, default=0,
+                        help="most patterns taken from the proofs that sinks changed, and a search for whole-net moves first; 0 for neither")
     parser.add_argument("--counterexamples", type=int, default=32, help="most counterexamples kept from one search")
     parser.add_argument("--work", default=None, help="folder for the solver's files")
     parser.add_argument("--edits", required=True)
@@ -930,14 +932,28 @@ def main():
             if new_values[new_sinks[key]] == old_values[old_sinks[key]]:
                 if key not in unchanged:
                     unchanged[key] = prover.prove(("old", old_sinks[key]), ("new", new_sinks[key]))
+                    if not unchanged[key] and len(witnesses) < options.witnesses:
+                        witnesses.append(prover.model)
                 if unchanged[key]:
                     continue
             result.append(key)
         return result
 
+    witnesses = []
     count = len(changed)
     changed = proved_changes(changed)
     say(f"{count - len(changed)} sinks proved unchanged, {len(changed)} changed")
+
+    # Add the solver's witnesses of a change to the patterns
+    # A change behind a wide condition shows in none of the random patterns,
+    # and the search below cannot then tell a move that makes it from one that
+    # does not.
+    if witnesses:
+        say(f"simulating again with {len(witnesses)} patterns that show a change")
+        total = options.patterns + len(witnesses)
+        mask = (1 << total) - 1
+        new_values, new_support = simulate(new, options.patterns, sources, extra=witnesses)
+        old_values, old_support = simulate(old, options.patterns, sources, outputs_fixed(held), witnesses)
 
     # Take out the removed registers. Their scan loads join the chain ahead,
     # and their other loads get the constant.
@@ -1161,12 +1177,53 @@ def main():
         accepted = {}
         read, local, touched = propagate({})
         current = mismatch(read, sink_keys)
+
+        # Rank the routed nets for each new function, with the witnesses by
+        # the random patterns alone, in which a function that carries the
+        # change equals the routed net that it replaces
+        compared = (1 << options.patterns) - 1 if options.witnesses else mask
+        nearest = {}
+        for candidate in candidates:
+            value = new_values[candidate]
+            nearest[candidate] = sorted(routed_region, key=lambda net: (((old_values[net] ^ value) & compared).bit_count(), net))[:3]
+
+        # Move whole nets first, each time the one that mends most, among the
+        # functions that read a new register
+        # A change that enters the routed logic at one net is then made there
+        # once, and not again at every gate behind it.
+        added_support = 0
+        for key, position in sources.items():
+            if key.split(" ")[0] in added_registers:
+                added_support |= 1 << position
+        changes = [net for net in candidates if new_support[net] & added_support] if options.witnesses else []
+        while changes and current > 0:
+            best = None
+            for candidate in changes:
+                target = (new_values[candidate], new_support[candidate])
+                for routed in nearest[candidate]:
+                    loads = patch.loads.get(routed, [])
+                    pins = [(inst, pin) for inst, pin in loads
+                            if (inst, pin) not in accepted and (combinational(inst) or (inst, pin) in new_sinks)]
+                    if not pins or len(pins) != len(loads):
+                        continue
+                    trial = {pin: (new_values[accepted[pin]], new_support[accepted[pin]]) for pin in accepted}
+                    trial.update({pin: target for pin in pins})
+                    read, local, touched = propagate(trial)
+                    score = mismatch(read, set(sink_keys) | touched)
+                    if score < current and (best is None or score < best[0]):
+                        best = (score, candidate, routed, pins)
+            if best is None:
+                break
+            current, candidate, routed, pins = best
+            for pin in pins:
+                accepted[pin] = candidate
+            say(f"  every load of {routed} takes a new function, {current} mismatched patterns left")
+
         for candidate in candidates:
             if current == 0:
                 break
             target = (new_values[candidate], new_support[candidate])
-            nearest = sorted(routed_region, key=lambda net: ((old_values[net] ^ target[0]).bit_count(), net))[:3]
-            for routed in nearest:
+            for routed in nearest[candidate]:
                 pins = [(inst, pin) for inst, pin in patch.loads.get(routed, [])
                         if (inst, pin) not in accepted and (combinational(inst) or (inst, pin) in new_sinks)]
                 if not pins:
@@ -1226,7 +1283,7 @@ def main():
 
     # Search, and where the solver refutes a mended sink, add its
     # counterexample to the patterns and search again
-    extra = []
+    extra = list(witnesses)
     for attempt in range(options.rounds):
         accepted, shifted, touched, remaining, counterexamples = rectify()
         if not counterexamples:
