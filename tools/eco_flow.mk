@@ -50,6 +50,7 @@ eco_a_CONFIG = signoff/mmu_qm_eco_a.toml
 eco_a_DONT_USE = $(LAYOUT_DONT_USE)
 eco_a_FILL_CELLS = $(ECO_FILL_CELLS)
 eco_a_NETLIST_REMOVE = $(ECO_NETLIST_REMOVE)
+eco_a_PATCH_OPTIONS =
 
 # Revision eco: ECO B on the top, with the queue manager of eco_a
 ECO_QM_VIEWS = $(VIEWS_OUT)/eco/mmu_qm
@@ -83,6 +84,9 @@ eco_CONFIG = signoff/suir_mmu_eco.toml
 eco_DONT_USE = $(DONT_USE_CELLS) *_ASAP7_75t_SL
 eco_FILL_CELLS = $(FILL_CELLS)
 eco_NETLIST_REMOVE = $(NETLIST_REMOVE_CELLS)
+# The same-bank conflict shows in no random pattern, so the patch search
+# starts from the solver's witnesses of the change
+eco_PATCH_OPTIONS = --witnesses 128
 
 ECO_REVISIONS_BUILT = eco_a eco
 
@@ -113,7 +117,7 @@ $$($(1)_DIR)/synth.v: $$($(1)_DIR)/synth.stamp
 $$($(1)_DIR)/layout.stamp: $$($(1)_DIR)/synth.v $$($(1)_NEEDS) FORCE
 	$$(call write_stamp,$$@,$$($(1)_START) $$($(1)_DIR)/synth.v $$($(1)_SDC) $$($(1)_SLOW_LIBS) $$($(1)_FAST_LIBS) \
 	  $$($(1)_LAYOUT_LEFS) $$($(1)_GDS_CELLS) $(PROJECT_DIR)/scripts/eco_patch.py $$(wildcard $(PROJECT_DIR)/flow/eco/*.tcl) \
-	  $(PROJECT_DIR)/tools/write_views.tcl $(LAYOUT_HOOKS),$(LAYOUT_TOOL) $(THREADS) $(ECO_PATCH_SETUP_MARGIN) $(ECO_PATCH_SLEW_MARGIN) $(ECO_PATCH_PAD_SITES) $$($(1)_ROUTING) $$($(1)_DONT_USE) $$($(1)_FILL_CELLS))
+	  $(PROJECT_DIR)/tools/write_views.tcl $(LAYOUT_HOOKS),$(LAYOUT_TOOL) $(THREADS) $(ECO_PATCH_SETUP_MARGIN) $(ECO_PATCH_SLEW_MARGIN) $(ECO_PATCH_PAD_SITES) $$($(1)_ROUTING) $$($(1)_DONT_USE) $$($(1)_FILL_CELLS) $$($(1)_PATCH_OPTIONS))
 
 $$($(1)_DIR)/final.def: $$($(1)_DIR)/layout.stamp
 	@echo "$(1): patch of the routed $$($(1)_LEVEL)"
@@ -125,7 +129,7 @@ $$($(1)_DIR)/final.def: $$($(1)_DIR)/layout.stamp
 	  || { tail -20 $$(@D)/start.log; exit 1; }
 	@$(ECO_PYTHON) $(PROJECT_DIR)/scripts/eco_patch.py --routed $$(@D)/start.v --def $$(@D)/start.def \
 	  --synthesized $$(@D)/synth.v $$(addprefix --liberty ,$$($(1)_SLOW_LIBS)) --prefix $(1) \
-	  --constant scan_en=0 --ignore-port 'scan_out*' --scan-flop DFFHQN=SDFH --flavour _75t_R=_75t_L \
+	  --constant scan_en=0 --ignore-port 'scan_out*' --scan-flop DFFHQN=SDFH --flavour _75t_R=_75t_L $$($(1)_PATCH_OPTIONS) \
 	  --work $$(@D)/solver --edits $$(@D)/edits.txt --report $$(@D)/patch.rpt | tee $$(@D)/patch.log | grep -v '^eco patch:   '
 	@echo "$(1): placement and routing of the patch"
 	@cd $$(@D) && START=start.odb EDITS=edits.txt OUT_DIR=. LEFS='$$($(1)_LAYOUT_LEFS)' \
