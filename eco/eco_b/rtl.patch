@@ -1,15 +1,23 @@
 --- a/rtl/top/top_arbiter.sv
 +++ b/rtl/top/top_arbiter.sv
-@@ -55,6 +55,8 @@
-   logic [1:0]              want;
+@@ -52,9 +52,14 @@
+   logic [1:0]              cand_valid;
+   logic [1:0][CELL_W-1:0]  cand_cell;
+   logic [1:0]              cand_eop;
+-  logic [1:0]              want;
++  // Keep the requests and the bank match as nets of their own, so that the
++  // patch of the routed layout takes them from the routed request logic and
++  // does not build that logic again behind the new grants
++  (* keep *) logic [1:0]   want;
    logic [1:0]              grant;
-   logic                    same_bank;
+-  logic                    same_bank;
++  (* keep *) logic         same_bank;
 +  logic                    conflict;
 +  logic                    conflict_winner;
    logic [BANKS-1:0]        grant_bank;
    logic [BANKS-1:0]        replay_bank;
    logic [1:0]              drop_bank;
-@@ -133,10 +135,21 @@
+@@ -133,10 +138,21 @@
  
    assign same_bank = cand_cell[0][CELL_W-1 -: 2] == cand_cell[1][CELL_W-1 -: 2];
  
