@@ -480,6 +480,7 @@ foreach inst $new_cells {
     }
   }
 }
+set near $sizable
 if {$patch_setup < $env(SETUP_MARGIN) || [dict size $slew_nets] > 0} {
   if {$patch_setup < $env(SETUP_MARGIN)} {
     foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 5000 -endpoint_path_count 50 -slack_max 0] {
@@ -515,7 +516,24 @@ if {$patch_setup < $env(SETUP_MARGIN) || [dict size $slew_nets] > 0} {
     repair_slew_net $net $limit $sizable
   }
   if {$patch_setup < $env(SETUP_MARGIN)} {
+    repair_timing -setup -sequence "size vt_swap swap" -skip_last_gasp -setup_margin $env(SETUP_MARGIN)
+
+    # Buffer only the nets of the new cells and of their drivers
+    # Every buffer counts against the ECO's budget of added cells. Buffering
+    # the whole paths that miss added 877 buffers to ECO B (run eco-b-2).
+    set wide {}
+    dict for {name _} $sizable {
+      if {[dict exists $near $name]} continue
+      set inst [$block findInst $name]
+      if {$inst ne "NULL" && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend wide $inst
+      }
+    }
     repair_timing -setup -sequence "size vt_swap buffer swap" -skip_last_gasp -setup_margin $env(SETUP_MARGIN)
+    foreach inst $wide {
+      $inst setDoNotTouch 0
+    }
   }
   foreach inst $held {
     $inst setDoNotTouch 0
