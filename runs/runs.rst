@@ -1468,6 +1468,39 @@ the layout columns empty.
      -
      -
      -
+   * - eco-b-2
+     - d31612b
+     - suir_mmu (eco)
+     - ECO B on top-trial-7 with the solver's witnesses as patterns and the requests kept as nets: patch 55 cells and a register added, 41 removed, 20 pins moved; after the repair 932 added, 276 resized, 38 moved
+     - +13.4
+     -
+     - +10.2
+     -
+     -
+     -
+     -
+   * - eco-b-3
+     - 46e74e7
+     - suir_mmu (eco)
+     - the same with sizing first and buffers only on the patch's own nets: 289 added, 41 removed, 93 resized, 23 moved, over the specification's 150 added; equivalent to the patched RTL
+     - +14.4
+     -
+     - +10.2
+     -
+     -
+     -
+     -
+   * - ecob-se-3
+     - 46e74e7
+     - suir_mmu (eco)
+     - sign-off slack and electrical on eco-b-3: PASS
+     - +8.3
+     -
+     - +9.9
+     -
+     -
+     -
+     -
 
 Records of the runs that decided something:
 

@@ -196,3 +196,43 @@ series on a replay path that was already deep in the repaired arbiter:
 The ECO's repair then grew the patch to 1,135 cells added, 260 resized and 59
 moved, past the specification's limit of 150 added, and left the slack as it
 was.
+
+The random patterns of the patch generator never held a same-bank conflict
+with the turn flop set, so its search accepted 179 single-pin moves deep in
+the read-command logic. The generator now also takes the solver's proofs of
+changed sinks as patterns (``--witnesses``, ECO B alone), which moves the
+whole nets of the port-0 request and the port-1 grant first, and the ECO B
+patch keeps ``want`` and ``same_bank`` as nets, so the patch takes both
+requests as routed (eco-b-2: 55 cells and a register). The ECO's setup repair
+now sizes first and buffers only the nets of the new cells and their drivers
+(eco-b-3). The change makes port 0's grant wait for port 1's request, which
+arrives as late as port 0's own, and the routed arbiter rebuilds the requests
+in many places, so about 150 endpoints still miss by up to 67 ps with sizing
+alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Patch added / removed
+     - Final added / removed / resized / moved
+     - Setup at SS (ps)
+   * - eco-b-trial-2
+     - 158 and a register / 93
+     - 1,135 / 93 / 260 / 59
+     - -141.6
+   * - eco-b-2
+     - 55 and a register / 41
+     - 932 / 41 / 276 / 38
+     - +13.4
+   * - eco-b-3
+     - 55 and a register / 41
+     - 289 / 41 / 93 / 23
+     - +14.4
+
+Sign-off's slack and electrical checks pass on eco-b-3 (ecob-se-3, +8.3 ps
+at SS on the base's ``out0_ready`` cone, +9.9 ps at FF), and the patched
+layout is equivalent to the patched RTL, but 289 added cells break the
+specification's limit of 150. A patch that enters the read command's bank
+selects through one precomputed turn signal is the next step.
+
