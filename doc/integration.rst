@@ -441,8 +441,8 @@ netlist assume the ECO A queue manager.
 
 The ECO revision of the repaired design has no top views yet, so it cannot be
 delivered. ECO A has been applied to the queue manager of qm-trial-5, but ECO B
-does not close on top-trial-7. Its patch misses setup by 141.6 ps at SS and
-adds more than the specification's 150 cells (eco-b-trial-2). The ECO views of
+does not yet meet the specification's limit of 150 added cells on
+top-trial-7: its best layout closes timing with 289 (eco-b-3). The ECO views of
 run views-7 came from ECO A on qm-final-4 and ECO B on top-final-27, the
 layouts before the RTL repairs, and they do not fit the base views of run
 views-8.
