@@ -1501,6 +1501,17 @@ the layout columns empty.
      -
      -
      -
+   * - signoff-top-rtl-1
+     - 5b89416
+     - suir_mmu
+     - whole sign-off of top-trial-7 (layout of 595e961) with --record: SIGNOFF FAIL, 28 passed, goals failed: die area 269,540 um2 against the specification's 267,100 (the outline at the RTL freeze); drop 1.41% of VDD and 1.44% of VSS, 376.7 mW, levels passed
+     - +8.3
+     -
+     - +9.9
+     -
+     - 0
+     -
+     -
 
 Records of the runs that decided something:
 

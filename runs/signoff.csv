@@ -59,22 +59,24 @@ suir_mmu,bench_directed_reads_per_cycle,2
 suir_mmu,bench_directed_writes_per_cycle,2
 suir_mmu,bench_latency_max_cycles,8
 suir_mmu,bench_latency_min_cycles,8
-suir_mmu,bench_uniform_reads_per_cycle,1.729
-suir_mmu,cell_area_um2,4783.77
-suir_mmu,core_area_um2,262602
-suir_mmu,die_area_um2,267087
-suir_mmu,excepted_endpoints,2116
+suir_mmu,bench_link_write_rate_7_cells,2
+suir_mmu,bench_link_write_rate_8_cells,2
+suir_mmu,bench_uniform_reads_per_cycle,1.736
+suir_mmu,cell_area_um2,5356.59
+suir_mmu,core_area_um2,265035
+suir_mmu,die_area_um2,269540
+suir_mmu,excepted_endpoints,1596
 suir_mmu,exceptions,18
-suir_mmu,hold_slack_ns,0.01183
+suir_mmu,hold_slack_ns,0.009949
 suir_mmu,latency_spread_cycles,0
 suir_mmu,max_delays_ns,1
-suir_mmu,outline_aspect,1.2981
+suir_mmu,outline_aspect,1.29763
 suir_mmu,period_ns,1
-suir_mmu,power_mw,372.859
-suir_mmu,setup_slack_ns,0.004675
-suir_mmu,synth_cells,12418
-suir_mmu,timed_endpoints,25372
-suir_mmu,wire_length_um,1.71696e+06
+suir_mmu,power_mw,376.738
+suir_mmu,setup_slack_ns,0.008338
+suir_mmu,synth_cells,12789
+suir_mmu,timed_endpoints,25541
+suir_mmu,wire_length_um,1.72799e+06
 suir_mmu_eco,bench_directed_reads_per_cycle,2
 suir_mmu_eco,bench_directed_writes_per_cycle,2
 suir_mmu_eco,bench_latency_max_cycles,8
