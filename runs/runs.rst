@@ -1512,6 +1512,39 @@ the layout columns empty.
      - 0
      -
      -
+   * - qm-trial-6
+     - 1fc88fc
+     - mmu_qm
+     - trial, not committed: FLOORPLAN_ASPECT 0.636, core 112.86 x 177.39 um; final report; sign-off slack and electrical PASS (qm-se-6, +3.2 and +4.2 ps)
+     - +4.0
+     - 0
+     - +1.0
+     -
+     - 0
+     - 67,946
+     - 11,149.6
+   * - top-trial-8
+     - 1fc88fc
+     - suir_mmu
+     - trial on qm-trial-6: die back to 588.816 x 453.600 um; routed repair, two-corner report
+     - -3.1
+     -
+     - +13.0
+     -
+     - 0
+     -
+     -
+   * - top-se-8
+     - 1fc88fc
+     - suir_mmu
+     - sign-off slack and electrical on top-trial-8: FAIL, -6.9 ps at SS on out1_ready (16 endpoints) and -211.9 ps in shift mode from rst_n to the output register's valid copies, whose D pins carry hold buffers; electrical PASS
+     - -211.9
+     -
+     - +12.9
+     -
+     -
+     -
+     -
 
 Records of the runs that decided something:
 

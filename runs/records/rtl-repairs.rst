@@ -157,6 +157,32 @@ passed their whole sign-off with --record, 28 checks each, on the layouts of
 commit 595e961. The bank read +8.1 ps of setup at SS, +14.9 ps of hold at FF
 and 0.48% drop, the queue manager +2.9 ps, +0.8 ps and 0.70%.
 
+The top's whole sign-off (signoff-top-rtl-1 on top-trial-7) passed 28
+checks, levels included, and failed one goal:
+
+.. code-block:: text
+
+   FAIL  goals        7 of 8 items passed, 0 s
+           fail die_area_um2: 2.6954e+05 (at most 2.671e+05)
+
+The queue manager's floorplan keeps a width to height of 0.667, so the
+link-write buffers made it 2.7 um wider, and the top keeps its 1.3:1 ratio by
+growing taller as well. A trial at 0.636 (qm-trial-6, not committed) kept the
+queue manager's core at 112.86 um wide and brought the top back to 588.816 x
+453.600 um (top-trial-8). The queue manager passed sign-off's slack and
+electrical checks there, but the top did not (top-se-8):
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.006931 ns, out1_ready to u_crossbar.g_port[1].data[174]; 16 endpoints
+   fail setup/shift/SS: -0.21191 ns, rst_n to u_crossbar.g_port[1].slice_full[8]; 65 endpoints
+
+The shift-mode path is the raw reset's 1 ns bound. It reaches the output
+register's valid copies through six hold buffers on their D pins, which
+``outN_ready``'s zero minimum delay asks for, and through a halfway buffer
+that the routed slew round added after the shift-mode repair. The change
+stays out of the tree until both are closed.
+
 The project's own checks
 ========================
 
