@@ -1545,6 +1545,17 @@ the layout columns empty.
      -
      -
      -
+   * - ci-2
+     - 57aee4e
+     - all
+     - CI from a clean clone: PASS
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records of the runs that decided something:
 
