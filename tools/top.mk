@@ -98,7 +98,7 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/route.stamp
 	@grep -h '^route:\|GRT-0096\|Number of violations' $(@D)/5_route.log | tail -6
 
 # Routed repair, setup in a session of the slow corner and then hold in one of the fast corner
-# The slow session sources the router's own repair settings from tools/route_repair_settings.tcl.
+# Both sessions source the router's own repair settings from tools/route_repair_settings.tcl.
 ROUTE_AREA_PER_PERIOD ?= 20
 HOLD_SESSION_CORNERS ?= slow fast
 ROUTE_REPAIR_SETTINGS = $(PROJECT_DIR)/tools/route_repair_settings.tcl
@@ -112,7 +112,8 @@ $(TOP_BUILD)/5_3_eco_hold.odb: $(TOP_BUILD)/eco.stamp
 	  ROUTE_AREA_PER_PERIOD=$(ROUTE_AREA_PER_PERIOD); \
 	  $(TOP_LAYOUT) -log $(@D)/5_2_eco_setup.log $(TOP_SCRIPTS)/route_eco.tcl > /dev/null \
 	  || { grep -E 'ERROR|Error' $(@D)/5_2_eco_setup.log | tail -5; exit 1; }
-	export SESSION_CORNER='$(HOLD_SESSION_CORNERS)' ECO_STAGE_IN=5_2_eco_setup ECO_STAGE_OUT=5_3_eco_hold; \
+	export SESSION_CORNER='$(HOLD_SESSION_CORNERS)' ECO_STAGE_IN=5_2_eco_setup ECO_STAGE_OUT=5_3_eco_hold \
+	  ROUTE_REPAIR_SETTINGS=$(ROUTE_REPAIR_SETTINGS) ROUTE_AREA_PER_PERIOD=$(ROUTE_AREA_PER_PERIOD); \
 	  $(TOP_LAYOUT) -log $(@D)/5_3_eco_hold.log $(TOP_SCRIPTS)/route_eco.tcl > /dev/null \
 	  || { grep -E 'ERROR|Error' $(@D)/5_3_eco_hold.log | tail -5; exit 1; }
 	@grep -h '^route_eco:\|Number of violations' $(@D)/5_2_eco_setup.log $(@D)/5_3_eco_hold.log | grep -v '= [1-9][0-9]\{2,\}' | tail -8
