@@ -23,7 +23,11 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/mmu_qm_func.sdc
 
 # Floorplan
 export FLOORPLAN_UTILIZATION = 0.48
-export FLOORPLAN_ASPECT = 0.667
+# The link-write buffers made the queue manager 2.7 um wider at 0.667, and the
+# top, which keeps its ratio, then passed the specification's die area
+# (269,540 against 267,100 um2, signoff-top-rtl-1). At 0.636 its width stays
+# at 112.86 um of core, as before the buffers.
+export FLOORPLAN_ASPECT = 0.636
 export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
 export IO_CONSTRAINTS = $(LEVEL_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl

@@ -67,6 +67,9 @@ proc slew_nets {target} {
 # stronger, a partition pin that drives one gets a BUFx6f beside it, and a net that reaches more
 # than 60 um gets a BUFx6f halfway to its farthest load, whatever drives it, moved off a partition
 # that halfway lies over, or wide wires where no spot within a quarter of its reach is free.
+# Loads nearer the driver than the halfway buffer stay on the driver's net. On top-trial-9 the
+# buffer took them all, and rst_n's test bypass ran 60 um south to it and back to an AND2x6 placed
+# 4 um from the driving NAND2x1, 192.5 ps over its bound in shift mode.
 # The wires of every net whose pins change are routed again.
 proc repair_slew_nets {nets} {
     set block [ord::get_db_block]
@@ -161,7 +164,12 @@ proc repair_slew_nets {nets} {
         set buffer [odb::dbInst_create $block $buffer_master [unique_name $block slew_halfway_buffer_]]
         set far [odb::dbNet_create $block [unique_name $block slew_halfway_net_ net]]
         foreach term $loads {
-            $term connect $far
+            set box [[$term getInst] getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {abs($x - $source_x) + abs($y - $source_y) >= abs($x - $half_x) + abs($y - $half_y)} {
+                $term connect $far
+            }
         }
         [$buffer findITerm A] connect $driven
         [$buffer findITerm Y] connect $far
@@ -580,6 +588,22 @@ if {$::env(SESSION_CORNER) eq "slow"} {
     puts [format "route_eco: shift mode repaired, setup WNS %.1f ps" [sta::worst_slack -max]]
     global_connect
 } else {
+    # Repair functional setup once more
+    # The setup session routes again in shift mode after its functional repair, and on top-trial-9
+    # functional setup fell there from +8.1 ps to -3.0 ps.
+    if {[sta::worst_slack -max] < 0} {
+        if {[info exists ::env(ROUTE_REPAIR_SETTINGS)]} {
+            source $::env(ROUTE_REPAIR_SETTINGS)
+        }
+        foreach cell [get_lib_cells *_ASAP7_75t_SL] {
+            if {![regexp {x1p|xp|^SDF|^ICG|^DFF|^DHL|^DLL} [get_name $cell]]} {
+                unset_dont_use $cell
+            }
+        }
+        repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
+        puts [format "route_eco: functional mode repaired again, setup WNS %.1f ps" [sta::worst_slack -max]]
+    }
+
     set kept {}
     foreach port $::env(SLVT_CONES) {
         foreach cell [get_fanout -from [get_ports $port] -flat -only_cells] {
@@ -634,6 +658,26 @@ if {$::env(SESSION_CORNER) eq "slow"} {
     }
     set nets [slew_nets $slew_target]
     puts "route_eco: [llength $nets] nets left over the slew targets"
+
+    # Repair shift mode again on the routed wires
+    # Routing and the slew rounds change the raw reset's paths after the
+    # repair above (top-trial-9: +58.5 ps before routing, -192.5 ps after the
+    # slew rounds). The session is still in shift mode here.
+    puts [format "route_eco: shift mode on the routed wires, setup WNS %.1f ps" [sta::worst_slack -max]]
+    if {[sta::worst_slack -max] < $::env(ROUTE_SHIFT_MARGIN)} {
+        remove_fillers
+        global_route -start_incremental
+        repair_timing -setup -setup_margin $::env(ROUTE_SHIFT_MARGIN) -skip_last_gasp
+        global_connect
+        detailed_placement
+        check_placement
+        global_route -end_incremental
+        detailed_route -output_drc $::env(TOP_OUT)/$::env(ECO_STAGE_OUT)_drc.rpt -droute_end_iter 64 -verbose 1
+        filler_placement $::env(FILL_CELLS)
+        check_placement
+        time_extracted
+        puts [format "route_eco: shift mode repaired on the routed wires, setup WNS %.1f ps" [sta::worst_slack -max]]
+    }
 }
 write_db $::env(TOP_OUT)/$::env(ECO_STAGE_OUT).odb
 puts [format "route_eco: %s corner, repaired ([expr {$::env(SESSION_CORNER) eq "slow" ? "shift mode" : "functional mode"}]), setup WNS %.1f ps, hold WNS %.1f ps" $::env(SESSION_CORNER) \
