@@ -80,8 +80,10 @@ eco_SIGNOFF_NEEDS = $(ECO_QM_VIEWS)/mmu_qm_typical.lib
 eco_SCAN_NETLISTS = TOP_NETLIST=$(eco_DIR)/final.v QM_NETLIST=$(eco_a_DIR)/final.v
 eco_SCAN_LEVELS = suir_mmu
 eco_CONFIG = signoff/suir_mmu_eco.toml
-# Only the outN_ready cones of the top take SLVT
-eco_DONT_USE = $(DONT_USE_CELLS) *_ASAP7_75t_SL
+# The repair may take SLVT, as the top's routed repair does
+# Sizing on RVT and LVT alone left ECO B 47 ps short (eco-b-3), and the
+# buffers that closed it were 233 cells over the budget of added cells.
+eco_DONT_USE = $(filter-out *_ASAP7_75t_SL,$(DONT_USE_CELLS))
 eco_FILL_CELLS = $(FILL_CELLS)
 eco_NETLIST_REMOVE = $(NETLIST_REMOVE_CELLS)
 # The same-bank conflict shows in no random pattern, so the patch search
