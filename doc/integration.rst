@@ -97,8 +97,8 @@ Pins
 
 Every signal pin of the top is on M4 at the west and east edges and on M5 at
 the north edge. The table lists the pins along each edge, with their place
-measured from the die's south-west corner to the pin's centre on the base
-top's final DEF (top-trial-7, the database of run views-8).
+measured from the die's south-west corner to the pin's placed origin on the
+base top's final DEF (top-trial-10).
 
 .. list-table::
    :header-rows: 1
@@ -111,7 +111,7 @@ top's final DEF (top-trial-7, the database of run views-8).
    * - west
      - M4
      - ``wr0_data[511:0]``, ``wr1_data[511:0]``
-     - y 2.3 to 453.3
+     - y 2.3 to 451.2
    * - west
      - M4
      - ``wrN_valid``, ``wrN_sop``, ``wrN_eop``, ``wrN_queue[6:0]``,
@@ -121,40 +121,40 @@ top's final DEF (top-trial-7, the database of run views-8).
      - M4
      - ``out0_data[511:0]``, ``out1_data[511:0]``, bit k of both ports side by
        side
-     - y 2.2 to 453.4
+     - y 2.2 to 451.3
    * - east
      - M4
      - ``out1_valid``, ``out1_eop``, ``out1_error``, ``out1_ready``
-     - y 83.3 to 87.8
+     - y 81.1 to 85.6
    * - east
      - M4
      - ``deq0_valid``, ``deq0_queue[6:0]``, ``deq0_grant``
-     - y 89.1 to 108.5
+     - y 86.9 to 106.8
    * - east
      - M4
      - ``deq1_valid``, ``deq1_queue[6:0]``, ``deq1_grant``
-     - y 111.2 to 130.6
+     - y 109.6 to 129.4
    * - east
      - M4
      - ``qstat_nonempty[47:0]``
-     - y 133.4 to 263.5
+     - y 132.3 to 265.4
    * - east
      - M4
      - ``out0_valid``, ``out0_eop``, ``out0_error``, ``out0_ready``
-     - y 264.8 to 269.3
+     - y 266.7 to 271.2
    * - north
      - M5
      - ``ring_in_data[39:0]``, ``ring_in_valid``
-     - x 29.1 to 283.9
+     - x 29.1 to 282.5
    * - north
      - M5
      - ``ring_rst_n``, ``scan_in[4:0]``, ``ring_clk``, ``clk``,
        ``scan_out[4:0]``, ``scan_en``, ``test_mode``, ``rst_n``
-     - x 287.8 to 310.3
+     - x 286.5 to 308.9
    * - north
      - M5
      - ``ring_out_data[39:0]``, ``ring_out_valid``
-     - x 314.2 to 569.0
+     - x 312.9 to 566.3
 
 The west edge has 1,046 pins, the east edge 1,098 and the north edge 98. The
 write data pins of each bit are placed as far from the middle of the edge as

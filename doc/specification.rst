@@ -857,7 +857,7 @@ Partition sizes
 Each partition is sized from its synthesized netlist. The core area is the
 area of all instances, macros included, divided by the starting utilization
 (46% for the bank, 48% for the QM), and rounded to whole sites and rows at the
-set aspect ratio (width to height 1.20 for the bank, 0.667 for the QM). The
+set aspect ratio (width to height 1.20 for the bank, 0.636 for the QM). The
 die adds four rows (1.08 um) on each side for the pin escapes. Utilization is
 measured on the floorplan before scan, taps, clock tree and repair, by the
 project's own script.
@@ -871,7 +871,7 @@ project's own script.
      - QM
    * - Run
      - bank-trial-5
-     - qm-trial-5
+     - qm-trial-7
    * - Synthesized cells (plan's estimate)
      - 14,550 (19,000)
      - 57,852 (22,000)
@@ -889,18 +889,20 @@ project's own script.
      - 48.0%
    * - Core (um)
      - 200.50 x 167.13
-     - 115.56 x 173.34
+     - 112.86 x 177.39
    * - Die (um)
      - 202.66 x 169.29
-     - 117.72 x 175.50
+     - 115.02 x 179.55
    * - Worst setup slack after routing, SS (ps)
      - +0.6
-     - +7.9
+     - +4.0
 
 The plan's QM of about 80 x 120 um for 22,000 cells no longer holds. The
 seven-entry head and tail windows alone are 8,064 flops at 48 queues (see
 Queues). Both runs are routed with no violation left, and their hold slack at
-FF is +15.2 ps (bank) and -0.5 ps (QM), by the flow's final report.
+FF is +15.2 ps (bank) and +1.0 ps (QM), by the flow's final report. The QM's
+aspect ratio keeps its width at the outline's freeze, so the top's die keeps
+its area (see Top outline).
 
 .. list-table::
    :header-rows: 1
@@ -988,10 +990,11 @@ crossbar) and the west strip (about 36 um). The top's cells fill only a small
 part of the strips. The partitions and the aspect ratio set the top's size.
 
 The measured partitions change these terms. The banks are 202.66 x 169.29 um
-and the QM is 117.72 um wide. The bank columns, their channels and the QM
-alone then take 591.4 um of the width, so the top floorplan keeps the 1.3:1
-ratio with a taller north strip (100.9 um). The measured outline is 591.4 x
-455.8 um (269,540 um2), a ratio of 1.298 (run top-trial-7).
+and the QM is 115.02 um wide. The bank columns, their channels and the QM
+alone then take 588.8 um of the width, so the top floorplan keeps the 1.3:1
+ratio with a taller north strip (100.9 um above the north banks). The
+measured outline is 588.816 x 453.600 um (267,087 um2), a ratio of 1.298
+(run top-trial-10).
 
 Pin edges and M6 tracks
 -----------------------
@@ -1095,8 +1098,10 @@ half select and register). The 256x128 macro's clock to output is 218 ps in its
 typical view, 240 ps with the derate, which leaves about 700 ps for the half
 select and the wires from the macro row after setup and uncertainty. A
 partition's slack must leave at least 5 ps of hold margin for the flat
-analysis. SLVT cells stay at or below 35% of each level's cells. The levels are
-built from RVT and LVT cells and use no SLVT cell.
+analysis. SLVT cells stay at or below 35% of each level's cells. The
+partitions are built from RVT and LVT cells alone. The top also takes SLVT
+for the ``outN_ready`` cones and in its routed setup repair, and so does the
+ECO B repair.
 
 The static IR-drop limit of 3% per rail is shared between the levels, because
 their drops add. The top takes 1.5% (10.5 mV at 0.7 V) from its supply pins

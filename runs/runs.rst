@@ -1556,6 +1556,105 @@ the layout columns empty.
      -
      -
      -
+   * - qm-trial-7
+     - e2d07d1
+     - mmu_qm
+     - final report; FLOORPLAN_ASPECT 0.636 committed, core 112.86 x 177.39 um, as qm-trial-6
+     - +4.0
+     - 0
+     - +1.0
+     -
+     - 0
+     - 67,946
+     - 11,149.6
+   * - top-trial-9
+     - ef4a5b2
+     - suir_mmu
+     - on qm-trial-7 before the routed repair's changes (not committed): as top-trial-8, shift mode -192.5 ps after the slew rounds through a halfway buffer 62 um from the reset bypass; two-corner report
+     - -3.1
+     -
+     - +13.0
+     -
+     - 0
+     -
+     -
+   * - top-trial-10
+     - e2d07d1
+     - suir_mmu
+     - halfway buffers take only their far loads, shift mode repaired after the slew rounds (-20.8 to +60.0 ps), functional setup repaired again in the hold session (-4.7 to +7.4 ps); die 588.816 x 453.600 um; two-corner report
+     - +7.8
+     - 0
+     - +13.0
+     -
+     - 0
+     - 41,993
+     - 5,159.9
+   * - top-se-10
+     - e2d07d1
+     - suir_mmu
+     - sign-off slack and electrical on top-trial-10: PASS; shift mode +43.5 ps on the raw reset's bound
+     - +0.4
+     -
+     - +12.9
+     -
+     -
+     -
+     -
+   * - eco-a-trial-3
+     - e2d07d1
+     - mmu_qm (eco)
+     - ECO A on qm-trial-7: 34 cells added, 40 removed, none resized or moved; equivalent to the patched RTL
+     - +4.8
+     - 0
+     - +3.2
+     -
+     - 0
+     - 67,940
+     - 11,149.2
+   * - eco-a-se-3
+     - e2d07d1
+     - mmu_qm (eco)
+     - sign-off slack and electrical on eco-a-trial-3: PASS
+     - +3.5
+     -
+     - +3.1
+     -
+     -
+     -
+     -
+   * - eco-b-4
+     - 80b40e1
+     - suir_mmu (eco)
+     - ECO B on top-trial-10 with SLVT open to the repair: patch 22 cells and a register added, 8 removed; repair 27 Vt swaps and 12 buffers; final 35 added, 8 removed, 38 resized, 2 moved; equivalent to the patched synthesis and the patched RTL
+     - +7.9
+     - 0
+     - +13.0
+     -
+     - 0
+     - 42,020
+     - 5,162.7
+   * - ecob-se-4
+     - 80b40e1
+     - suir_mmu (eco)
+     - sign-off slack and electrical on eco-b-4: PASS, setup +0.08 ps at SS on the out1_ready cone
+     - +0.1
+     -
+     - +12.9
+     -
+     -
+     -
+     -
+   * - targets-11
+     - 80b40e1
+     - all
+     - make targets-check on bank-trial-5, qm-trial-7 and top-trial-10: PASS; flat setup +13.2 ps (func, SS), flat hold +10.4 ps (func, FF); SLVT 4.08% of the top's cells
+     - +13.2
+     -
+     - +10.4
+     -
+     -
+     -
+     -
 
 Records of the runs that decided something:
 

@@ -177,11 +177,54 @@ electrical checks there, but the top did not (top-se-8):
    fail setup/func/SS: -0.006931 ns, out1_ready to u_crossbar.g_port[1].data[174]; 16 endpoints
    fail setup/shift/SS: -0.21191 ns, rst_n to u_crossbar.g_port[1].slice_full[8]; 65 endpoints
 
-The shift-mode path is the raw reset's 1 ns bound. It reaches the output
-register's valid copies through six hold buffers on their D pins, which
-``outN_ready``'s zero minimum delay asks for, and through a halfway buffer
-that the routed slew round added after the shift-mode repair. The change
-stays out of the tree until both are closed.
+The shift-mode path is the raw reset's 1 ns bound. Read on the routed
+database of the same layout rebuilt from the committed change (top-trial-9),
+it runs from ``rst_n``'s input buffer to the test bypass NAND2x1 beside the
+core reset synchronizer, and from there to a halfway buffer that the slew
+repair had placed 62 um to the south, because the net's farthest load lay
+there. That buffer took every load of the net, also the AND2x6 4 um from the
+NAND2x1 that feeds the reset tree, so the tree's signal ran south and back:
+
+.. code-block:: text
+
+   _17687_ (NAND2x1) at (447.1, 302.1) drives 81.3 um to slew_halfway_buffer_0 at (445.9, 240.6)
+   slew_halfway_buffer_0 drives 273.7 um to five loads, among them _17689_ (AND2x6) at (451.4, 299.4)
+
+The top's routed repair changed in three places (commit e2d07d1):
+
+- a halfway buffer takes only the loads nearer to it than to the driver;
+- shift mode is checked and repaired once more after the slew rounds, on the
+  routed wires, since routing and those rounds come after its first repair;
+- the hold session repairs functional setup first when it is negative,
+  because the setup session routes again in shift mode after its
+  functional repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step, slow session
+     - top-trial-9
+     - top-trial-10
+   * - Functional setup after repair
+     - +8.1 ps
+     - +8.1 ps
+   * - Shift mode before routing
+     - +58.5 ps
+     - +61.9 ps
+   * - Shift mode after the slew rounds
+     - -192.5 ps
+     - -20.8 ps, repaired to +60.0 ps
+   * - Functional setup at the hold session's start
+     - -3.0 ps
+     - -4.7 ps, repaired to +7.4 ps
+   * - Final, two-corner session
+     - -3.1 ps / +13.0 ps
+     - +7.8 ps / +13.0 ps
+
+Sign-off's slack and electrical checks passed on top-trial-10 (top-se-10):
+setup +0.4 ps at SS on ``out1_ready`` to read port 1's output data, hold
++12.9 ps at FF, and +43.5 ps in shift mode on the raw reset's bound. The die
+is 588.816 x 453.600 um, 267,087 um2.
 
 The project's own checks
 ========================
@@ -259,6 +302,28 @@ alone.
 Sign-off's slack and electrical checks pass on eco-b-3 (ecob-se-3, +8.3 ps
 at SS on the base's ``out0_ready`` cone, +9.9 ps at FF), and the patched
 layout is equivalent to the patched RTL, but 289 added cells break the
-specification's limit of 150. A patch that enters the read command's bank
-selects through one precomputed turn signal is the next step.
+specification's limit of 150.
 
+The top's ECO repair was held to RVT and LVT, while the top's own routed
+repair takes SLVT. With SLVT open to the ECO's sizing (commit 80b40e1) and the
+new base top-trial-10, the generator's patch adds 22 cells and a register and
+removes 8, and the repair closes it with 27 Vt swaps and 12 buffers
+(eco-b-4). The patch is smaller than on top-trial-7 because the routed
+netlist of the new base offers other cut points, so the two changes are not
+judged apart.
+
+.. code-block:: text
+
+   eco: routed, setup WNS -90.3 ps (slow), hold WNS 13.0 ps (fast)
+   [INFO RSZ-0051] Resized 36 instances: 8 up, 0 up match, 1 down, 27 VT
+   [INFO RSZ-0040] Inserted 12 buffers.
+   eco: 35 cells added, 8 removed, 38 resized, 2 moved
+
+The layout's netlist is equivalent to the patched synthesis and to the
+patched RTL, and sign-off's slack and electrical checks pass (ecob-se-4):
+setup +0.08 ps at SS on the same ``out1_ready`` cone as the base, whose cells
+the ECO leaves as they are, and hold +12.9 ps at FF. The 0.35 ps lost there
+comes from the ports' reference register, which the SDC picks at the mean
+clock arrival: with the ECO's new register it is another one, clocked 0.5 ps
+later. ECO A on qm-trial-7 adds 34 cells and
+removes 40 (eco-a-trial-3), and is equivalent to its patched RTL.
