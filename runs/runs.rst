@@ -1644,6 +1644,17 @@ the layout columns empty.
      -
      -
      -
+   * - signoff-qm-rtl-2
+     - e2d07d1
+     - mmu_qm
+     - whole sign-off of qm-trial-7 with --record: SIGNOFF PASS, 28 passed; drop 0.70% of VDD, 0.69% of VSS, 37.1 mW; 45 minutes; figures written to runs/signoff.csv
+     - +3.2
+     -
+     - +4.2
+     -
+     - 0
+     -
+     -
    * - targets-11
      - 80b40e1
      - all

@@ -25,18 +25,18 @@ mmu_qm,bench_latency_min_cycles,8
 mmu_qm,bench_link_write_rate_7_cells,2
 mmu_qm,bench_link_write_rate_8_cells,2
 mmu_qm,bench_uniform_reads_per_cycle,1.736
-mmu_qm,cell_area_um2,11205.4
-mmu_qm,core_area_um2,20031.2
-mmu_qm,die_area_um2,20659.9
+mmu_qm,cell_area_um2,11149.6
+mmu_qm,core_area_um2,20020.2
+mmu_qm,die_area_um2,20651.8
 mmu_qm,excepted_endpoints,0
 mmu_qm,exceptions,3
-mmu_qm,hold_slack_ns,0.000849
+mmu_qm,hold_slack_ns,0.004233
 mmu_qm,period_ns,1
-mmu_qm,power_mw,37.3037
-mmu_qm,setup_slack_ns,0.002941
+mmu_qm,power_mw,37.0644
+mmu_qm,setup_slack_ns,0.003191
 mmu_qm,synth_cells,57848
 mmu_qm,timed_endpoints,54960
-mmu_qm,wire_length_um,588215
+mmu_qm,wire_length_um,585922
 mmu_qm_eco_a,bench_directed_reads_per_cycle,2
 mmu_qm_eco_a,bench_directed_writes_per_cycle,2
 mmu_qm_eco_a,bench_latency_max_cycles,8
