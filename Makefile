@@ -43,6 +43,8 @@ early: early-mmu_bank early-mmu_qm early-suir_mmu
 # if any of them did. Each lane logs to build/release/, each run to
 # build/signoff-NAME.log, and the verdicts stand in build/release/summary.txt.
 # SIGNOFF_REVISIONS=base builds and signs off the base revision alone.
+# SIGNOFF_RUN_ARGS=--record writes each run's figures to runs/signoff.csv in
+# place of comparing them, after a change that moves them.
 SIGNOFF_REVISIONS ?= base eco
 RELEASE_CONFIGS_base = mmu_bank mmu_qm suir_mmu
 RELEASE_CONFIGS_eco = mmu_qm_eco_a suir_mmu_eco
@@ -83,7 +85,7 @@ define release_run_rules
 .PHONY: release-build-$(1) release-run-$(1)
 release-run-$(1): release-build-$(1) $(addprefix release-run-,$(release_previous_$(1)))
 	@echo "signoff: $(1) from $$$$(date -u +%H:%M)"
-	@signoff run signoff/$(1).toml > $(BUILD)/signoff-$(1).log 2>&1 || true
+	@signoff run signoff/$(1).toml $(SIGNOFF_RUN_ARGS) > $(BUILD)/signoff-$(1).log 2>&1 || true
 	@line=$$$$(tail -1 $(BUILD)/signoff-$(1).log); echo "signoff $(1): $$$$line" | tee $(RELEASE_DIR)/run-$(1).txt
 endef
 $(foreach config,$(RELEASE_CONFIGS_base) $(RELEASE_CONFIGS_eco),$(eval $(call release_run_rules,$(config))))
