@@ -271,8 +271,8 @@
 +      int guard;
 +      int sent;
 +      int kept;
-+      victim = 20;
-+      target = 4;
++      victim = 3 * CLASSES + 2;
++      target = CLASSES - 2;
 +      lengths = '{9, 4, 1};
 +      reserved_expected = '{LISTS, 4, 1};
 +      free_exact = 4000;
