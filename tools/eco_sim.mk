@@ -35,6 +35,8 @@ eco-bench-$(1): $(ECO_COPIES)/$(1)/bench/obj/V$(BENCH_TOP)
 	$$(foreach run,$$(BENCH_RUNS),$$(call eco_bench_run,$(ECO_COPIES)/$(1)/bench/obj/V$(BENCH_TOP),$$(run),$(ECO_COPIES)/$(1)/bench)) \
 	exit $$$$failed
 
+# The queue manager's unit test runs at 48 queues and at 96, the other count
+# that the package allows
 eco-unit-$(1): $(ECO_COPIES)/$(1)/stamp $(UNIT_CELLS)
 	@failed=0; \
 	for test in $(UNIT_TESTS); do \
@@ -54,6 +56,21 @@ eco-unit-$(1): $(ECO_COPIES)/$(1)/stamp $(UNIT_CELLS)
 	  echo "$$$$line" | grep -qE '^[1-9][0-9]* passed, 0 failed$$$$' \
 	    || { grep -m3 'FAIL' $$$$folder/run.log; failed=1; }; \
 	done; \
+	folder=$(ECO_COPIES)/$(1)/unit/mmu_qm_tb_96; \
+	mkdir -p $$$$folder; \
+	sed "s/NUM_QUEUES = [0-9]*;/NUM_QUEUES = 96;/" $(ECO_COPIES)/$(1)/rtl/lib/mmu_pkg.sv > $$$$folder/mmu_pkg.sv; \
+	files=$$$$(echo "$(addprefix $(ECO_COPIES)/$(1)/,$(mmu_qm_tb_FILES))" | sed "s|$(ECO_COPIES)/$(1)/rtl/lib/mmu_pkg.sv|$$$$folder/mmu_pkg.sv|"); \
+	echo "eco $(1): unit test mmu_qm_tb at 96 queues"; \
+	if poppy verilate $(UNIT_FLAGS) --top-module mmu_qm_tb -Mdir $$$$folder/obj $(UNIT_CELLS) $$$$files \
+	  > $$$$folder/build.log 2>&1; then \
+	  $$$$folder/obj/Vmmu_qm_tb > $$$$folder/run.log 2>&1 || true; \
+	  line=$$$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$$$' $$$$folder/run.log | tail -1); \
+	  echo "eco $(1): unit test mmu_qm_tb at 96 queues: $$$${line:-no result line}"; \
+	  echo "$$$$line" | grep -qE '^[1-9][0-9]* passed, 0 failed$$$$' \
+	    || { grep -m3 'FAIL' $$$$folder/run.log; failed=1; }; \
+	else \
+	  grep -A4 '%Error' $$$$folder/build.log | head -40; failed=1; \
+	fi; \
 	exit $$$$failed
 
 eco-test-$(1): eco-lint-$(1) eco-unit-$(1) eco-bench-$(1)
