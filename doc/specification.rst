@@ -1376,7 +1376,8 @@ ECO revisions
 -------------
 
 ``make eco-test`` lints each patched copy, runs the three unit testbenches on
-it, and runs the twelve runs of the patched top-level testbench. The patched
+it, the QM's at 48 and at 96 queues, and runs the twelve runs of the patched
+top-level testbench. The patched
 reference model takes the free cells for admission as FREE_CELLS alone, fails
 when a lossless queue loses a packet that admission is known to have kept, and
 follows the turn of same-bank conflicts. A refusal next to a grant of the other
