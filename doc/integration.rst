@@ -3,7 +3,7 @@ Suir-MMU integration notes
 ===========================
 
 Suir-MMU is the shared cell buffer of one egress slice, delivered as one hard
-block in ASAP7 with an outline of 591.408 x 455.760 um (top-trial-7). It takes
+block in ASAP7 with an outline of 588.816 x 453.600 um (top-trial-10). It takes
 cells from the slice's ingress pipeline at its west edge and serves the slice's
 egress scheduler at its east edge. The ring, the clocks, the resets and the
 scan pins are on its north edge, and the south edge has no pins. Inside it
@@ -15,82 +15,13 @@ tree (see Revisions).
 The behaviour at the pins is specified in the Suir-MMU interface
 specification, and the design in the Suir-MMU specification. This guide gives
 what you need to place the block in the chip. Its figures are those of the
-base layouts bank-trial-5, qm-trial-5 and top-trial-7 unless a figure is marked
-as one from the layouts before the RTL repairs. The bank and the queue manager
-have passed a whole sign-off on their new layouts (signoff-bank-rtl-2,
-signoff-qm-rtl-1), and the top is being signed off. The README's Targets and results give the state of
-each level. The ECO revision of the repaired design cannot be delivered yet
-(see Revisions), and release 1.0 is not declared. Open items stand in
-``signoff/pending``.
-
-Hand-off views
-==============
-
-``make views`` builds the views of every level in both revisions. ``make
-views-base`` and ``make views-eco`` build one revision, and ``make
-views-REVISION-LEVEL`` builds one level of one revision (for example ``make
-views-eco-mmu_qm``). The files are written to ``build/views/REVISION/LEVEL/``.
-Each target ends with ``scripts/check_views.py``, which fails when a file below
-is missing, empty or does not name its level, and prints the clock insertion
-delays of each timing view.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 26 44 30
-
-   * - File
-     - Content
-     - Use
-   * - ``LEVEL.gds``
-     - layout with its standard cells, and at the top with the partitions
-     - GDS merge of the chip
-   * - ``LEVEL.lef``
-     - abstract with the outline, signal and supply pins and obstructions
-     - floorplan and routing of the chip
-   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
-     - timing model of the pins at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and
-       FF (0.77 V, 0 C)
-     - timing of the chip
-   * - ``LEVEL.v``
-     - routed netlist without tap and fill cells
-     - netlist of the chip, equivalence and gate-level simulation
-   * - ``LEVEL.spef``
-     - parasitics of the level's own routed nets
-     - timing of the block with its wires
-   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
-     - constraints of the functional and the scan shift mode
-     - timing of the block itself
-
-The views are copied or written from the final databases. The partitions'
-abstracts and timing models are those that their flows write for the top, and
-the top's are written from its final database, one corner in each session. No
-view target runs a layout stage again. The ECO revision reads the databases
-that the ECO scripts write under ``build/eco-flow/``. You can name other
-databases on the command line with ``VIEW_REVISION_LEVEL_FINAL`` (a final DEF,
-with ``final.gds``, ``final.v`` and ``final.spef`` beside it) and
-``VIEW_REVISION_LEVEL_DATABASE``.
-
-Note the following when you use the views:
-
-- The SRAM macros of the kit (``fakeram_256x128``, ``fakeram_256x64``,
-  ``fakeregfile_128x64`` and ``fakeregfile_32x46``) have an abstract and no
-  layout, so their cells are empty in the GDS. You must merge the memories'
-  own layouts under these names.
-- The kit's extraction rules hold one model and no RC corners, so one
-  extraction serves all three corners and each level has one SPEF.
-- The top's netlist and SPEF hold the top's own nets, with the partitions as
-  instances (``u_bank0`` to ``u_bank3`` and ``u_qm``). For flat timing, read
-  each partition's netlist, and its SPEF at each of its instances, as ``make
-  flat-timing`` does.
-- The SDC files source the sign-off command's SDC procedures, whose
-  ``at_mean_arrival`` refers each port delay to the register whose clock
-  arrives nearest the mean of the level's registers.
-- The top's SDC derates the partitions by 10% unless ``PARTITION_CORNERS=1``
-  is set in the environment. Set it whenever you read the partitions' views of
-  each corner, as the view targets do.
-- Keep chip wires off the block. The abstract gives the obstructions in
-  detail, so a router could use free tracks over the block, but no wire above
-  the block was counted in its extraction.
+base layouts bank-trial-5, qm-trial-7 and top-trial-10 unless a figure is
+marked as one from the layouts before the RTL repairs. The README's Targets
+and results give the verdict of each level's whole sign-off (release-3). The
+bank and the queue manager are signed off. The top is not: its static drop
+is 1.51% of VDD against its share of 1.5%, and one V4 spacing marker stands
+at a queue-manager pin. Release 1.0 is not declared, and the open items stand
+in ``signoff/pending``.
 
 Pins
 ====
@@ -180,25 +111,25 @@ Clocks
    * - ``clk``
      - 1.0 ns (func), 10 ns (shift)
      - everything but the ring
-     - 535.5 to 642.3
-     - 416.3 to 485.1
-     - 328.1 to 391.1
+     - 537.7 to 644.4
+     - 417.0 to 490.4
+     - 329.2 to 399.4
    * - ``ring_clk``
      - 10 ns, asynchronous to ``clk``
      - ring nodes and ring-side registers
-     - 245.9 to 259.7
-     - 179.7 to 189.7
-     - 141.2 to 149.9
+     - 225.2 to 242.8
+     - 168.2 to 183.8
+     - 134.0 to 148.8
 
 The insertion delays are the earliest and latest arrival of the rising clock
 edge at a register of the block, the partitions' registers included, as the
 top's timing models give them (minimum and maximum clock-tree path at 0 ps
-input transition, without derates) in run views-8. The models carry these
+input transition, without derates) in the views of run release-3. The models carry these
 delays in their arcs, so you need not add them. The block needs no phase
 relation between the two clocks. Every path between them ends at a two-stage
 synchronizer or at held data qualified by a synchronized toggle.
 
-.. list-table:: Insertion delays of the partitions alone, from their own views (ps, run views-8)
+.. list-table:: Insertion delays of the partitions alone, from their own views (ps, run release-3)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -211,9 +142,9 @@ synchronizer or at held data qualified by a synchronized toggle.
      - 205.7 to 246.3
      - 170.2 to 207.8
    * - ``mmu_qm``
-     - 270.5 to 315.2
-     - 206.8 to 240.8
-     - 170.2 to 200.0
+     - 252.7 to 296.6
+     - 192.8 to 226.7
+     - 158.5 to 189.1
 
 Resets
 ======
@@ -340,15 +271,15 @@ chip's supply to the stripes is part of the chip's own budget.
    * - ``mmu_bank``
      - 1.5%
      - 0.48% of VDD, 0.47% of VSS
-     - signoff-bank-rtl-2, on bank-trial-5
+     - release-3, on bank-trial-5
    * - ``mmu_qm``
      - 1.5%
-     - 0.69% of VDD, 0.70% of VSS
-     - signoff-qm-rtl-1, on qm-trial-5
+     - 0.70% of VDD, 0.69% of VSS
+     - release-3, on qm-trial-7
    * - ``suir_mmu``
      - 1.5%
-     - 1.39% of VDD, 1.41% of VSS, both in the west strip
-     - top-final-27, before the RTL repairs
+     - 1.51% of VDD, over the limit, and 1.42% of VSS, both at the west strip's east edge
+     - release-3, on top-trial-10
 
 Each partition is fed from the top's M6 straps, which cross its M5 supply
 straps every 10.8 um, and from a band of M6 straps across the middle of its
@@ -360,7 +291,7 @@ straps on M5, and keep their middles at the same height, or move the band
 with them (the floorplan's power-grid script checks that every band meets
 the middle of its partition's straps). The partitions' power in the top's
 analysis is each one's own sign-off figure. A bank takes 74.45 mW
-(signoff-bank-rtl-2), and the queue manager 37.30 mW (signoff-qm-rtl-1).
+(release-3), and the queue manager 37.06 mW (release-3).
 
 Scan
 ====
@@ -374,7 +305,7 @@ of bank 0, bank 2, bank 1, bank 3 and the queue manager, then through a share
 of the top's own flops, and leaves at ``scan_out[k]``. Chain 4 holds the ring
 domain's flops.
 
-.. list-table:: Chain lengths in flops (run gate-6, on top-trial-7)
+.. list-table:: Chain lengths in flops (run release-3, on top-trial-10)
    :header-rows: 1
    :widths: 16 16 16 16 16 20
 
@@ -439,10 +370,9 @@ turns. The Suir-MMU specification, ECO revisions, gives the rules. Build and
 deliver the views of one revision together, because the ECO top's models and
 netlist assume the ECO A queue manager.
 
-The ECO revision of the repaired design has no top views yet, so it cannot be
-delivered. ECO A has been applied to the queue manager of qm-trial-5, but ECO B
-does not yet meet the specification's limit of 150 added cells on
-top-trial-7: its best layout closes timing with 289 (eco-b-3). The ECO views of
-run views-7 came from ECO A on qm-final-4 and ECO B on top-final-27, the
-layouts before the RTL repairs, and they do not fit the base views of run
-views-8.
+ECO A on qm-trial-7 adds 34 cells and removes 40, and ECO B on top-trial-10
+adds 35, removes 8 and resizes 38. Both are within the specification's
+limits, and release-3 built the views of both revisions from them. ECO A is
+signed off (SIGNOFF PASS). ECO B's top fails sign-off on the same
+two items as the base top (drop 1.52% of VDD, and the V4 marker), which
+stand in ``signoff/pending``.

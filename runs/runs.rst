@@ -1666,6 +1666,94 @@ the layout columns empty.
      -
      -
      -
+   * - release-3
+     - 020601c
+     - all
+     - make signoff SIGNOFF_RUN_ARGS=--record from a clean clone: mmu_bank and mmu_qm SIGNOFF PASS; suir_mmu SIGNOFF FAIL, 27 passed, drop 1.51% of VDD (1.5%) and one V4.S.1-2-3 marker at the queue manager's pin desc1_queue[2]; mmu_qm_eco_a SIGNOFF PASS; suir_mmu_eco SIGNOFF FAIL, 28 passed, drop 1.52% of VDD and the same V4 marker; targets, gate, eco-scan-shift and eco-gate PASS; figures written to runs/signoff.csv
+     - +0.4
+     -
+     - +12.9
+     -
+     -
+     -
+     -
+   * - top-trial-11
+     - 80b40e1
+     - suir_mmu
+     - trial, not committed: an M5 supply pair at 23.8 um in the west strip; two-corner report
+     - +7.7
+     - 0
+     - +12.7
+     -
+     - 0
+     -
+     -
+   * - ir-11
+     - 80b40e1
+     - suir_mmu
+     - sign-off IR on top-trial-11: PASS, 1.07% of VDD, 1.30% of VSS
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - top-se-11
+     - 80b40e1
+     - suir_mmu
+     - sign-off slack and electrical on top-trial-11: FAIL, -10.7 ps at SS, out1_ready to read port 1's output data, 52 endpoints
+     - -10.7
+     -
+     - +3.7
+     -
+     -
+     -
+     -
+   * - top-trial-12
+     - 80b40e1
+     - suir_mmu
+     - trial, not committed: the same with the partitions' cuts as obstruction in the pin windows, and hold repair kept to the setup margin; two-corner report
+     - +10.1
+     - 0
+     - +12.9
+     -
+     - 0
+     -
+     -
+   * - top-se-12
+     - 80b40e1
+     - suir_mmu
+     - sign-off slack and electrical on top-trial-12: FAIL, -10.3 ps at SS on one endpoint of out0_ready
+     - -10.3
+     -
+     - +11.9
+     -
+     -
+     -
+     -
+   * - top-trial-13
+     - 80b40e1
+     - suir_mmu
+     - trial, not committed: the same with 20 ps more input delay on outN_ready in the routed repair; one cut short left by the router at a bank pin
+     - +4.2
+     - 0
+     - +11.7
+     -
+     - 1
+     -
+     -
+   * - top-se-13
+     - 80b40e1
+     - suir_mmu
+     - sign-off slack and electrical on top-trial-13: FAIL, -10.0 ps at SS on three endpoints of out0_ready, three slew faults up to 370.7 ps
+     - -10.0
+     -
+     - +8.9
+     -
+     -
+     -
+     -
 
 Records of the runs that decided something:
 
@@ -1685,4 +1773,4 @@ Records of the runs that decided something:
 - ``records/closure-3.rst``: slew on the routed top, the supply bands' width and M8 over them, and the top's whole sign-off on top-final-22
 - ``records/closure-4.rst``: the pins' own wires in the abstracts, M8 over the banks, the top's whole sign-off on top-final-27 and ECO B's repair
 - ``records/release.rst``: the release sign-off target, the base revision's clean ``make signoff``, the router hooks, the ECO SPEF's coupling, the ECO layout's slew step and both ECOs' whole runs
-- ``records/rtl-repairs.rst``: the RTL repairs after the freeze and the layouts of both revisions that they changed
+- ``records/rtl-repairs.rst``: the RTL repairs after the freeze, the layouts of both revisions that they changed and their release sign-off (release-3)

@@ -41,20 +41,22 @@ mmu_qm_eco_a,bench_directed_reads_per_cycle,2
 mmu_qm_eco_a,bench_directed_writes_per_cycle,2
 mmu_qm_eco_a,bench_latency_max_cycles,8
 mmu_qm_eco_a,bench_latency_min_cycles,8
-mmu_qm_eco_a,bench_uniform_reads_per_cycle,1.729
-mmu_qm_eco_a,cell_area_um2,10593.2
+mmu_qm_eco_a,bench_link_write_rate_7_cells,2
+mmu_qm_eco_a,bench_link_write_rate_8_cells,2
+mmu_qm_eco_a,bench_uniform_reads_per_cycle,1.736
+mmu_qm_eco_a,cell_area_um2,11149.2
 mmu_qm_eco_a,cells_moved_or_resized,0
-mmu_qm_eco_a,core_area_um2,19106.1
-mmu_qm_eco_a,die_area_um2,19720.2
+mmu_qm_eco_a,core_area_um2,20020.2
+mmu_qm_eco_a,die_area_um2,20651.8
 mmu_qm_eco_a,excepted_endpoints,0
 mmu_qm_eco_a,exceptions,3
-mmu_qm_eco_a,hold_slack_ns,0.002858
+mmu_qm_eco_a,hold_slack_ns,0.003121
 mmu_qm_eco_a,period_ns,1
-mmu_qm_eco_a,power_mw,35.9126
-mmu_qm_eco_a,setup_slack_ns,0.004762
-mmu_qm_eco_a,synth_cells,54820
-mmu_qm_eco_a,timed_endpoints,53108
-mmu_qm_eco_a,wire_length_um,557153
+mmu_qm_eco_a,power_mw,37.062
+mmu_qm_eco_a,setup_slack_ns,0.003488
+mmu_qm_eco_a,synth_cells,57356
+mmu_qm_eco_a,timed_endpoints,54956
+mmu_qm_eco_a,wire_length_um,586087
 suir_mmu,bench_directed_reads_per_cycle,2
 suir_mmu,bench_directed_writes_per_cycle,2
 suir_mmu,bench_latency_max_cycles,8
@@ -62,39 +64,41 @@ suir_mmu,bench_latency_min_cycles,8
 suir_mmu,bench_link_write_rate_7_cells,2
 suir_mmu,bench_link_write_rate_8_cells,2
 suir_mmu,bench_uniform_reads_per_cycle,1.736
-suir_mmu,cell_area_um2,5356.59
-suir_mmu,core_area_um2,265035
-suir_mmu,die_area_um2,269540
-suir_mmu,excepted_endpoints,1596
+suir_mmu,cell_area_um2,5159.95
+suir_mmu,core_area_um2,262602
+suir_mmu,die_area_um2,267087
+suir_mmu,excepted_endpoints,1594
 suir_mmu,exceptions,18
-suir_mmu,hold_slack_ns,0.009949
+suir_mmu,hold_slack_ns,0.012879
 suir_mmu,latency_spread_cycles,0
 suir_mmu,max_delays_ns,1
-suir_mmu,outline_aspect,1.29763
+suir_mmu,outline_aspect,1.2981
 suir_mmu,period_ns,1
-suir_mmu,power_mw,376.738
-suir_mmu,setup_slack_ns,0.008338
-suir_mmu,synth_cells,12789
-suir_mmu,timed_endpoints,25541
-suir_mmu,wire_length_um,1.72799e+06
+suir_mmu,power_mw,375.483
+suir_mmu,setup_slack_ns,0.000431
+suir_mmu,synth_cells,12779
+suir_mmu,timed_endpoints,25540
+suir_mmu,wire_length_um,1.74011e+06
 suir_mmu_eco,bench_directed_reads_per_cycle,2
 suir_mmu_eco,bench_directed_writes_per_cycle,2
 suir_mmu_eco,bench_latency_max_cycles,8
 suir_mmu_eco,bench_latency_min_cycles,8
+suir_mmu_eco,bench_link_write_rate_7_cells,2
+suir_mmu_eco,bench_link_write_rate_8_cells,2
 suir_mmu_eco,bench_uniform_reads_per_cycle,1.747
-suir_mmu_eco,cell_area_um2,4796.21
-suir_mmu_eco,cells_moved_or_resized,188
+suir_mmu_eco,cell_area_um2,5162.75
+suir_mmu_eco,cells_moved_or_resized,40
 suir_mmu_eco,core_area_um2,262602
 suir_mmu_eco,die_area_um2,267087
-suir_mmu_eco,excepted_endpoints,2118
+suir_mmu_eco,excepted_endpoints,1596
 suir_mmu_eco,exceptions,18
-suir_mmu_eco,hold_slack_ns,0.01183
+suir_mmu_eco,hold_slack_ns,0.012879
 suir_mmu_eco,latency_spread_cycles,0
 suir_mmu_eco,max_delays_ns,1
 suir_mmu_eco,outline_aspect,1.2981
 suir_mmu_eco,period_ns,1
-suir_mmu_eco,power_mw,373.511
-suir_mmu_eco,setup_slack_ns,0.00471
-suir_mmu_eco,synth_cells,12530
-suir_mmu_eco,timed_endpoints,25376
-suir_mmu_eco,wire_length_um,1.71952e+06
+suir_mmu_eco,power_mw,376.204
+suir_mmu_eco,setup_slack_ns,7.6e-05
+suir_mmu_eco,synth_cells,12827
+suir_mmu_eco,timed_endpoints,25544
+suir_mmu_eco,wire_length_um,1.74043e+06

@@ -327,3 +327,96 @@ comes from the ports' reference register, which the SDC picks at the mean
 clock arrival: with the ECO's new register it is another one, clocked 0.5 ps
 later. ECO A on qm-trial-7 adds 34 cells and
 removes 40 (eco-a-trial-3), and is equivalent to its patched RTL.
+
+Release sign-off
+================
+
+``make signoff SIGNOFF_RUN_ARGS=--record`` ran from a clean clone of commit
+020601c (release-3, 05:05 to 08:36). It rebuilt every level, and the
+layouts came out as in the working build (the top's final path report has
+the same checksum as top-trial-10's). Its whole runs and checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Layout
+     - Verdict
+     - Minutes
+   * - ``mmu_bank``
+     - bank-trial-5
+     - SIGNOFF PASS, 28 passed
+     - 13
+   * - ``mmu_qm``
+     - qm-trial-7
+     - SIGNOFF PASS, 28 passed
+     - 42
+   * - ``suir_mmu``
+     - top-trial-10
+     - SIGNOFF FAIL, 27 passed, ir and drc failed
+     - 55
+   * - ``mmu_qm_eco_a``
+     - eco-a-trial-3
+     - SIGNOFF PASS, 29 checks
+     - 48
+   * - ``suir_mmu_eco``
+     - eco-b-4
+     - SIGNOFF FAIL, 28 passed, ir and drc failed
+     - 53
+   * - own checks
+     - all
+     - targets, gate, eco-scan-shift and eco-gate PASS
+     -
+
+The top's two failures:
+
+.. code-block:: text
+
+   FAIL  ir           1 of 2 items passed, 1213 s
+           fail drop/VDD: 1.5116 % (at most 1.5), 10.6 mV at rebuffer29513 (24.516, 148.77)
+   FAIL  drc          3 of 4 items passed, 3285 s
+           fail rule/V4.S.1-2-3: 1 of 'Min. spacing between V4 : 33nm' at (454.69, 98.32) in suir_mmu
+
+The drop was 1.41% of VDD on top-trial-7, also at 24.5 um. Read along a
+row at 148.8 um, the drop is 3.2 to 4.1 mV from the die's west edge to 14 um,
+4.8 mV at 16 um and 10.6 mV at 24.5 um. The top grid's last M5 pair in the
+west strip stands at 20.5 um and its M6 straps end there, while the rows, full
+of write-data drivers, run on to the banks' halo at 24.8 um. Those rows are
+fed along their M1 and M2 rails alone.
+
+The V4 marker lies at the queue manager's pin ``desc1_queue[2]``. The
+queue manager's router ended the pin's wire with a V4 at 0.204 um inside the
+edge, within the pin's shape, and the top's router put its own V4 at 0.252 um,
+24 nm away. The abstract holds no cut shapes, so the top's router could not
+see the other via. The DRC deck ran on 543 of the die's 2,714 windows.
+
+Three trials, kept out of the tree, went at these causes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Result
+   * - top-trial-11
+     - an M5 pair at 23.8 um in the west strip
+     - drop 1.07% of VDD and 1.30% of VSS (ir-11); setup -10.7 ps at SS on
+       ``out1_ready`` (flow +7.7 ps)
+   * - top-trial-12
+     - the same, the partitions' cuts in the pin windows as obstruction,
+       setup kept at the routed repair's margin while hold is repaired
+     - setup -10.3 ps at SS, one endpoint of ``out0_ready`` (flow +10.1 ps)
+   * - top-trial-13
+     - the same, with 20 ps more input delay on ``outN_ready`` in the routed
+       repair
+     - setup -10.0 ps at SS, three endpoints, and three slew faults; the
+       router left one cut short between a top V3 and a bank's cut
+       obstruction
+
+Sign-off reads the ready cones 7 to 20 ps worse than the flow's sessions. It
+takes a reference register for the ports' budgets that is clocked up to
+12.5 ps later, and on top-trial-11 its worst path ran through another branch
+of the cone than the flow's. So the IR fix moves the layout enough to lose
+the cone's thin margin. The next work is to give the ready cones a margin that
+the flow sees, to add the extra M5 pair, and to keep the top's vias off the
+partitions' cuts at the pins without blocking the pins.
