@@ -1754,6 +1754,28 @@ the layout columns empty.
      -
      -
      -
+   * - ci-3
+     - 01abf48
+     - all
+     - CI from a clean clone: PASS
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ci-4
+     - e2a54d8
+     - all
+     - CI from a clean clone: PASS
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records of the runs that decided something:
 
