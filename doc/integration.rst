@@ -15,8 +15,7 @@ tree (see Revisions).
 The behaviour at the pins is specified in the Suir-MMU interface
 specification, and the design in the Suir-MMU specification. This guide gives
 what you need to place the block in the chip. Its figures are those of the
-base layouts bank-trial-5, qm-trial-7 and top-trial-10 unless a figure is
-marked as one from the layouts before the RTL repairs. The README's Targets
+base layouts bank-trial-5, qm-trial-7 and top-trial-10. The README's Targets
 and results give the verdict of each level's whole sign-off (release-3). The
 bank and the queue manager are signed off. The top is not: its static drop
 is 1.51% of VDD against its share of 1.5%, and one V4 spacing marker stands
