@@ -819,9 +819,14 @@ Counters and figures cross back as a held snapshot. A write to SNAPSHOT flips a
 request toggle, which the core synchronizes in two stages. In the next cycle
 the core copies its counters into held snapshot registers and sets its
 acknowledge toggle equal to the request, and the ring side synchronizes the
-acknowledge. The held registers therefore change only while the request and
-the synchronized acknowledge differ (``snapshot_busy`` high), and nodes 2 and 3
-read them without a synchronizer while ``snapshot_busy`` is low. No reset
+acknowledge. The ring side flips the request only while it equals the
+synchronized acknowledge. A write to SNAPSHOT that comes while they differ is
+held, and flips the request in the first cycle in which they agree again;
+writes that come while one is held join it. ``snapshot_busy`` is high while
+the request and the synchronized acknowledge differ or a write is held. The
+held registers therefore change only while ``snapshot_busy`` is high, and
+nodes 2 and 3 read them without a synchronizer while ``snapshot_busy`` is
+low. No reset
 reaches the core side of this crossing, because the ring may read the held
 registers at any point of a core reset. Instead the ring side answers 0 for
 them from its own reset and from each fall of the synchronized ``core_ready``

@@ -489,7 +489,7 @@
      configure(ADDR_CLASS_FACTOR0, 32'h0049_2492);
 --- a/tests/unit/top_units_tb.sv
 +++ b/tests/unit/top_units_tb.sv
-@@ -948,6 +948,154 @@
+@@ -945,6 +945,154 @@
      step(10);
    endtask
  
@@ -644,7 +644,7 @@
    task automatic test_replay_priority();
      align();
      $display("replay read priority");
-@@ -1411,8 +1559,10 @@
+@@ -1472,8 +1620,10 @@
      test_ring_basic();
      test_initial_credits();
      test_arbiter();
@@ -655,8 +655,8 @@
      test_stream();
      test_ingress();
      overflow_total = 32'(overflow_seen);
-@@ -1420,6 +1570,7 @@
-     test_snapshot(int'(overflow_total));
+@@ -1482,6 +1632,7 @@
+     test_snapshot_pair();
      test_ring_reset();
      test_core_reset();
 +    test_conflict_reset();

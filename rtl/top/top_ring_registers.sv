@@ -57,6 +57,8 @@ module top_ring_registers
   logic                   ready_seen;
   logic                   acknowledge;
   logic                   busy;
+  logic                   in_flight;
+  logic                   snapshot_held;
   logic                   snapshot_valid;
   logic                   readable;
   logic                   resend;
@@ -90,15 +92,25 @@ module top_ring_registers
     .q     (acknowledge)
   );
 
-  assign busy = snapshot_request != acknowledge;
+  // A snapshot is busy from the write to SNAPSHOT until the core's acknowledge of the
+  // last request is back, so the held registers change only while busy is high
+  assign in_flight = snapshot_request != acknowledge;
+  assign busy = in_flight | snapshot_held;
   assign status = {30'd0, busy, ready};
 
   // Flip the snapshot request on a write to SNAPSHOT
+  // A write that arrives while a request is in flight is held until that request is
+  // acknowledged, and later writes join it, so that the request never flips back to the
+  // synchronized acknowledge while the core still loads.
   always_ff @(posedge ring_clk) begin
     if (!rst_n) begin
       snapshot_request <= 1'b0;
-    end else if (snapshot_write) begin
+      snapshot_held <= 1'b0;
+    end else if (in_flight) begin
+      snapshot_held <= snapshot_held | snapshot_write;
+    end else if (snapshot_write || snapshot_held) begin
       snapshot_request <= !snapshot_request;
+      snapshot_held <= 1'b0;
     end
   end
 
@@ -166,8 +178,8 @@ module top_ring_registers
   end
 
   // Answer reads of the held snapshot at nodes 2 and 3 while no snapshot is pending
-  // The held registers belong to the core clock and change only while the request
-  // and the synchronized acknowledge differ. No reset clears them, so they also
+  // The held registers belong to the core clock and change only while busy is high.
+  // No reset clears them, so they also
   // read 0 while core_ready is low and until a snapshot is taken after it rises.
   assign readable = ready & snapshot_valid & !busy;
   assign read_hit[2] = read[2] & readable & (address[2] >= ADDRESS_COUNTERS) &
