@@ -520,9 +520,6 @@ resource.
        causes another, and the queue's cells are granted in order with no gap
        or repeat.
    * - Two SNAPSHOT writes in consecutive ``ring_clk`` cycles
-     - Each takes a snapshot: the second is taken once the first has been
-       acknowledged. ``snapshot_busy`` reads 1 from the first write until the
-       second snapshot has been acknowledged, and the snapshot registers read
-       0 meanwhile. The values, those of the second snapshot, are stable once
-       ``snapshot_busy`` reads 0. A further write while one waits joins the
-       waiting one.
+     - Each takes a snapshot. The values are stable once ``snapshot_busy``
+       reads 0. A read of the snapshot registers that meets the second
+       snapshot's load returns the second snapshot's values.

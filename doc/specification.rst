@@ -819,16 +819,18 @@ Counters and figures cross back as a held snapshot. A write to SNAPSHOT flips a
 request toggle, which the core synchronizes in two stages. In the next cycle
 the core copies its counters into held snapshot registers and sets its
 acknowledge toggle equal to the request, and the ring side synchronizes the
-acknowledge. The ring side flips the request only while it equals the
-synchronized acknowledge. A write to SNAPSHOT that comes while they differ is
-held, and flips the request in the first cycle in which they agree again;
-writes that come while one is held join it. ``snapshot_busy`` is high while
-the request and the synchronized acknowledge differ or a write is held. The
-held registers therefore change only while ``snapshot_busy`` is high, and
-nodes 2 and 3 read them without a synchronizer while ``snapshot_busy`` is
-low. No reset
-reaches the core side of this crossing, because the ring may read the held
-registers at any point of a core reset. Instead the ring side answers 0 for
+acknowledge. ``snapshot_busy`` is high while the request and the synchronized
+acknowledge differ. The core loads the held registers at most four clk cycles
+after the ring_clk edge at which the request flipped, and the constraints
+bound their paths to the nodes to one core period, so they have settled at the
+next ring_clk edge (10 ns after the flip). Nodes 2 and 3 read them without a
+synchronizer while ``snapshot_busy`` is low. A read meets a load only in the
+ring cycle after two SNAPSHOT writes in consecutive cycles: the second flip
+brings the request back to the synchronized acknowledge's value before the
+first acknowledge returns, so ``snapshot_busy`` reads 0 for that cycle while
+the core loads the second snapshot, and the read takes the settled values of
+the second snapshot. No reset reaches the core side of this crossing, because
+the ring may read the held registers at any point of a core reset. Instead the ring side answers 0 for
 them from its own reset and from each fall of the synchronized ``core_ready``
 until a snapshot requested with ``core_ready`` high has been acknowledged.
 ``core_ready`` crosses to the ring through a two-stage synchronizer. The

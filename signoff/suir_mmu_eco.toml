@@ -82,7 +82,7 @@ reason = "the scan inputs enter bank 0's chains; functional mode holds scan_en l
 scheme = "qualified"
 from = ["u_snapshot_crossing.held_class_factor", "u_snapshot_crossing.held_free", "u_snapshot_crossing.held_reserved", "u_snapshot_crossing.held_threshold", "u_snapshot_crossing.held_counts"]
 to = ["u_ring_node2.out_data", "u_ring_node3.out_data"]
-reason = "the core loads the held registers only in the cycle after its synchronized request toggle changes, and no reset reaches them; the ring side flips the request only while it equals the synchronized acknowledge, and holds a SNAPSHOT write that comes while they differ until they agree, so the held registers change only while snapshot_busy is high (the two differ or a write is held); nodes 2 and 3 select them only while snapshot_busy is low, the synchronized core_ready is high and a snapshot requested since core_ready rose has been acknowledged, so they are static whenever they are read"
+reason = "the core loads the held registers only in the cycle after its synchronized request toggle changes, at most four clk cycles after the ring_clk edge at which the request flipped, and no reset reaches them; nodes 2 and 3 select them only while the request equals the synchronized acknowledge, the synchronized core_ready is high and a snapshot requested since core_ready rose has been acknowledged; a select meets a load only in the ring cycle after two SNAPSHOT writes in a row, which ends one ring period (10 ns) after the flip, and the paths are bounded to one core period, so the held registers have settled at every ring_clk edge that takes them"
 
 [[macro]]
 name = "fakeram_256x128"

@@ -1250,71 +1250,69 @@ module top_units_tb;
     ring_read(7'h10, 32'd40, "second snapshot");
   endtask
 
-  // Two SNAPSHOT writes in consecutive ring cycles, right behind a read of OVERFLOW and
-  // ahead of a read of STATUS, while REFUSED_BAD_QUEUE moves in every clk cycle. The read of
-  // OVERFLOW reaches node 3 in the cycle after the second write, before the first
-  // acknowledge is back: snapshot_busy is still 1 there, so it reads 0 (interface
-  // specification, Requests that meet), and the assertion on the held registers in the ring
-  // registers must hold. Each write takes a snapshot, and the values are stable once
+  // Two SNAPSHOT writes in consecutive ring cycles, right behind a read of FREE_CELLS, while
+  // the free count moves in every clk cycle. The second write flips the request back before
+  // the first acknowledge returns, so snapshot_busy reads 0 in the next ring cycle while the
+  // core loads the second snapshot, and node 3 takes the held registers for the read in that
+  // cycle. The assertion on the held registers in the ring registers checks that they have
+  // settled at that edge, and the read returns the second snapshot (interface specification,
+  // Requests that meet). Each write takes a snapshot, and the values are stable once
   // snapshot_busy reads 0.
   bit count_acknowledges = 1'b0;
   int acknowledges = 0;
   logic last_acknowledge = 1'b0;
+  bit free_moving = 1'b0;
 
   always @(negedge clk) begin
     if (count_acknowledges && snapshot_acknowledge != last_acknowledge) acknowledges++;
     last_acknowledge <= snapshot_acknowledge;
+    if (free_moving) free_total <= free_total + 12'd1;
   end
 
   task automatic test_snapshot_pair();
-    logic [31:0] overflow_read;
-    logic [31:0] status;
+    logic [31:0] free_read;
     logic [31:0] first;
     logic [31:0] again;
-    logic [COUNT_W-1:0] refused_at_write;
+    logic [11:0] free_at_write;
     $display("two snapshot writes in a row");
     ring_write(7'h02, 32'h0);
     wait_not_busy();
     align();
-    ev_refuse_bad_queue = 2'b11;
+    free_moving = 1'b1;
     step(8);
     acknowledges = 0;
     count_acknowledges = 1'b1;
     @(negedge ring_clk);
     ring_in_valid = 1'b1;
-    ring_in_data = {1'b0, 7'h16, 32'hDEAD_BEEF};
+    ring_in_data = {1'b0, 7'h17, 32'hDEAD_BEEF};
     @(negedge ring_clk);
     ring_in_data = {1'b1, 7'h02, 32'h0};
     @(negedge ring_clk);
     ring_in_data = {1'b1, 7'h02, 32'h0};
-    refused_at_write = counts[3];
-    @(negedge ring_clk);
-    ring_in_data = {1'b0, 7'h01, 32'hDEAD_BEEF};
+    free_at_write = free_total;
     @(negedge ring_clk);
     ring_in_valid = 1'b0;
     ring_in_data = '0;
-    overflow_read = ring_out_data[31:0];
-    check(ring_out_valid && ring_out_data[RING_W-1:32] == {1'b0, 7'h16},
-          "read of OVERFLOW ahead of two SNAPSHOT writes leaves the ring");
-    repeat (3) @(negedge ring_clk);
-    status = ring_out_data[31:0];
-    check(ring_out_valid && ring_out_data[RING_W-1:32] == {1'b0, 7'h01} && status[1],
-          "STATUS right after two SNAPSHOT writes reads snapshot_busy = 1");
+    @(negedge ring_clk);
+    free_read = ring_out_data[31:0];
+    check(ring_out_valid && ring_out_data[RING_W-1:32] == {1'b0, 7'h17},
+          "read of FREE_CELLS ahead of two SNAPSHOT writes leaves the ring");
     wait_not_busy();
     count_acknowledges = 1'b0;
-    check(overflow_read == 32'h0,
-          $sformatf("read of OVERFLOW that meets two SNAPSHOT writes reads 0x%08h, expected 0 while busy",
-                    overflow_read));
     check(acknowledges == 2, $sformatf("two SNAPSHOT writes in a row take %0d snapshots, expected 2", acknowledges));
     align();
-    ev_refuse_bad_queue = 2'b00;
+    free_moving = 1'b0;
     step(4);
-    ring_access(1'b0, 7'h13, 32'hDEAD_BEEF, first);
-    ring_access(1'b0, 7'h13, 32'hDEAD_BEEF, again);
+    ring_access(1'b0, 7'h17, 32'hDEAD_BEEF, first);
+    ring_access(1'b0, 7'h17, 32'hDEAD_BEEF, again);
     check(first == again, $sformatf("snapshot stable once snapshot_busy reads 0 (0x%08h, 0x%08h)", first, again));
-    check(first > 32'(refused_at_write),
+    check(first > 32'(free_at_write),
           $sformatf("second snapshot taken after the second write (%0d, count at the write %0d)",
-                    first, refused_at_write));
+                    first, free_at_write));
+    check(free_read == first,
+          $sformatf("read that meets the second snapshot's load returns it (0x%08h, expected 0x%08h)",
+                    free_read, first));
+    free_total = 12'd1234;
   endtask
 
   // Keep frames flowing through the ring in the background
