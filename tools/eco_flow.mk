@@ -51,6 +51,7 @@ eco_a_DONT_USE = $(LAYOUT_DONT_USE)
 eco_a_FILL_CELLS = $(ECO_FILL_CELLS)
 eco_a_NETLIST_REMOVE = $(ECO_NETLIST_REMOVE)
 eco_a_PATCH_OPTIONS =
+eco_a_LAYOUT_OPTIONS =
 
 # Revision eco: ECO B on the top, with the queue manager of eco_a
 ECO_QM_VIEWS = $(VIEWS_OUT)/eco/mmu_qm
@@ -89,6 +90,9 @@ eco_NETLIST_REMOVE = $(NETLIST_REMOVE_CELLS)
 # The same-bank conflict shows in no random pattern, so the patch search
 # starts from the solver's witnesses of the change
 eco_PATCH_OPTIONS = --witnesses 128
+# New cells gather beside their loads, and the new register keeps off the
+# leaf nets behind the outN_ready cones' later clock
+eco_LAYOUT_OPTIONS = ECO_AIM=loads ECO_CLOCK_AVOID='ready_skew*'
 
 ECO_REVISIONS_BUILT = eco_a eco
 
@@ -119,7 +123,7 @@ $$($(1)_DIR)/synth.v: $$($(1)_DIR)/synth.stamp
 $$($(1)_DIR)/layout.stamp: $$($(1)_DIR)/synth.v $$($(1)_NEEDS) FORCE
 	$$(call write_stamp,$$@,$$($(1)_START) $$($(1)_DIR)/synth.v $$($(1)_SDC) $$($(1)_SLOW_LIBS) $$($(1)_FAST_LIBS) \
 	  $$($(1)_LAYOUT_LEFS) $$($(1)_GDS_CELLS) $(PROJECT_DIR)/scripts/eco_patch.py $$(wildcard $(PROJECT_DIR)/flow/eco/*.tcl) \
-	  $(PROJECT_DIR)/tools/write_views.tcl $(LAYOUT_HOOKS),$(LAYOUT_TOOL) $(THREADS) $(ECO_PATCH_SETUP_MARGIN) $(ECO_PATCH_SLEW_MARGIN) $(ECO_PATCH_PAD_SITES) $$($(1)_ROUTING) $$($(1)_DONT_USE) $$($(1)_FILL_CELLS) $$($(1)_PATCH_OPTIONS))
+	  $(PROJECT_DIR)/tools/write_views.tcl $(LAYOUT_HOOKS),$(LAYOUT_TOOL) $(THREADS) $(ECO_PATCH_SETUP_MARGIN) $(ECO_PATCH_SLEW_MARGIN) $(ECO_PATCH_PAD_SITES) $$($(1)_ROUTING) $$($(1)_DONT_USE) $$($(1)_FILL_CELLS) $$($(1)_PATCH_OPTIONS) $$($(1)_LAYOUT_OPTIONS))
 
 $$($(1)_DIR)/final.def: $$($(1)_DIR)/layout.stamp
 	@echo "$(1): patch of the routed $$($(1)_LEVEL)"
@@ -137,7 +141,7 @@ $$($(1)_DIR)/final.def: $$($(1)_DIR)/layout.stamp
 	@cd $$(@D) && START=start.odb EDITS=edits.txt OUT_DIR=. LEFS='$$($(1)_LAYOUT_LEFS)' \
 	SLOW_LIBS='$$($(1)_SLOW_LIBS)' FAST_LIBS='$$($(1)_FAST_LIBS)' SDC=$$($(1)_SDC) \
 	RC_SETTINGS=$(ASAP7)/setRC.tcl FASTROUTE_TCL=$(ASAP7)/fastroute.tcl RCX_RULES=$(ASAP7)/rcx_patterns.rules \
-	DONT_USE='$$($(1)_DONT_USE)' FILL_CELLS='$$($(1)_FILL_CELLS)' NETLIST_REMOVE='$$($(1)_NETLIST_REMOVE)' SETUP_MARGIN=$(ECO_PATCH_SETUP_MARGIN) SLEW_MARGIN=$(ECO_PATCH_SLEW_MARGIN) PAD_SITES=$(ECO_PATCH_PAD_SITES) $$($(1)_ROUTING) \
+	DONT_USE='$$($(1)_DONT_USE)' FILL_CELLS='$$($(1)_FILL_CELLS)' NETLIST_REMOVE='$$($(1)_NETLIST_REMOVE)' SETUP_MARGIN=$(ECO_PATCH_SETUP_MARGIN) SLEW_MARGIN=$(ECO_PATCH_SLEW_MARGIN) PAD_SITES=$(ECO_PATCH_PAD_SITES) $$($(1)_ROUTING) $$($(1)_LAYOUT_OPTIONS) \
 	  $(LAYOUT_TOOL) -no_init -threads $(THREADS) -exit $(PROJECT_DIR)/flow/eco/eco_layout.tcl > eco.log 2>&1 \
 	  || { tail -30 eco.log; echo "See $$(@D)/eco.log"; exit 1; }
 	@grep -h -E '^eco:|Number of violations' $$(@D)/eco.log | tail -12
