@@ -9,6 +9,16 @@ on the pin's own wire inside the partition: sign-off's LVS found 6 such shorts
 and DRC 2 spacing faults on top-final-16, at the banks' east and west edges,
 where the router's check, which reads the abstract, found none.
 
+The window also takes the partition's cuts on the via layer above the pin's
+layer, whole, as obstruction. The abstract has no cuts, so the top router put
+a V4 on the queue manager's pin desc1_queue[2] 24 nm from the queue manager's
+own V4 at the pin's inner end, and sign-off's DRC marked V4.S.1-2-3 there
+(top-trial-10). The top can reach a pin from above, where the partition's M5
+stays open along its pin edges, but not from below, where the partition's M3
+is obstruction, so the cuts below the pin's layer stay out: as obstruction,
+the router read a top M4 wire over a bank's own V3 as a cut short that it
+could not mend (top-trial-17).
+
 This script puts the real shapes back into each window, read from the
 partition's GDS and clipped to the window. Metal that touches a pin is that
 pin's own wire and joins the pin's shape; all other metal becomes obstruction,
@@ -47,7 +57,7 @@ def layer_map(lyt_path):
     """Metal layers' GDS numbers from the technology file's layer map."""
     text = open(lyt_path).read()
     found = dict((name, (int(num), int(dt)))
-                 for name, num, dt in re.findall(r"'(M\d) : (\d+)/(\d+)'", text))
+                 for name, num, dt in re.findall(r"'([MV]\d) : (\d+)/(\d+)'", text))
     if not found:
         sys.exit("pin_windows: no metal layers in the layer map of " + lyt_path)
     return found
@@ -203,6 +213,17 @@ def main():
                 continue
             shapes = rects(piece - clear, dbu)
             obstruction.setdefault(layer, []).extend(shapes)
+        # The partition's cuts above the pin layer in the windows, whole, as obstruction
+        level = int(layer[1:])
+        for cut in ("V%d" % level,):
+            if cut not in layers:
+                sys.exit("pin_windows: cut layer %s is not in the layer map" % cut)
+            gds_cut = layout.find_layer(*layers[cut])
+            if gds_cut is None:
+                continue
+            cuts = kdb.Region(top.begin_shapes_rec_touching(gds_cut, windows.bbox()))
+            cuts = cuts.interacting(windows)
+            obstruction.setdefault(cut, []).extend(rects(cuts, dbu))
 
     # Write the window shapes into OBS
     out = []

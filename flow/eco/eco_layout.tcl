@@ -164,7 +164,16 @@ proc scan_successor {flop} {
 
 # Aim each new cell at the centre of the placed cells and aims that it
 # connects to
+# With ECO_AIM = loads, a new cell aims at the centre of what its output
+# drives, and only a cell whose output reaches nothing placed or aimed yet
+# aims at all that it connects to. A chain of new cells from a far driver then
+# gathers beside its loads, behind one long wire from the driver, where aims
+# at every connection strung it out along that wire: ECO B's chain of four
+# cells from the queue manager's pin to the arbiter spread over 65 um, each a
+# small cell on its own stretch of wire, and missed setup by 351 ps once
+# routed (eco-b-6).
 proc aim {cells targets fixed} {
+  set loads_only [expr {[info exists ::env(ECO_AIM)] && $::env(ECO_AIM) eq "loads"}]
   for {set pass 0} {$pass < 4} {incr pass} {
     foreach inst $cells {
       set name [$inst getName]
@@ -172,33 +181,50 @@ proc aim {cells targets fixed} {
         dict set targets $name [dict get $fixed $name]
         continue
       }
-      set x 0
-      set y 0
-      set count 0
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-        foreach other [$net getITerms] {
-          set neighbour [$other getInst]
-          if {$neighbour eq $inst} continue
-          if {[dict exists $targets [$neighbour getName]]} {
-            lassign [dict get $targets [$neighbour getName]] px py
-          } elseif {[$neighbour isPlaced]} {
-            lassign [center $neighbour] px py
-          } else {
-            continue
-          }
-          set x [expr {$x + $px}]
-          set y [expr {$y + $py}]
-          incr count
-        }
+      set found 0
+      if {$loads_only} {
+        lassign [aim_at $inst $targets 1] found x y
       }
-      if {$count} {
-        dict set targets $name [list [expr {$x / $count}] [expr {$y / $count}]]
+      if {!$found} {
+        lassign [aim_at $inst $targets 0] found x y
+      }
+      if {$found} {
+        dict set targets $name [list $x $y]
       }
     }
   }
   return $targets
+}
+
+# {count x y}: the centre of the placed cells and aims on the cell's nets, or
+# on its output nets alone
+proc aim_at {inst targets outputs_only} {
+  set x 0
+  set y 0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {$outputs_only && ![$iterm isOutputSignal]} continue
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if {$neighbour eq $inst} continue
+      if {[dict exists $targets [$neighbour getName]]} {
+        lassign [dict get $targets [$neighbour getName]] px py
+      } elseif {[$neighbour isPlaced]} {
+        lassign [center $neighbour] px py
+      } else {
+        continue
+      }
+      set x [expr {$x + $px}]
+      set y [expr {$y + $py}]
+      incr count
+    }
+  }
+  if {!$count} {
+    return {0 0 0}
+  }
+  return [list $count [expr {$x / $count}] [expr {$y / $count}]]
 }
 
 set registers [lmap entry $new_registers {lindex $entry 0}]
@@ -218,6 +244,17 @@ foreach entry $new_registers {
     set distance [expr {abs($fx - $x) + abs($fy - $y)}]
     if {$best ne "" && $distance >= $best_distance} continue
     if {[clock_root [$inst findITerm CLK]] ne $root} continue
+    # A flop behind a buffer that ECO_CLOCK_AVOID names takes a deliberately
+    # later clock, which the new register must not share
+    if {[info exists ::env(ECO_CLOCK_AVOID)] && $::env(ECO_CLOCK_AVOID) ne ""} {
+      set leaf_driver ""
+      foreach other [[[$inst findITerm CLK] getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          set leaf_driver [[$other getInst] getName]
+        }
+      }
+      if {[string match $::env(ECO_CLOCK_AVOID) $leaf_driver]} continue
+    }
     if {[scan_successor $inst] eq ""} continue
     set best $inst
     set best_distance $distance

@@ -58,6 +58,9 @@ export FLOORPLAN_READY_REGION = 20.0
 # Partitions whose M5 stays open above their M4 pin edges, 1.0 um deep
 export FLOORPLAN_OPEN_M5_EDGES = mmu_bank
 
+# Offset from the core's west edge of the west strip's M5 supply pair beside the banks' halo
+export WEST_EDGE_PAIR = 21.6
+
 # Pins
 export PIN_LAYER_SIDES = M4
 export PIN_LAYER_NORTH = M5
@@ -85,14 +88,31 @@ export SLEW_MARGIN = 20
 export FAST_LIBS = $(call kit_libs,FF,$(LAYOUT_VT))
 export PARTITION_FAST_LIBS ?= $(PARTITION_VIEWS)/mmu_bank_fast.lib $(PARTITION_VIEWS)/mmu_qm_fast.lib
 export CTS_ARGS = -max_skew 25 -max_slew 60 -apply_ndr half
+# Registers of the outN_ready cones take a later clock through READY_SKEW_CELL, where their own
+# outputs keep READY_SKEW_ROOM (ps) of setup slack and their inputs READY_SKEW_HOLD of hold slack.
+# With 40 ps of hold asked, an output register left out sat on a leaf net that had lost most of its
+# load, came 44 ps before the mean and missed setup by 0.8 ps in sign-off (top-trial-21); with 20,
+# all but the cones' registers whose outputs lack the room move (1,072 of 1,098). Each buffer takes
+# READY_SKEW_GROUP registers at most: leaf nets of up to 33 of them behind one BUFx8 read 85 ps of
+# clock slew at TT in sign-off (top-trial-24), over the 60 ps limit. An empty READY_SKEW_CELL
+# leaves the cones' clock as the tree built it.
+export READY_SKEW_CELL = BUFx8_ASAP7_75t_R
+export READY_SKEW_GROUP = 16
+export READY_SKEW_ROOM = 100
+export READY_SKEW_HOLD = 20
 # Hold repair at 15 ps put 13,600 buffers on the top's 3,200 flops (write
 # inputs and scan paths), which left the write inputs up to 48 ps short of
 # setup after routing.
 export HOLD_MARGIN = 5
 # Setup margin of the routed repair at SS
 # Sign-off's own extraction read the outN_ready paths 14 ps slower than the
-# flow's on top-final-15 (-8.0 against +6.1 ps), so the repair aims 25 ps high.
-export ROUTE_SETUP_MARGIN = 25
+# flow's on top-final-15 (-8.0 against +6.1 ps). With the cones' later clock,
+# sign-off read the same placement at +11.7 ps with the repair aiming 25 ps
+# high and at +15.2 ps aiming 35 ps high, and only the second kept the port
+# registers within 5% of the period of their mean (top-trial-26, -27).
+export ROUTE_SETUP_MARGIN = 35
+# Setup slack under which the hold session repairs functional setup once more
+export ROUTE_RESETUP_MARGIN = $(ROUTE_SETUP_MARGIN)
 # Nets longer than this get stronger drivers from this slew on (ps), since sign-off reads long
 # straight wires slower than the flow's extraction does.
 export ROUTE_LONG_NET_UM = 200
@@ -102,7 +122,9 @@ export ROUTE_SLEW_ROUNDS = 2
 # Shift mode's setup margin there: the raw resets' 1 ns bound is its only tight path.
 export ROUTE_SHIFT_MARGIN = 10
 # Port skew kept this share (percent) under the specification's 5% of the period.
-export ROUTE_PORT_SKEW_MARGIN = 15
+# The routed top read 46.6 ps at its latest port register here and 52.6 ps in sign-off
+# (top-trial-14), so the margin keeps 25%.
+export ROUTE_PORT_SKEW_MARGIN = 25
 
 # Routing and fill
 export FILL_CELLS = $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \

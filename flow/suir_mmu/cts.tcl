@@ -49,6 +49,85 @@ puts "cts: $swapped cells of the $::env(SLVT_CONES) cones on SLVT"
 # Repair slew, load, setup and hold
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
 repair_timing -setup -hold -hold_margin $::env(HOLD_MARGIN)
+puts [format "cts: repaired, setup WNS %.1f ps, hold WNS %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+
+# Clock the outN_ready cones' registers later
+# outN_ready's budget counts from the registers' mean clock arrival, which the derates put 80 ps
+# after the early arrival at the output registers that it enables, and its cone is as fast as
+# buffering makes it: sign-off read it at +0.4 ps on top-trial-10, and at -10.7 ps on a layout
+# that differed only in the west strip's grid (top-trial-11). Each register of the cones gets a
+# buffer ahead of its clock pin, one for the cone's registers on each leaf net, where its outputs
+# and its hold keep room for the later clock. The mean that the budgets count from moves by the
+# moved registers' share of the clock's registers (about a third). Moving only the registers
+# whose slack was short left others of the cone behind on leaf nets that had lost most of their
+# load and so came earlier, and one of them missed setup in sign-off (top-trial-16).
+set groups {}
+set counted 0
+foreach port [expr {$::env(READY_SKEW_CELL) eq "" ? {} : $::env(SLVT_CONES)}] {
+    foreach pin [get_fanout -from [get_ports $port] -flat -endpoints_only] {
+        if {[get_property $pin is_port]} {
+            continue
+        }
+        set name [get_full_name [get_cells -of_objects $pin]]
+        set clock_pin [get_pins -quiet $name/CLK]
+        set outputs [get_pins -quiet $name/QN]
+        if {$clock_pin eq "" || $outputs eq "" || [dict exists $groups taken $name]} {
+            continue
+        }
+        dict set groups taken $name 1
+        incr counted
+        set setup [get_property $pin slack_max]
+        set room [get_property $outputs slack_max]
+        set hold [get_property $pin slack_min]
+        if {$setup eq "" || $room eq "" || $hold eq "" || $room < $::env(READY_SKEW_ROOM)
+            || $hold < $::env(READY_SKEW_HOLD)} {
+            continue
+        }
+        dict lappend groups [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
+    }
+}
+dict unset groups taken
+set skewed 0
+set before {}
+# A leaf net's registers are split, west to east, into groups of READY_SKEW_GROUP at most, each
+# behind a buffer of its own, which keeps the clock's slew at the registers low.
+set buffers 0
+set chunks {}
+foreach net [lsort [dict keys $groups]] {
+    set pins [lsort -real -index 1 [lmap pin [dict get $groups $net] {
+        list $pin [lindex [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] 0]}]]
+    set pins [lmap item $pins {lindex $item 0}]
+    set count [expr {int(ceil(double([llength $pins]) / $::env(READY_SKEW_GROUP)))}]
+    set size [expr {int(ceil(double([llength $pins]) / $count))}]
+    for {set first 0} {$first < [llength $pins]} {incr first $size} {
+        set chunk [lrange $pins $first [expr {$first + $size - 1}]]
+        foreach pin $chunk {
+            lappend before [get_property $pin arrival_max_rise]
+        }
+        lappend chunks $chunk
+        insert_buffer -buffer_cell $::env(READY_SKEW_CELL) -load_pins $chunk -buffer_name ready_skew \
+            -net_name ready_skew
+        incr skewed [llength $chunk]
+        incr buffers
+    }
+}
+puts "cts: $skewed of the $counted registers of the $::env(SLVT_CONES) cones clocked later, by $buffers buffers"
+estimate_parasitics -placement
+
+set shifts {}
+set slews {}
+foreach chunk $chunks {
+    foreach pin $chunk {
+        lappend shifts [expr {[get_property $pin arrival_max_rise] - [lindex $before [llength $shifts]]}]
+        lappend slews [get_property $pin slew_max]
+    }
+}
+if {$skewed} {
+    puts [format "cts: their clock comes %.1f to %.1f ps later, slew at most %.1f ps" \
+        [tcl::mathfunc::min {*}$shifts] [tcl::mathfunc::max {*}$shifts] [tcl::mathfunc::max {*}$slews]]
+}
+puts [format "cts: skewed, setup WNS %.1f ps, hold WNS %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement
 estimate_parasitics -placement

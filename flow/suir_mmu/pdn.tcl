@@ -18,6 +18,11 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.16
+# The strip's last pair at that pitch stands at 20.5 um, and the banks' halo starts at 24.8, so the
+# rows between, which hold write-data drivers, were fed through the rails alone: 1.51% of VDD at
+# 24.5 um (top-trial-10). One more pair stands between them, checked below.
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset $::env(WEST_EDGE_PAIR) \
+    -number_of_straps 1
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.16
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.16 -pitch 10.8 -offset 5.4
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.7
@@ -120,6 +125,32 @@ foreach inst [$block getInsts] {
             error "pdn: the $net band of [$inst getName] misses the middle of its straps by $nearest um"
         }
     }
+}
+
+# Check the west strip's edge pair
+# A VDD and a VSS strap on M5 between the strip's regular pairs and the leftmost partition's halo,
+# each 0.4 um or more clear of the halo.
+set halo_start 1e9
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set halo_start [expr {min($halo_start, [[$inst getBBox] xMin] - [ord::microns_to_dbu $::env(FLOORPLAN_HALO_X)])}]
+    }
+}
+set edge_pair {}
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach wire [$swire getWires] {
+            if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M5" && [$wire xMax] < $halo_start
+                && [$wire xMax] > $halo_start - [ord::microns_to_dbu 2.0]} {
+                lappend edge_pair $net [ord::dbu_to_microns [$wire xMin]] [ord::dbu_to_microns [$wire xMax]]
+            }
+        }
+    }
+}
+puts "pdn: west strip edge straps $edge_pair, halo from [ord::dbu_to_microns $halo_start] um"
+set nets [lsort -unique [lmap {net x0 x1} $edge_pair {set net}]]
+if {$nets ne {VDD VSS} || [tcl::mathfunc::max {*}[lmap {net x0 x1} $edge_pair {set x1}]] > [ord::dbu_to_microns $halo_start] - 0.4} {
+    error "pdn: the west strip's edge pair is missing or within 0.4 um of the partitions' halo"
 }
 
 # Check the grid

@@ -31,9 +31,15 @@ proc time_extracted {} {
 # splits it: net19026, 205 um of M6 across bank 0, read 241.8 ps here and 329.8 ps in sign-off at
 # the same total R and C (top-final-16). So a net over ROUTE_LONG_NET_UM of routed wire counts
 # from ROUTE_LONG_NET_SLEW on.
+# Both modes hold scan_en and test_mode by case analysis, and the timer then propagates no slew
+# on the nets that they drive, while sign-off reads slew on every net: the scan enable's net27153
+# read 91.7 ps at a load here and 360.6 ps in sign-off (top-trial-14). So the check lifts that case
+# analysis while it reads the slews, and sets it again with the mode's value (::scan_case).
 proc slew_nets {target} {
     set block [ord::get_db_block]
     set nets {}
+    set held [get_ports {scan_en test_mode}]
+    unset_case_analysis $held
     foreach {limit long} [list $target 0 $::env(ROUTE_LONG_NET_SLEW) 1] {
         set_max_transition $limit [current_design]
         with_output_to_variable text { report_check_types -max_slew -violators }
@@ -56,6 +62,7 @@ proc slew_nets {target} {
         }
     }
     set_max_transition $target [current_design]
+    set_case_analysis $::scan_case $held
     return $nets
 }
 
@@ -357,7 +364,42 @@ proc strengthen_paths {margin} {
     puts "route_eco: [llength $cells] slow buffers on paths under $margin ps, $swapped made stronger"
 }
 
-proc port_skew_worst {} {
+# Route in detail, and route the nets that the router left with violations once more
+# The router tapers a net of the long-wire rule down to a partition's pin, and one such taper on
+# M6 beside the queue manager was not a rectangle, which the router could not mend (top-trial-14).
+# The nets that the report names lose their wires and their non-default rule, and are routed
+# again, up to twice.
+proc route_in_detail {} {
+    set report $::env(TOP_OUT)/$::env(ECO_STAGE_OUT)_drc.rpt
+    set block [ord::get_db_block]
+    for {set attempt 0} {1} {incr attempt} {
+        file delete -force $report
+        detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
+        set text ""
+        if {[file exists $report]} {
+            set handle [open $report]
+            set text [read $handle]
+            close $handle
+        }
+        set nets [lsort -unique [regexp -all -inline {net:[^\s,]+} $text]]
+        set count [regexp -all {violation type:} $text]
+        puts "route_eco: detailed route left $count violations on [llength $nets] nets"
+        if {$count == 0 || $attempt == 2} {
+            break
+        }
+        foreach item $nets {
+            set net [$block findNet [string range $item 4 end]]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                $net setNonDefaultRule NULL
+            }
+        }
+    }
+}
+
+# With late set, only registers after the mean count: upsizing can make a late register earlier,
+# but not an early one later.
+proc port_skew_worst {{late 0}} {
     set worst 0.0
     set where ""
     dict for {clock entry} [port_register_arrivals] {
@@ -368,6 +410,9 @@ proc port_skew_worst {} {
         }
         set mean [expr {$sum / [llength $list]}]
         foreach item $list {
+            if {$late && [lindex $item 1] < $mean} {
+                continue
+            }
             set share [expr {abs([lindex $item 1] - $mean) / (0.05 * $period)}]
             if {$share > $worst} {
                 set worst $share
@@ -388,6 +433,7 @@ time_extracted
 # wrong budget. The parasitics are read again after it, since a load that the
 # SDC sets is timed wrongly until then.
 read_sdc $::env(TOP_SDC)
+set ::scan_case 0
 set_propagated_clock [all_clocks]
 time_extracted
 puts [format "route_eco: %s corner, routed, setup WNS %.1f ps, hold WNS %.1f ps" $::env(SESSION_CORNER) \
@@ -485,12 +531,15 @@ if {$::env(SESSION_CORNER) eq "slow"} {
     set ladder {BUFx8 BUFx12f BUFx16f}
     set order {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
     set upsized {}
-    for {set round 0} {$round < 8} {incr round} {
-        lassign [port_skew_worst] worst where
+    # The registers of the outN_ready cones come later by design, so the loop trims the latest
+    # register even where an early one lies further from the mean: it stopped at an early one on
+    # top-trial-18, and sign-off read 13 late port registers over the limit there.
+    for {set round 0} {$round < 30} {incr round} {
+        lassign [port_skew_worst 1] worst where
         lassign $where clock register arrival mean period
-        puts [format "route_eco: port skew %.1f%% of the limit, %s at %.1f ps against a mean of %.1f ps (%s)" \
+        puts [format "route_eco: late port skew %.1f%% of the limit, %s at %.1f ps against a mean of %.1f ps (%s)" \
             [expr {100.0 * $worst}] $register $arrival $mean $clock]
-        if {$worst <= $skew_target || $arrival < $mean} {
+        if {$worst <= $skew_target} {
             break
         }
         # The clock buffers from the register up to the root
@@ -517,7 +566,7 @@ if {$::env(SESSION_CORNER) eq "slow"} {
                     continue
                 }
                 replace_cell $cell ${bigger}_ASAP7_75t_$flavour
-                set trial [lindex [port_skew_worst] 0]
+                set trial [lindex [port_skew_worst 1] 0]
                 if {$trial < [lindex $best 0] - 0.005} {
                     set best [list $trial $cell ${bigger}_ASAP7_75t_$flavour]
                 }
@@ -580,6 +629,7 @@ if {$::env(SESSION_CORNER) eq "slow"} {
     # leaves the clock tree as it is.
     set_mode shift
     read_sdc $::env(TOP_SHIFT_SDC)
+    set ::scan_case 1
     set_propagated_clock [all_clocks]
     puts [format "route_eco: shift mode, setup WNS %.1f ps" [sta::worst_slack -max]]
     if {[sta::worst_slack -max] < $::env(ROUTE_SHIFT_MARGIN)} {
@@ -590,8 +640,10 @@ if {$::env(SESSION_CORNER) eq "slow"} {
 } else {
     # Repair functional setup once more
     # The setup session routes again in shift mode after its functional repair, and on top-trial-9
-    # functional setup fell there from +8.1 ps to -3.0 ps.
-    if {[sta::worst_slack -max] < 0} {
+    # functional setup fell there from +8.1 ps to -3.0 ps; on top-trial-18 it fell from +22.7 ps to
+    # +6.4 ps, and sign-off then read a write-data path to bank 3 at -5.7 ps. So the repair here
+    # aims at the same margin as the setup session's, and strengthens the slow buffers as that does.
+    if {[sta::worst_slack -max] < $::env(ROUTE_RESETUP_MARGIN)} {
         if {[info exists ::env(ROUTE_REPAIR_SETTINGS)]} {
             source $::env(ROUTE_REPAIR_SETTINGS)
         }
@@ -602,6 +654,10 @@ if {$::env(SESSION_CORNER) eq "slow"} {
         }
         repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
         puts [format "route_eco: functional mode repaired again, setup WNS %.1f ps" [sta::worst_slack -max]]
+        if {[sta::worst_slack -max] < $::env(ROUTE_SETUP_MARGIN)} {
+            strengthen_paths $::env(ROUTE_SETUP_MARGIN)
+            puts [format "route_eco: slow buffers strengthened, setup WNS %.1f ps" [sta::worst_slack -max]]
+        }
     }
 
     set kept {}
@@ -626,7 +682,7 @@ if {$::env(SESSION_CORNER) eq "slow"} {
 detailed_placement
 check_placement
 global_route -end_incremental
-detailed_route -output_drc $::env(TOP_OUT)/$::env(ECO_STAGE_OUT)_drc.rpt -droute_end_iter 64 -verbose 1
+route_in_detail
 
 # Fill the rows again
 filler_placement $::env(FILL_CELLS)
@@ -651,7 +707,7 @@ if {$::env(SESSION_CORNER) eq "slow"} {
         detailed_placement
         check_placement
         global_route -end_incremental
-        detailed_route -output_drc $::env(TOP_OUT)/$::env(ECO_STAGE_OUT)_drc.rpt -droute_end_iter 64 -verbose 1
+        route_in_detail
         filler_placement $::env(FILL_CELLS)
         check_placement
         time_extracted
@@ -672,7 +728,7 @@ if {$::env(SESSION_CORNER) eq "slow"} {
         detailed_placement
         check_placement
         global_route -end_incremental
-        detailed_route -output_drc $::env(TOP_OUT)/$::env(ECO_STAGE_OUT)_drc.rpt -droute_end_iter 64 -verbose 1
+        route_in_detail
         filler_placement $::env(FILL_CELLS)
         check_placement
         time_extracted
