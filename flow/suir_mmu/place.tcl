@@ -43,7 +43,9 @@ global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSIT
 # The RTL runs chain k from scan_in[k] through chain k of every partition and leaves it at the QM's
 # scan_out[k]. The core clock's flops are ordered along a serpentine through bands of the core, cut
 # into four parts, and part k is appended behind the QM ahead of scan_out[k]. Chain 4 holds the ring
-# clock's flops, so no chain crosses between the clocks, and its last flop is no synchronizer stage.
+# clock's flops, so no chain crosses between the clocks. No chain ends on a synchronizer stage:
+# sign-off's crossing check wants a first stage to feed one flop of its own clock and nothing else,
+# and chain 2 ended on the configuration toggle's first stage on top-trial-27.
 set core [$block getCoreArea]
 set band_height [ord::microns_to_dbu 10.0]
 
@@ -127,14 +129,17 @@ proc scan_flops {clock} {
     }
     return $names
 }
+# Move a chain's last flop that is no synchronizer stage to its end
+proc end_off_synchronizers {flops} {
+    set last [lindex [lsearch -all -not -glob [lmap inst $flops { $inst getName }] *sync*] end]
+    return [concat [lreplace $flops $last $last] [list [lindex $flops $last]]]
+}
 set core_flops [serpentine [scan_flops clk]]
-set ring_flops [serpentine [scan_flops ring_clk]]
-set last [lindex [lsearch -all -not -glob [lmap inst $ring_flops { $inst getName }] *sync*] end]
-set ring_flops [concat [lreplace $ring_flops $last $last] [list [lindex $ring_flops $last]]]
+set ring_flops [end_off_synchronizers [serpentine [scan_flops ring_clk]]]
 set length [expr {int(ceil([llength $core_flops] / 4.0))}]
 for {set chain 0} {$chain < 4} {incr chain} {
-    stitch $chain [partition_chain_end u_qm $chain] \
-        [lrange $core_flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+    stitch $chain [partition_chain_end u_qm $chain] [end_off_synchronizers \
+        [lrange $core_flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]]
 }
 stitch 4 [lindex [port_net "scan_in\[4\]"] 0] $ring_flops
 
