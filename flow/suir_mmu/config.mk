@@ -100,6 +100,12 @@ export READY_SKEW_CELL = BUFx8_ASAP7_75t_R
 export READY_SKEW_GROUP = 16
 export READY_SKEW_ROOM = 100
 export READY_SKEW_HOLD = 20
+# The later port registers' bound (ps) after the mean of all port registers, on the tree's estimated
+# wires; empty leaves them as the skew buffers place them. The routed wires put the latest ones 15 to
+# 25 ps further out than the estimate does. At 35 ps sign-off read 50.7 ps of port skew at SS
+# (top-trial-33), at 25 ps 48.9 ps (top-var-5), and at 15 ps 28.9 ps, with setup at +21.4 ps
+# (top-var-6).
+export READY_SKEW_PORT_LATE = 15
 # Hold repair at 15 ps put 13,600 buffers on the top's 3,200 flops (write
 # inputs and scan paths), which left the write inputs up to 48 ps short of
 # setup after routing.
@@ -125,6 +131,9 @@ export ROUTE_SHIFT_MARGIN = 10
 # The routed top read 46.6 ps at its latest port register here and 52.6 ps in sign-off
 # (top-trial-14), so the margin keeps 25%.
 export ROUTE_PORT_SKEW_MARGIN = 25
+# Rounds of that loop at most; each resizes one clock buffer, or one with its siblings, or sets the
+# registers of one clock net aside.
+export ROUTE_PORT_SKEW_ROUNDS = 60
 
 # Routing and fill
 export FILL_CELLS = $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \

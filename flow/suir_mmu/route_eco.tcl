@@ -263,11 +263,8 @@ proc unique_name {block prefix {kind inst}} {
         }
     }
 }
-# Port registers' clock arrivals
-# Sign-off wants each register on a port path within 5% of its clock's period of the mean clock
-# arrival of that clock's port registers. Returns {clock {period {register arrival ...}} ...},
-# clock ports and scan ports aside.
-proc port_register_arrivals {} {
+# The port registers, found once a session: no repair here adds or removes a register
+proc port_register_names {} {
     set clock_ports {}
     foreach clock [all_clocks] {
         foreach source [get_property $clock sources] {
@@ -290,6 +287,20 @@ proc port_register_arrivals {} {
         if {![get_property $pin is_port]} {
             dict set registers [get_full_name [get_cells -of_objects $pin]] 1
         }
+    }
+    return $registers
+}
+
+# Port registers' clock arrivals
+# Sign-off wants each register on a port path within 5% of its clock's period of the mean clock
+# arrival of that clock's port registers. Returns {clock {period {register arrival ...}} ...},
+# clock ports and scan ports aside.
+proc port_register_arrivals {} {
+    if {[info exists ::port_registers]} {
+        set registers $::port_registers
+    } else {
+        set registers [port_register_names]
+        set ::port_registers $registers
     }
     set periods {}
     set lists {}
@@ -317,7 +328,6 @@ proc port_register_arrivals {} {
     return $result
 }
 
-# The worst deviation from the mean, as a share of the allowed 5% of the period, and the register
 # Swap the slow buffers of the paths under a setup margin (ps) for stronger ones
 # A buffer counts as slow where its stage takes more than 80 ps, which in practice is a small
 # buffer on a long wire.
@@ -397,11 +407,10 @@ proc route_in_detail {} {
     }
 }
 
-# With late set, only registers after the mean count: upsizing can make a late register earlier,
-# but not an early one later.
-proc port_skew_worst {{late 0}} {
-    set worst 0.0
-    set where ""
+# Each port register's deviation from its clock's mean arrival, as a signed share of the allowed
+# 5% of the period
+proc port_skews {} {
+    set shares {}
     dict for {clock entry} [port_register_arrivals] {
         lassign $entry period list
         set sum 0.0
@@ -410,17 +419,25 @@ proc port_skew_worst {{late 0}} {
         }
         set mean [expr {$sum / [llength $list]}]
         foreach item $list {
-            if {$late && [lindex $item 1] < $mean} {
-                continue
-            }
-            set share [expr {abs([lindex $item 1] - $mean) / (0.05 * $period)}]
-            if {$share > $worst} {
-                set worst $share
-                set where [list $clock [lindex $item 0] [lindex $item 1] $mean $period]
-            }
+            dict set shares [lindex $item 0] \
+                [list [expr {([lindex $item 1] - $mean) / (0.05 * $period)}] $clock [lindex $item 1] $mean]
         }
     }
-    return [list $worst $where]
+    return $shares
+}
+
+# The latest register that is not in skip, and the largest deviation either way
+proc port_skew_worst {shares {skip {}}} {
+    set late [list -1.0 ""]
+    set both 0.0
+    dict for {register entry} $shares {
+        set share [lindex $entry 0]
+        set both [expr {max($both, abs($share))}]
+        if {$share > [lindex $late 0] && ![dict exists $skip $register]} {
+            set late [list $share $register]
+        }
+    }
+    return [list {*}$late $both]
 }
 
 remove_fillers
@@ -533,10 +550,21 @@ if {$::env(SESSION_CORNER) eq "slow"} {
     set upsized {}
     # The registers of the outN_ready cones come later by design, so the loop trims the latest
     # register even where an early one lies further from the mean: it stopped at an early one on
-    # top-trial-18, and sign-off read 13 late port registers over the limit there.
-    for {set round 0} {$round < 30} {incr round} {
-        lassign [port_skew_worst 1] worst where
-        lassign $where clock register arrival mean period
+    # top-trial-18, and sign-off read 13 late port registers over the limit there. A size is taken
+    # where it brings that register nearer the mean without taking any port register further from
+    # it than the worst deviation before, or the target: on top-trial-29 the latest registers sat
+    # behind several skew buffers within 0.25 ps of each other, so no single swap moved the worst
+    # of all, the loop stopped at 116.8% of the limit, and sign-off read 55.3 ps. A register that
+    # no swap brings nearer is left with the other registers of its clock net, and the next latest
+    # is taken.
+    set stuck {}
+    for {set round 0} {$round < $::env(ROUTE_PORT_SKEW_ROUNDS)} {incr round} {
+        set shares [port_skews]
+        lassign [port_skew_worst $shares $stuck] worst register both
+        if {$register eq ""} {
+            break
+        }
+        lassign [dict get $shares $register] worst clock arrival mean
         puts [format "route_eco: late port skew %.1f%% of the limit, %s at %.1f ps against a mean of %.1f ps (%s)" \
             [expr {100.0 * $worst}] $register $arrival $mean $clock]
         if {$worst <= $skew_target} {
@@ -557,29 +585,63 @@ if {$::env(SESSION_CORNER) eq "slow"} {
             lappend path $cell
             set pin [get_pins -of_objects $cell -filter "direction==input"]
         }
-        set best [list $worst "" ""]
+        # Each buffer of the path is tried alone, and with the buffers of its size that share its
+        # input net: on top-trial-30 the two skew buffers of a leaf net each held the other back,
+        # since a larger one loads the leaf and so delays its sibling's registers.
+        set bound [expr {max($both, $skew_target)}]
+        set best [list $worst {} ""]
         foreach cell $path {
             set master [get_property $cell ref_name]
             regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(.)$} $master -> size flavour
+            set input [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==input"]]
+            set siblings {}
+            foreach load [get_pins -of_objects $input -filter "direction==input"] {
+                set other [get_cells -of_objects $load]
+                if {[get_property $other ref_name] eq $master} {
+                    lappend siblings $other
+                }
+            }
+            set candidates [list [list $cell]]
+            if {[llength $siblings] > 1} {
+                lappend candidates $siblings
+            }
             foreach bigger $ladder {
                 if {[lsearch $order $bigger] <= [lsearch $order $size]} {
                     continue
                 }
-                replace_cell $cell ${bigger}_ASAP7_75t_$flavour
-                set trial [lindex [port_skew_worst 1] 0]
-                if {$trial < [lindex $best 0] - 0.005} {
-                    set best [list $trial $cell ${bigger}_ASAP7_75t_$flavour]
+                foreach cells $candidates {
+                    foreach item $cells {
+                        replace_cell $item ${bigger}_ASAP7_75t_$flavour
+                    }
+                    set trial_shares [port_skews]
+                    set trial [lindex [dict get $trial_shares $register] 0]
+                    set trial_both [lindex [port_skew_worst $trial_shares] 2]
+                    if {$trial < [lindex $best 0] - 0.005 && $trial_both <= $bound + 0.005} {
+                        set best [list $trial $cells ${bigger}_ASAP7_75t_$flavour]
+                    }
+                    foreach item $cells {
+                        replace_cell $item $master
+                    }
                 }
-                replace_cell $cell $master
             }
         }
-        lassign $best trial cell master
-        if {$cell eq ""} {
-            break
+        lassign $best trial cells master
+        if {$cells eq {}} {
+            # The registers on the same clock net share the path, so they are left together
+            set clock_net [get_nets -of_objects [get_pins $register/CLK]]
+            set left 0
+            foreach load [get_pins -of_objects $clock_net -filter "direction==input"] {
+                dict set stuck [get_full_name [get_cells -of_objects $load]] 1
+                incr left
+            }
+            puts "route_eco: no clock buffer size brings $register nearer the mean; $left registers of its clock net left"
+            continue
         }
-        puts "route_eco: [get_full_name $cell] [get_property $cell ref_name] to $master"
-        replace_cell $cell $master
-        lappend upsized $cell
+        foreach cell $cells {
+            puts "route_eco: [get_full_name $cell] [get_property $cell ref_name] to $master"
+            replace_cell $cell $master
+            lappend upsized $cell
+        }
     }
     foreach cell $upsized {
         foreach term [[sta::sta_to_db_inst $cell] getITerms] {
