@@ -38,6 +38,14 @@ own end-of-line keep-out: all 250 faults of the routing check on top-final-24
 lay at the windows' inner ends, 0.39 um inside the partitions. The open stretch
 is narrower than a wire and its spacing, so no other net fits into it.
 
+Where the pin's own wire reaches into that open stretch, its end is not in the
+abstract, and where the partition has no metal of its own beyond the window,
+the abstract has no obstruction there either: the top router ended an M4 wire
+14 nm from the end of bank 1's own wire at rd_data[129], which had a via down
+to M3 at the window's inner end, and sign-off's DRC marked M4.S.2 there
+(top-trial-35; bank 3's rd_data[129] on top-trial-29). Such a pin gets KEEP of
+obstruction on its track just beyond the window's inner end.
+
 Usage: pin_windows.py ABSTRACT.lef PARTITION.gds LAYERS.lyt
 The abstract is rewritten in place. A window shape that touches two pins is a
 short inside the partition and stops the script with an error.
@@ -51,6 +59,7 @@ DEPTH = 0.15
 SIDE = 0.08
 GAP = 0.03
 END_GAP = 0.06
+KEEP = 0.05
 
 
 def layer_map(lyt_path):
@@ -114,6 +123,19 @@ def trimmed(box, width, height):
     if box[1] <= 0.0:
         return (x0, y0, x1, y1 - END_GAP)
     return (x0, y0 + END_GAP, x1, y1)
+
+
+def beyond(box, width, height, tail, dbu):
+    """KEEP of the tail's track past the window's inner end, further into the partition."""
+    x0, y0, x1, y1 = window(box, width, height)
+    tx0, ty0, tx1, ty1 = (tail.left * dbu, tail.bottom * dbu, tail.right * dbu, tail.top * dbu)
+    if box[0] <= 0.0:
+        return (x1, ty0, x1 + KEEP, ty1)
+    if box[2] >= width:
+        return (x0 - KEEP, ty0, x0, ty1)
+    if box[1] <= 0.0:
+        return (tx0, y1, tx1, y1 + KEEP)
+    return (tx0, y0 - KEEP, tx1, y0)
 
 
 def rects(region, dbu):
@@ -210,6 +232,13 @@ def main():
                 own = (piece & reach) - own_pins
                 index = min(index for index, _ in touched)
                 extension.setdefault(index, []).extend(rects(own, dbu))
+                # Own metal in the window's last END_GAP is kept off by obstruction beyond it
+                tail = (piece - reach) - own_pins
+                if not tail.is_empty():
+                    for pin_name, _, box, _ in on_layer:
+                        if pin_name in names:
+                            guard = kdb.Region(to_box(beyond(box, width, height, tail.bbox(), dbu)))
+                            obstruction.setdefault(layer, []).extend(rects(guard, dbu))
                 continue
             shapes = rects(piece - clear, dbu)
             obstruction.setdefault(layer, []).extend(shapes)
