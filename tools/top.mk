@@ -142,6 +142,19 @@ $(TOP_BUILD)/picture.stamp: $(TOP_BUILD)/3_place.odb FORCE
 	$(call write_stamp,$@,$(TOP_BUILD)/3_place.def $(PROJECT_DIR)/flow/layout_picture.tcl \
 	  $(call top_path,$(PARTITION_LEFS)),$(TOP_SETTINGS))
 
+# The routed layout's picture, as runs/pictures keeps it
+.PHONY: top-routed-picture
+top-routed-picture: $(TOP_BUILD)/routed.png
+$(TOP_BUILD)/routed_picture.stamp: $(TOP_BUILD)/final.def FORCE
+	$(call write_stamp,$@,$(TOP_BUILD)/final.def $(PROJECT_DIR)/flow/layout_picture.tcl \
+	  $(call top_path,$(PARTITION_LEFS)),$(TOP_SETTINGS))
+
+$(TOP_BUILD)/routed.png: $(TOP_BUILD)/routed_picture.stamp
+	QT_QPA_PLATFORM=offscreen DEF_IN=$(TOP_BUILD)/final.def PICTURE_OUT=$@ PICTURE_PIXELS=900 \
+	LEFS='$(TECH_LEF) $(SC_LEFS) $(call top_path,$(PARTITION_LEFS))' \
+	  $(PICTURE_TOOL) -no_init -threads $(TOP_THREADS) -exit $(PROJECT_DIR)/flow/layout_picture.tcl > $(basename $@).log 2>&1 \
+	  || { tail -20 $(basename $@).log; exit 1; }
+
 $(TOP_BUILD)/placed.png: $(TOP_BUILD)/picture.stamp
 	QT_QPA_PLATFORM=offscreen DEF_IN=$(TOP_BUILD)/3_place.def PICTURE_OUT=$@ \
 	LEFS='$(TECH_LEF) $(SC_LEFS) $(call top_path,$(PARTITION_LEFS))' \
