@@ -3,7 +3,7 @@ Suir-MMU integration notes
 ===========================
 
 Suir-MMU is the shared cell buffer of one egress slice, delivered as one hard
-block in ASAP7 with an outline of 588.816 x 453.600 um (top-trial-10). It takes
+block in ASAP7 with an outline of 588.816 x 453.600 um (top-trial-36). It takes
 cells from the slice's ingress pipeline at its west edge and serves the slice's
 egress scheduler at its east edge. The ring, the clocks, the resets and the
 scan pins are on its north edge, and the south edge has no pins. Inside it
@@ -15,12 +15,11 @@ tree (see Revisions).
 The behaviour at the pins is specified in the Suir-MMU interface
 specification, and the design in the Suir-MMU specification. This guide gives
 what you need to place the block in the chip. Its figures are those of the
-base layouts bank-trial-5, qm-trial-7 and top-trial-10. The README's Targets
-and results give the verdict of each level's whole sign-off (release-3). The
-bank and the queue manager are signed off. The top is not: its static drop
-is 1.51% of VDD against its share of 1.5%, and one V4 spacing marker stands
-at a queue-manager pin. Release 1.0 is not declared, and the open items stand
-in ``signoff/pending``.
+base layouts bank-trial-5, qm-trial-7 and top-trial-36. The README's Targets
+and results give the verdict of each level's whole sign-off. The bank, the
+queue manager and the base top are signed off. The ECO top (eco-b-16) has
+passed the sign-off checks that the README names, but has had no whole run,
+and release 1.0 is not declared.
 
 Pins
 ====
@@ -28,7 +27,7 @@ Pins
 Every signal pin of the top is on M4 at the west and east edges and on M5 at
 the north edge. The table lists the pins along each edge, with their place
 measured from the die's south-west corner to the pin's placed origin on the
-base top's final DEF (top-trial-10).
+base top's final DEF (top-trial-36).
 
 .. list-table::
    :header-rows: 1
@@ -110,21 +109,25 @@ Clocks
    * - ``clk``
      - 1.0 ns (func), 10 ns (shift)
      - everything but the ring
-     - 537.7 to 644.4
-     - 417.0 to 490.4
-     - 329.2 to 399.4
+     - 528.8 to 637.5
+     - 408.9 to 477.5
+     - 327.4 to 395.9
    * - ``ring_clk``
      - 10 ns, asynchronous to ``clk``
      - ring nodes and ring-side registers
-     - 225.2 to 242.8
-     - 168.2 to 183.8
-     - 134.0 to 148.8
+     - 250.3 to 268.4
+     - 182.0 to 196.9
+     - 142.2 to 155.3
 
 The insertion delays are the earliest and latest arrival of the rising clock
 edge at a register of the block, the partitions' registers included, as the
 top's timing models give them (minimum and maximum clock-tree path at 0 ps
-input transition, without derates) in the views of run release-3. The models carry these
-delays in their arcs, so you need not add them. The block needs no phase
+input transition, without derates) in the views of run views-10, on
+top-trial-36. The models carry these delays in their arcs, so you need not
+add them. Most registers that ``out0_ready`` and ``out1_ready`` enable take
+their clock 20 to 50 ps later by the tree builder's estimate, through a
+buffer of their own, which gives those inputs' paths room; this is part of
+the spread above. The block needs no phase
 relation between the two clocks. Every path between them ends at a two-stage
 synchronizer or at held data qualified by a synchronized toggle.
 
@@ -277,8 +280,8 @@ chip's supply to the stripes is part of the chip's own budget.
      - release-3, on qm-trial-7
    * - ``suir_mmu``
      - 1.5%
-     - 1.51% of VDD, over the limit, and 1.42% of VSS, both at the west strip's east edge
-     - release-3, on top-trial-10
+     - 1.07% of VDD and 1.30% of VSS
+     - top-so-36, on top-trial-36
 
 Each partition is fed from the top's M6 straps, which cross its M5 supply
 straps every 10.8 um, and from a band of M6 straps across the middle of its
@@ -304,7 +307,7 @@ of bank 0, bank 2, bank 1, bank 3 and the queue manager, then through a share
 of the top's own flops, and leaves at ``scan_out[k]``. Chain 4 holds the ring
 domain's flops.
 
-.. list-table:: Chain lengths in flops (run release-3, on top-trial-10)
+.. list-table:: Chain lengths in flops (run gate-8, on top-trial-36)
    :header-rows: 1
    :widths: 16 16 16 16 16 20
 
@@ -369,9 +372,12 @@ turns. The Suir-MMU specification, ECO revisions, gives the rules. Build and
 deliver the views of one revision together, because the ECO top's models and
 netlist assume the ECO A queue manager.
 
-ECO A on qm-trial-7 adds 34 cells and removes 40, and ECO B on top-trial-10
-adds 35, removes 8 and resizes 38. Both are within the specification's
-limits, and release-3 built the views of both revisions from them. ECO A is
-signed off (SIGNOFF PASS). ECO B's top fails sign-off on the same
-two items as the base top (drop 1.52% of VDD, and the V4 marker), which
-stand in ``signoff/pending``.
+ECO A on qm-trial-7 adds 34 cells and removes 40, and ECO B on top-trial-36
+adds 23, removes 11, resizes 29 and moves 2. Both are within the
+specification's limits, and views-eco-10 built the views of the ECO revision
+from them. ECO A is signed off (SIGNOFF PASS, release-3). The ECO top passed
+sign-off's slack, electrical, clocks and crossing checks (ecob-se-16,
+ecob-x-16), and its static drop (1.10% of VDD, 1.30% of VSS), LVS and routing
+checks (ecob-y-16). Its DRC and its whole run have not been made, nor a
+whole run of ECO A on the machine that built these layouts, which the ECO
+top's check of its levels needs.
