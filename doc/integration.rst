@@ -16,10 +16,9 @@ The behaviour at the pins is specified in the Suir-MMU interface
 specification, and the design in the Suir-MMU specification. This guide gives
 what you need to place the block in the chip. Its figures are those of the
 base layouts bank-trial-5, qm-trial-7 and top-trial-36. The README's Targets
-and results give the verdict of each level's whole sign-off. The bank, the
-queue manager and the base top are signed off. The ECO top (eco-b-16) has
-passed the sign-off checks that the README names, but has had no whole run,
-and release 1.0 is not declared.
+and results give the verdict of each level's whole sign-off. Every level of
+both revisions is signed off on its own whole run, but the release target has
+not been run on these layouts, so release 1.0 is not declared.
 
 Pins
 ====
@@ -375,9 +374,6 @@ netlist assume the ECO A queue manager.
 ECO A on qm-trial-7 adds 34 cells and removes 40, and ECO B on top-trial-36
 adds 23, removes 11, resizes 29 and moves 2. Both are within the
 specification's limits, and views-eco-10 built the views of the ECO revision
-from them. ECO A is signed off (SIGNOFF PASS, release-3). The ECO top passed
-sign-off's slack, electrical, clocks and crossing checks (ecob-se-16,
-ecob-x-16), and its static drop (1.10% of VDD, 1.30% of VSS), LVS and routing
-checks (ecob-y-16). Its DRC and its whole run have not been made, nor a
-whole run of ECO A on the machine that built these layouts, which the ECO
-top's check of its levels needs.
+from them. Both are signed off (SIGNOFF PASS): ECO A in release-3 and again
+on a second build (signoff-eco_a-5), and the ECO top in ecob-so-16, with a static
+drop of 1.10% of VDD and 1.30% of VSS.

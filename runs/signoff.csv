@@ -86,19 +86,19 @@ suir_mmu_eco,bench_latency_min_cycles,8
 suir_mmu_eco,bench_link_write_rate_7_cells,2
 suir_mmu_eco,bench_link_write_rate_8_cells,2
 suir_mmu_eco,bench_uniform_reads_per_cycle,1.747
-suir_mmu_eco,cell_area_um2,5162.75
-suir_mmu_eco,cells_moved_or_resized,40
+suir_mmu_eco,cell_area_um2,5307.25
+suir_mmu_eco,cells_moved_or_resized,31
 suir_mmu_eco,core_area_um2,262602
 suir_mmu_eco,die_area_um2,267087
 suir_mmu_eco,excepted_endpoints,1596
 suir_mmu_eco,exceptions,18
-suir_mmu_eco,hold_slack_ns,0.012879
+suir_mmu_eco,hold_slack_ns,0.008832
 suir_mmu_eco,latency_spread_cycles,0
 suir_mmu_eco,max_delays_ns,1
 suir_mmu_eco,outline_aspect,1.2981
 suir_mmu_eco,period_ns,1
-suir_mmu_eco,power_mw,376.204
-suir_mmu_eco,setup_slack_ns,7.6e-05
+suir_mmu_eco,power_mw,377.508
+suir_mmu_eco,setup_slack_ns,0.0052
 suir_mmu_eco,synth_cells,12827
 suir_mmu_eco,timed_endpoints,25544
-suir_mmu_eco,wire_length_um,1.74043e+06
+suir_mmu_eco,wire_length_um,1.7476e+06

@@ -274,15 +274,40 @@ pass through the patch) and passed its clocks check. A run of its static
 drop, DRC, LVS, routing and crossing checks (ecob-x-16) passed the crossing
 check and was then killed by the kernel's out-of-memory killer in the drop
 analysis (13 GB), with the base top's whole run and CI on the machine beside
-it. The drop, LVS and routing checks ran again alone (ecob-y-16): all three passed, with a drop of 1.10% of VDD and 1.30% of VSS. The
-ECO top's DRC was not run on this layout.
+it. The drop, LVS and routing checks ran again alone (ecob-y-16): all three
+passed, with a drop of 1.10% of VDD and 1.30% of VSS.
+
+The ECO top's levels check reads ECO A's own whole run of the queue
+manager's GDS, and release-3's was made on another machine, so ECO A had its
+whole run again (signoff-eco_a-5). It passed with the figures of release-3
+(setup +3.5 ps, hold +3.1 ps), and ``--record`` left ``runs/signoff.csv``
+unchanged. The ECO top's DRC ran beside it (ecob-drc-16, 50 minutes on 543
+of 2,714 windows) and passed, and its whole run with ``--record`` followed
+(ecob-so-16, 46 minutes):
+
+.. code-block:: text
+
+   PASS  clocks       16 of 16 items passed, 735 s
+   PASS  ir           2 of 2 items passed, 980 s
+   PASS  drc          3 of 3 items passed, 2904 s
+   PASS  levels       2 of 2 items passed, 0 s
+   SIGNOFF PASS suir_mmu_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Setup and hold are the base top's (+5.2 and +8.8 ps), port skew 30.4 ps at
+SS and the drop 1.10% of VDD and 1.30% of VSS. Against release-3's figures
+in ``runs/signoff.csv`` the cell area grew from 5,162.8 to 5,307.3 um2 and
+the moved or resized cells fell from 40 to 31. The mutants that survived
+are those of release-3's runs (5, 26, 29 and 32 on the ECO top; 0, 15, 17,
+91 and 100 on ECO A), and both mutants checks passed.
 
 Left open
 =========
 
-- The ECO top's whole run and its DRC, and a whole run of ECO A on this
-  machine, which the ECO top's levels check needs, were not made: each
-  takes about 50 minutes, and whole runs go one at a time.
+- The release target, ``make signoff``, has not been run on these layouts.
+  Its five whole runs take about four hours after the builds, so release 1.0
+  is not declared.
+- Mutant survivors 5, 26, 29 and 32 on the tops, and 0, 15, 17, 91 and 100
+  on the queue manager, have no test that kills them.
 - Setup at SS on the base top is +5.2 ps in sign-off against +21.4 ps on
   top-trial-35; the cones' paths are again the worst.
 - The routed port-skew loop's resizing routes leaf nets again and made them
