@@ -52,12 +52,14 @@ REPORT_SCRIPTS = report_timing.tcl write_partition_view.tcl write_views_corner.t
 # Content stamps
 # A stamp holds the hash of a stage's inputs and is rewritten only when
 # that hash changes, so a stage runs again only when an input's content
-# does, whatever the dates of the files.
+# does, whatever the dates of the files. The new hash goes to a file of the
+# shell's own, because the release's lanes can check one stamp at once.
 define write_stamp
 	@mkdir -p $(dir $(1))
-	@{ for file in $(2); do printf '%s ' "$$file"; sha256sum < "$$file"; done; printf '%s\n' '$(3)'; } \
-	  | sha256sum > $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "Inputs changed: $(notdir $(1))"; fi
+	@new=$(1).new.$$$$; \
+	{ for file in $(2); do printf '%s ' "$$file"; sha256sum < "$$file"; done; printf '%s\n' '$(3)'; } \
+	  | sha256sum > $$new; \
+	if cmp -s $$new $(1); then rm -f $$new; else mv -f $$new $(1); echo "Inputs changed: $(notdir $(1))"; fi
 endef
 
 .PHONY: FORCE
