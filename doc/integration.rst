@@ -17,8 +17,8 @@ specification, and the design in the Suir-MMU specification. This guide gives
 what you need to place the block in the chip. Its figures are those of the
 base layouts bank-trial-5, qm-trial-7 and top-trial-36. The README's Targets
 and results give the verdict of each level's whole sign-off. Every level of
-both revisions is signed off on its own whole run, but the release target has
-not been run on these layouts, so release 1.0 is not declared.
+both revisions is signed off in one release sign-off from a clean checkout
+(release-5), which is release 1.0.
 
 Pins
 ====

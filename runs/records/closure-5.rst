@@ -300,12 +300,52 @@ the moved or resized cells fell from 40 to 31. The mutants that survived
 are those of release-3's runs (5, 26, 29 and 32 on the ECO top; 0, 15, 17,
 91 and 100 on ECO A), and both mutants checks passed.
 
+Release sign-off
+================
+
+The first ``make signoff`` from a clean clone of d26d4f7 (release-4) failed
+its ``eco-scan-shift`` check 20 minutes in: the ECO views lane and that
+check's lane both checked the ECO A synthesis stamp, and one moved the shared
+``synth.stamp.new`` away under the other (``mv: cannot stat``). The run was
+stopped, each stamp check now writes its hash to a file of its own shell
+(5cd87d3), and the target ran again from a clean clone of 5cd87d3
+(release-5, 21:26 to 00:43). Every layout came out with the figures of the
+working build, and every run compared its figures with ``runs/signoff.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Layout
+     - Verdict
+     - Minutes
+   * - ``mmu_bank``
+     - bank-trial-5
+     - SIGNOFF PASS, 29 passed
+     - 7
+   * - ``mmu_qm``
+     - qm-trial-7
+     - SIGNOFF PASS, 29 passed
+     - 43
+   * - ``suir_mmu``
+     - top-trial-36
+     - SIGNOFF PASS, 30 passed
+     - 48
+   * - ``mmu_qm_eco_a``
+     - eco-a-trial-3
+     - SIGNOFF PASS, 30 passed
+     - 43
+   * - ``suir_mmu_eco``
+     - eco-b-16
+     - SIGNOFF PASS, 31 passed
+     - 54
+
+The targets, gate, eco-scan-shift and eco-gate checks passed in the same
+call, and the summary is kept in ``runs/signoff/release-5.txt``.
+
 Left open
 =========
 
-- The release target, ``make signoff``, has not been run on these layouts.
-  Its five whole runs take about four hours after the builds, so release 1.0
-  is not declared.
 - Mutant survivors 5, 26, 29 and 32 on the tops, and 0, 15, 17, 91 and 100
   on the queue manager, have no test that kills them.
 - Setup at SS on the base top is +5.2 ps in sign-off against +21.4 ps on
