@@ -48,8 +48,8 @@ early: early-mmu_bank early-mmu_qm early-suir_mmu
 SIGNOFF_REVISIONS ?= base eco
 RELEASE_CONFIGS_base = mmu_bank mmu_qm suir_mmu
 RELEASE_CONFIGS_eco = mmu_qm_eco_a suir_mmu_eco
-RELEASE_CHECKS_base = targets gate
-RELEASE_CHECKS_eco = eco-scan-shift eco-gate
+RELEASE_CHECKS_base = targets gate cuts
+RELEASE_CHECKS_eco = eco-scan-shift eco-gate eco-cuts
 SIGNOFF_CONFIGS = $(foreach revision,$(SIGNOFF_REVISIONS),$(RELEASE_CONFIGS_$(revision)))
 RELEASE_CHECKS = $(foreach revision,$(SIGNOFF_REVISIONS),$(RELEASE_CHECKS_$(revision)))
 RELEASE_DIR = $(BUILD)/release
@@ -102,6 +102,8 @@ $(eval $(call release_check_rules,targets,suir_mmu,targets-check))
 $(eval $(call release_check_rules,gate,suir_mmu,gate-simulations))
 $(eval $(call release_check_rules,eco-scan-shift,suir_mmu_eco,eco-scan-shift))
 $(eval $(call release_check_rules,eco-gate,suir_mmu_eco,eco-gate-simulations))
+$(eval $(call release_check_rules,cuts,suir_mmu,cut-spacing-base))
+$(eval $(call release_check_rules,eco-cuts,suir_mmu_eco,cut-spacing-eco))
 
 .PHONY: release-all release-views-base release-views-eco
 release-all: $(addprefix release-run-,$(SIGNOFF_CONFIGS)) $(addprefix release-check-,$(RELEASE_CHECKS)) \
@@ -144,8 +146,40 @@ lint: $(BENCH_CELLS)
 	@if grep -q '%Warning' $(BUILD)/lint/lint.log; then grep '%Warning' $(BUILD)/lint/lint.log; exit 1; fi
 	@echo "lint: clean"
 
+# Cut spacing over the whole of each final layout
+# Sign-off's DRC reads a sample of a large die's windows. This check measures
+# every pair of cuts on the upper via layers of each level's final layout,
+# partitions included, against the kit's minimum spacing. The partitions
+# route up to M5 and the top has no V9.
+CUT_CHECK = $(KLAYOUT_PYTHON) scripts/check_cut_spacing.py
+CUT_DIR = $(BUILD)/cut-spacing
+CUT_LAYOUTS_base = mmu_bank:$(FLOW_BUILD)/mmu_bank/final.gds:V4 mmu_qm:$(FLOW_BUILD)/mmu_qm/final.gds:V4 \
+  suir_mmu:$(FLOW_BUILD)/suir_mmu/final.gds:V4,V5,V6,V7,V8
+CUT_LAYOUTS_eco = mmu_qm_eco_a:$(BUILD)/eco-flow/eco_a/final.gds:V4 \
+  suir_mmu_eco:$(BUILD)/eco-flow/eco/final.gds:V4,V5,V6,V7,V8
+.PHONY: cut-spacing cut-spacing-base cut-spacing-eco cut-spacing-selftest
+cut-spacing: cut-spacing-base cut-spacing-eco
+cut-spacing-base cut-spacing-eco: cut-spacing-%:
+	@mkdir -p $(CUT_DIR)
+	@failed=0; for entry in $(CUT_LAYOUTS_$*); do \
+	  IFS=: read -r name gds layers <<< "$$entry"; \
+	  echo "== $$name"; \
+	  $(CUT_CHECK) $$gds --layers $$layers --report $(CUT_DIR)/$$name.txt || failed=1; \
+	done; exit $$failed
+
+# The check on a layout with known faults: it must fail and find each of them
+cut-spacing-selftest:
+	@mkdir -p $(CUT_DIR)
+	@drawn=$$($(KLAYOUT_PYTHON) tests/layout/bad_cuts.py $(CUT_DIR)/bad_cuts.gds); \
+	$(CUT_CHECK) $(CUT_DIR)/bad_cuts.gds --report $(CUT_DIR)/bad_cuts.txt > $(CUT_DIR)/bad_cuts.log && status=0 || status=$$?; \
+	found=$$(wc -l < $(CUT_DIR)/bad_cuts.txt); \
+	if [ $$status -eq 1 ] && [ $$found -eq $$drawn ]; then \
+	  echo "cut spacing self-test: PASS, the check failed on the $$drawn faulty pairs drawn"; \
+	else echo "cut spacing self-test: FAIL, exit $$status, $$found pairs found of $$drawn drawn"; \
+	  cat $(CUT_DIR)/bad_cuts.log; exit 1; fi
+
 # Run every test that CI runs on the sources
-test: designs-check lint unit bench
+test: designs-check lint unit bench cut-spacing-selftest
 
 clean:
 	rm -rf $(BUILD)/bench $(BUILD)/unit $(BUILD)/lint
