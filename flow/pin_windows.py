@@ -9,15 +9,16 @@ on the pin's own wire inside the partition: sign-off's LVS found 6 such shorts
 and DRC 2 spacing faults on top-final-16, at the banks' east and west edges,
 where the router's check, which reads the abstract, found none.
 
-The window also takes the partition's cuts on the via layer above the pin's
-layer, whole, as obstruction. The abstract has no cuts, so the top router put
-a V4 on the queue manager's pin desc1_queue[2] 24 nm from the queue manager's
-own V4 at the pin's inner end, and sign-off's DRC marked V4.S.1-2-3 there
-(top-trial-10). The top can reach a pin from above, where the partition's M5
-stays open along its pin edges, but not from below, where the partition's M3
-is obstruction, so the cuts below the pin's layer stay out: as obstruction,
-the router read a top M4 wire over a bank's own V3 as a cut short that it
-could not mend (top-trial-17).
+The window also takes the partition's cuts on the via layers above and below
+the pin's layer. The abstract holds no cuts, and without them the top router
+puts its own cuts closer to the partition's than the kit's cut spacing allows,
+at a pin's inner end and where the abstract leaves a layer open between the
+partition's core and its outline. The cuts above the pin's layer are
+obstruction, whole. A cut below the pin's layer that lies under the pin's own
+metal joins the pin's port: the router then keeps its own cuts clear of it,
+and reads a top wire on the pin as the cut's own net, where an obstruction
+there would be a short that it cannot mend. The other cuts below the pin's
+layer are obstruction.
 
 This script puts the real shapes back into each window, read from the
 partition's GDS and clipped to the window. Metal that touches a pin is that
@@ -186,6 +187,7 @@ def main():
 
     obstruction = {}  # layer -> rectangles
     extension = {}  # line index of a pin's rectangle -> rectangles of its own wire
+    port_cuts = {}  # line index of a pin's rectangle -> (cut layer, rectangles) under its own metal
     for layer in sorted(set(p[1] for p in pins)):
         if layer not in layers:
             sys.exit("pin_windows: layer %s is not in the layer map" % layer)
@@ -215,6 +217,7 @@ def main():
             clear.insert(to_box(box).enlarged(gap, gap))
         clear.merge()
         pin_boxes = [(kdb.Region(to_box(box)), index, name) for name, _, box, index in on_layer]
+        own_metal = []  # (region, line index of the pin's rectangle) of each pin's own metal in its window
         for polygon in clipped.each():
             piece = kdb.Region(polygon)
             touched = [(index, name) for region, index, name in pin_boxes
@@ -232,6 +235,7 @@ def main():
                 own = (piece & reach) - own_pins
                 index = min(index for index, _ in touched)
                 extension.setdefault(index, []).extend(rects(own, dbu))
+                own_metal.append((piece, index))
                 # Own metal in the window's last END_GAP is kept off by obstruction beyond it
                 tail = (piece - reach) - own_pins
                 if not tail.is_empty():
@@ -253,12 +257,43 @@ def main():
             cuts = kdb.Region(top.begin_shapes_rec_touching(gds_cut, windows.bbox()))
             cuts = cuts.interacting(windows)
             obstruction.setdefault(cut, []).extend(rects(cuts, dbu))
+        # The partition's cuts below the pin layer in the windows: those under a pin's own metal join
+        # that pin's port, and the others are obstruction
+        below = "V%d" % (level - 1)
+        if level > 1:
+            if below not in layers:
+                sys.exit("pin_windows: cut layer %s is not in the layer map" % below)
+            gds_cut = layout.find_layer(*layers[below])
+            if gds_cut is not None:
+                cuts = kdb.Region(top.begin_shapes_rec_touching(gds_cut, windows.bbox()))
+                cuts = cuts.interacting(windows).merged()
+                for polygon in cuts.each():
+                    piece = kdb.Region(polygon)
+                    owners = set(index for region, index in own_metal if not piece.interacting(region).is_empty())
+                    if len(owners) > 1:
+                        sys.exit("pin_windows: %s cut at %s joins two pins' wires" % (below, polygon.bbox()))
+                    if owners:
+                        port_cuts.setdefault(owners.pop(), []).append((below, rects(piece, dbu)))
+                    else:
+                        obstruction.setdefault(below, []).extend(rects(piece, dbu))
 
     # Write the window shapes into OBS
     out = []
     in_obs = False
     obs_count = sum(len(v) for v in obstruction.values())
+    cut_count = sum(len(r) for v in port_cuts.values() for _, r in v)
+    # A pin's cuts go at the end of its port, after its metal
+    port_end = {}
+    for index in port_cuts:
+        end = next((k for k in range(index + 1, len(lines)) if re.match(r"^    END\s*$", lines[k])), None)
+        if end is None:
+            sys.exit("pin_windows: no end of the port after line %d" % (index + 1))
+        port_end[end] = index
     for index, line in enumerate(lines):
+        if index in port_end:
+            for cut, shapes in port_cuts[port_end[index]]:
+                out.append("      LAYER %s ;" % cut)
+                out.extend("        " + fmt(r) for r in shapes)
         out.append(line)
         if index in extension:
             indent = line[:len(line) - len(line.lstrip())]
@@ -272,8 +307,8 @@ def main():
     if not in_obs and obstruction:
         sys.exit("pin_windows: the abstract has no OBS section for the window obstructions")
     open(lef_path, "w").write("\n".join(out))
-    print("pin_windows: %d pins, %d obstruction shapes added, %d pins extended along their own wire"
-          % (len(pins), obs_count, len(extension)))
+    print("pin_windows: %d pins, %d obstruction shapes added, %d pins extended along their own wire, "
+          "%d cuts below the pin layer in %d ports" % (len(pins), obs_count, len(extension), cut_count, len(port_cuts)))
 
 
 if __name__ == "__main__":
