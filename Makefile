@@ -49,7 +49,7 @@ SIGNOFF_REVISIONS ?= base eco
 RELEASE_CONFIGS_base = mmu_bank mmu_qm suir_mmu
 RELEASE_CONFIGS_eco = mmu_qm_eco_a suir_mmu_eco
 RELEASE_CHECKS_base = targets gate cuts
-RELEASE_CHECKS_eco = eco-scan-shift eco-gate eco-cuts
+RELEASE_CHECKS_eco = eco-scan-shift eco-gate eco-cuts eco-flat
 SIGNOFF_CONFIGS = $(foreach revision,$(SIGNOFF_REVISIONS),$(RELEASE_CONFIGS_$(revision)))
 RELEASE_CHECKS = $(foreach revision,$(SIGNOFF_REVISIONS),$(RELEASE_CHECKS_$(revision)))
 RELEASE_DIR = $(BUILD)/release
@@ -104,6 +104,7 @@ $(eval $(call release_check_rules,eco-scan-shift,suir_mmu_eco,eco-scan-shift))
 $(eval $(call release_check_rules,eco-gate,suir_mmu_eco,eco-gate-simulations))
 $(eval $(call release_check_rules,cuts,suir_mmu,cut-spacing-base))
 $(eval $(call release_check_rules,eco-cuts,suir_mmu_eco,cut-spacing-eco))
+$(eval $(call release_check_rules,eco-flat,suir_mmu_eco,flat-timing-eco))
 
 .PHONY: release-all release-views-base release-views-eco
 release-all: $(addprefix release-run-,$(SIGNOFF_CONFIGS)) $(addprefix release-check-,$(RELEASE_CHECKS)) \

@@ -110,6 +110,12 @@ export READY_SKEW_PORT_LATE = 15
 # inputs and scan paths), which left the write inputs up to 48 ps short of
 # setup after routing.
 export HOLD_MARGIN = 5
+# Hold margin (ps) of the outN_ready cones against the chip's clock reference, at each corner of
+# FLAT_HOLD_CORNERS (name:library corner). The top alone counts the ports' budget from the mean of its
+# own registers, whose reference came 28.2 ps after the chip's at SS, and flat timing read the cones'
+# hold at -6.8 ps at SS where the top's sign-off read +27.4 ps (top-trial-37).
+export FLAT_HOLD_MARGIN = 5
+export FLAT_HOLD_CORNERS = slow:SS fast:FF
 # Setup margin of the routed repair at SS
 # Sign-off's own extraction read the outN_ready paths 14 ps slower than the
 # flow's on top-final-15 (-8.0 against +6.1 ps). With the cones' later clock,

@@ -1,6 +1,6 @@
 # Suir-MMU top final views and GDS
 
-set ::env(STAGE_IN) 5_3_eco_hold
+set ::env(STAGE_IN) 5_4_flat_hold
 source [file join [file dirname [info script]] read_design.tcl]
 
 # Write the layout, netlist and GDS
