@@ -43,7 +43,7 @@ FLAT_SPEFS = . $(FINAL_SPEF_suir_mmu) \
   $(foreach bank,0 1 2 3,u_bank$(bank) $(FINAL_SPEF_mmu_bank)) u_qm $(FINAL_SPEF_mmu_qm)
 TARGET_LAYOUT = $(LAYOUT_TOOL) -no_init -threads $(THREADS) -exit
 
-.PHONY: flat-timing clock-latency vt-share channels utilization targets-check
+.PHONY: flat-timing flat-timing-eco clock-latency vt-share channels utilization targets-check
 
 # Flat setup and hold, one session for each mode and corner
 flat-timing:
@@ -68,6 +68,13 @@ flat-timing:
 	if [ $$unread -gt 0 ]; then echo "flat timing: FAIL, $$unread sessions could not read the design"; exit 2; fi; \
 	if [ $$failed -gt 0 ]; then echo "flat timing: FAIL, $$failed of 4 sessions with negative slack"; exit 1; fi; \
 	echo "flat timing: PASS"
+
+# Flat setup and hold of the ECO revision: the bank, ECO A's queue manager
+# and ECO B's top, each with its own parasitics
+flat-timing-eco:
+	@$(MAKE) --no-print-directory flat-timing TARGETS_DIR=$(TARGETS_DIR)/eco \
+	  FINAL_NETLIST_mmu_qm=$(ECO_FLOW)/eco_a/final.v FINAL_SPEF_mmu_qm=$(ECO_FLOW)/eco_a/final.spef \
+	  FINAL_NETLIST_suir_mmu=$(ECO_FLOW)/eco/final.v FINAL_SPEF_suir_mmu=$(ECO_FLOW)/eco/final.spef
 
 # Clock insertion delay and skew of each partition alone and of the whole
 # chip flat, in functional mode

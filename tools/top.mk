@@ -122,9 +122,51 @@ $(TOP_BUILD)/5_3_eco_hold.odb: $(TOP_BUILD)/eco.stamp
 	  || { grep -E 'ERROR|Error' $(@D)/5_3_eco_hold.log | tail -5; exit 1; }
 	@grep -h '^route_eco:\|Number of violations' $(@D)/5_2_eco_setup.log $(@D)/5_3_eco_hold.log | grep -v '= [1-9][0-9]\{2,\}' | tail -8
 
+# Hold of the outN_ready cones against the chip's clock reference
+# The routed top's netlist is written, and a flat session a corner reads it with the partitions'
+# netlists and parasitics, as flat timing does, to find the register at the chip's mean clock
+# arrival (flow/suir_mmu/flat_reference.tcl). A session a corner on the routed top then repairs the
+# cones' hold against that reference (flow/suir_mmu/route_flat_hold.tcl).
+FLAT_HOLD_VIEWS = $(call top_path,$(PARTITION_VIEWS))
+FLAT_HOLD_NETLISTS = $(FLAT_HOLD_VIEWS)/mmu_bank.v $(FLAT_HOLD_VIEWS)/mmu_qm.v $(TOP_BUILD)/5_3_eco_hold.v
+FLAT_HOLD_SPEFS = . $(TOP_BUILD)/5_3_eco_hold.spef \
+  $(foreach bank,0 1 2 3,u_bank$(bank) $(FLAT_HOLD_VIEWS)/mmu_bank.spef) u_qm $(FLAT_HOLD_VIEWS)/mmu_qm.spef
+$(TOP_BUILD)/flat_hold.stamp: $(TOP_BUILD)/5_3_eco_hold.odb FORCE
+	$(call write_stamp,$@,$(TOP_BUILD)/5_3_eco_hold.odb $(TOP_BUILD)/5_3_eco_hold.spef $(TOP_CONFIG) \
+	  $(TOP_SCRIPTS)/flat_reference.tcl $(TOP_SCRIPTS)/route_flat_hold.tcl $(TOP_SCRIPTS)/read_design.tcl \
+	  $(PROJECT_DIR)/scripts/read_hierarchy.tcl $(PROJECT_DIR)/tools/write_views.tcl $(LAYOUT_HOOKS) \
+	  $(filter-out $(TOP_BUILD)/%,$(FLAT_HOLD_NETLISTS)) $(filter-out . u_% $(TOP_BUILD)/%,$(FLAT_HOLD_SPEFS)) \
+	  $(call top_path,$(TOP_SDC) $(PARTITION_LEFS) $(PARTITION_SLOW_LIBS) $(PARTITION_FAST_LIBS)),$(TOP_SETTINGS) \
+	  $(TOP_BACKEND_SETTINGS) $(FLAT_HOLD_CORNERS) $(TARGET_LEFS) $(call target_libs,SS) $(call target_libs,FF))
+
+$(TOP_BUILD)/5_4_flat_hold.odb: $(TOP_BUILD)/flat_hold.stamp
+	@echo "top: hold of the outN_ready cones against the chip's clock reference"
+	@export DATABASE=$(@D)/5_3_eco_hold.odb DEF_OUT=$(@D)/5_3_eco_hold.def NETLIST_OUT=$(@D)/5_3_eco_hold.v \
+	  NETLIST_REMOVE='$(NETLIST_REMOVE_CELLS)'; \
+	  $(TOP_LAYOUT) -log $(@D)/5_3_eco_hold_netlist.log $(PROJECT_DIR)/tools/write_views.tcl > /dev/null \
+	  || { grep -E 'ERROR|Error' $(@D)/5_3_eco_hold_netlist.log | tail -5; exit 1; }
+	@stage=5_3_eco_hold; \
+	for corner in $(FLAT_HOLD_CORNERS); do \
+	  name=$${corner%%:*}; libs=$${corner#*:}; \
+	  case $$libs in SS) list='$(call target_libs,SS)';; *) list='$(call target_libs,FF)';; esac; \
+	  ( export LEFS='$(TARGET_LEFS)' LIBS="$$list" NETLISTS='$(FLAT_HOLD_NETLISTS)' TOP=suir_mmu \
+	      SPEFS='$(FLAT_HOLD_SPEFS)' SDC=$(TOP_SDC) CLOCK=clk CORNER=$$name PARTITION_CORNERS=1 \
+	      UNANNOTATED_LIMIT=$(UNANNOTATED_LIMIT) OUT=$(@D)/5_4_flat_reference_$$name.txt; \
+	    $(TOP_LAYOUT) -log $(@D)/5_4_flat_reference_$$name.log $(TOP_SCRIPTS)/flat_reference.tcl > /dev/null ) \
+	    || { grep -E 'ERROR|Error' $(@D)/5_4_flat_reference_$$name.log | tail -5; exit 1; }; \
+	  grep -h '^flat reference' $(@D)/5_4_flat_reference_$$name.log; \
+	  ( export SESSION_CORNER=$$name FLAT_STAGE_IN=$$stage FLAT_STAGE_OUT=5_4_flat_hold_$$name \
+	      FLAT_REFERENCE=$(@D)/5_4_flat_reference_$$name.txt; \
+	    $(TOP_LAYOUT) -log $(@D)/5_4_flat_hold_$$name.log $(TOP_SCRIPTS)/route_flat_hold.tcl > /dev/null ) \
+	    || { grep -E 'ERROR|Error' $(@D)/5_4_flat_hold_$$name.log | tail -5; exit 1; }; \
+	  grep -h '^flat hold' $(@D)/5_4_flat_hold_$$name.log; \
+	  stage=5_4_flat_hold_$$name; \
+	done; \
+	cp $(@D)/$$stage.odb $@.new && mv $@.new $@
+
 # Extraction, final views and GDS
-$(TOP_BUILD)/finish.stamp: $(TOP_BUILD)/5_3_eco_hold.odb FORCE
-	$(call write_stamp,$@,$(TOP_BUILD)/5_3_eco_hold.odb $(TOP_CONFIG) $(TOP_SCRIPTS)/finish.tcl $(TOP_SCRIPTS)/read_design.tcl $(LAYOUT_HOOKS) \
+$(TOP_BUILD)/finish.stamp: $(TOP_BUILD)/5_4_flat_hold.odb FORCE
+	$(call write_stamp,$@,$(TOP_BUILD)/5_4_flat_hold.odb $(TOP_CONFIG) $(TOP_SCRIPTS)/finish.tcl $(TOP_SCRIPTS)/read_design.tcl $(LAYOUT_HOOKS) \
 	  $(call top_path,$(TOP_SDC) $(PARTITION_LEFS) $(PARTITION_SLOW_LIBS) $(PARTITION_FAST_LIBS) $(filter build/%,$(GDS_CELLS))),$(TOP_SETTINGS) $(TOP_BACKEND_SETTINGS))
 
 $(TOP_BUILD)/final.def: $(TOP_BUILD)/finish.stamp
