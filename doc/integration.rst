@@ -218,9 +218,9 @@ from a flop close to the east edge.
 Timing views and derates
 ========================
 
-The block closes setup at SS and hold at FF, both with 5% on-chip variation
-(0.95 early and 1.05 late, on cells and wires) and an uncertainty of 30 ps for
-setup and 10 ps for hold. The kit's SRAM macros have typical views only, so the
+The block closes setup and hold at SS, and hold also at FF, both with 5%
+on-chip variation (0.95 early and 1.05 late, on cells and wires) and an
+uncertainty of 30 ps for setup and 10 ps for hold. The kit's SRAM macros have typical views only, so the
 partitions derate them by a further 10%, and every figure that rests on them is
 an estimate.
 

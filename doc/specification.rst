@@ -1095,8 +1095,9 @@ stays timed while the chains shift.
 Timing, power and test budgets
 ==============================
 
-Setup is closed at SS (0.63 V, 100 C) and hold at FF (0.77 V, 0 C), both with
-5% OCV and an uncertainty of 30 ps for setup and 10 ps for hold. The macros
+Setup and hold are closed at SS (0.63 V, 100 C), and hold also at FF (0.77 V,
+0 C), both with 5% OCV and the same uncertainties: 30 ps for setup and 10 ps
+for hold. The macros
 have typical views only. They carry a 10% derate, and each figure that
 rests on them is an estimate.
 
