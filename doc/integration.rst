@@ -3,7 +3,7 @@ Suir-MMU integration notes
 ===========================
 
 Suir-MMU is the shared cell buffer of one egress slice, delivered as one hard
-block in ASAP7 with an outline of 588.816 x 453.600 um (top-trial-37). It takes
+block in ASAP7 with an outline of 588.816 x 453.600 um (top-trial-38). It takes
 cells from the slice's ingress pipeline at its west edge and serves the slice's
 egress scheduler at its east edge. The ring, the clocks, the resets and the
 scan pins are on its north edge, and the south edge has no pins. Inside it
@@ -15,10 +15,10 @@ tree (see Revisions).
 The behaviour at the pins is specified in the Suir-MMU interface
 specification, and the design in the Suir-MMU specification. This guide gives
 what you need to place the block in the chip. Its figures are those of the
-base layouts bank-trial-5, qm-trial-7 and top-trial-37. The README's Targets
+base layouts bank-trial-5, qm-trial-7 and top-trial-38. The README's Targets
 and results give the verdict of each level's whole sign-off. Every level of
 both revisions had its whole sign-off in one release sign-off from a clean
-checkout (release-6).
+checkout (release-7).
 
 Pins
 ====
@@ -26,7 +26,7 @@ Pins
 Every signal pin of the top is on M4 at the west and east edges and on M5 at
 the north edge. The table lists the pins along each edge, with their place
 measured from the die's south-west corner to the pin's placed origin on the
-base top's final DEF (top-trial-37).
+base top's final DEF (top-trial-38).
 
 .. list-table::
    :header-rows: 1
@@ -121,8 +121,8 @@ Clocks
 The insertion delays are the earliest and latest arrival of the rising clock
 edge at a register of the block, the partitions' registers included, as the
 top's timing models give them (minimum and maximum clock-tree path at 0 ps
-input transition, without derates) in the views of run release-6, on
-top-trial-37. The models carry these delays in their arcs, so you need not
+input transition, without derates) in the views of run release-7, on
+top-trial-38. The models carry these delays in their arcs, so you need not
 add them. Most registers that ``out0_ready`` and ``out1_ready`` enable take
 their clock 20 to 50 ps later by the tree builder's estimate, through a
 buffer of their own, which gives those inputs' paths room; this is part of
@@ -280,7 +280,7 @@ chip's supply to the stripes is part of the chip's own budget.
    * - ``suir_mmu``
      - 1.5%
      - 1.07% of VDD and 1.30% of VSS
-     - release-6, on top-trial-37
+     - release-7, on top-trial-38
 
 Each partition is fed from the top's M6 straps, which cross its M5 supply
 straps every 10.8 um, and from a band of M6 straps across the middle of its
@@ -306,7 +306,7 @@ of bank 0, bank 2, bank 1, bank 3 and the queue manager, then through a share
 of the top's own flops, and leaves at ``scan_out[k]``. Chain 4 holds the ring
 domain's flops.
 
-.. list-table:: Chain lengths in flops (run release-6, on top-trial-37)
+.. list-table:: Chain lengths in flops (run release-7, on top-trial-38)
    :header-rows: 1
    :widths: 16 16 16 16 16 20
 
@@ -371,8 +371,8 @@ turns. The Suir-MMU specification, ECO revisions, gives the rules. Build and
 deliver the views of one revision together, because the ECO top's models and
 netlist assume the ECO A queue manager.
 
-ECO A on qm-trial-7 adds 34 cells and removes 40, and ECO B on top-trial-37
+ECO A on qm-trial-7 adds 34 cells and removes 40, and ECO B on top-trial-38
 adds 31, removes 18, resizes 81 and moves 7. Both are within the
-specification's limits, and release-6 built the views of the ECO revision from
-them. Both had their whole sign-off in release-6 (SIGNOFF PASS), the ECO top
+specification's limits, and release-7 built the views of the ECO revision from
+them. Both had their whole sign-off in release-7 (SIGNOFF PASS), the ECO top
 with a static drop of 1.07% of VDD and 1.30% of VSS.

@@ -64,21 +64,21 @@ suir_mmu,bench_latency_min_cycles,8
 suir_mmu,bench_link_write_rate_7_cells,2
 suir_mmu,bench_link_write_rate_8_cells,2
 suir_mmu,bench_uniform_reads_per_cycle,1.736
-suir_mmu,cell_area_um2,5242.9
+suir_mmu,cell_area_um2,5302.41
 suir_mmu,core_area_um2,262602
 suir_mmu,die_area_um2,267087
 suir_mmu,excepted_endpoints,1594
 suir_mmu,exceptions,18
-suir_mmu,hold_slack_ns,0.009813
+suir_mmu,hold_slack_ns,0.009814
 suir_mmu,latency_spread_cycles,0
 suir_mmu,max_delays_ns,1
 suir_mmu,outline_aspect,1.2981
 suir_mmu,period_ns,1
-suir_mmu,power_mw,375.923
-suir_mmu,setup_slack_ns,0.009557
+suir_mmu,power_mw,376.193
+suir_mmu,setup_slack_ns,0.009564
 suir_mmu,synth_cells,12779
 suir_mmu,timed_endpoints,25540
-suir_mmu,wire_length_um,1.7421e+06
+suir_mmu,wire_length_um,1.74282e+06
 suir_mmu_eco,bench_directed_reads_per_cycle,2
 suir_mmu_eco,bench_directed_writes_per_cycle,2
 suir_mmu_eco,bench_latency_max_cycles,8
@@ -86,19 +86,19 @@ suir_mmu_eco,bench_latency_min_cycles,8
 suir_mmu_eco,bench_link_write_rate_7_cells,2
 suir_mmu_eco,bench_link_write_rate_8_cells,2
 suir_mmu_eco,bench_uniform_reads_per_cycle,1.747
-suir_mmu_eco,cell_area_um2,5245.13
+suir_mmu_eco,cell_area_um2,5304.64
 suir_mmu_eco,cells_moved_or_resized,88
 suir_mmu_eco,core_area_um2,262602
 suir_mmu_eco,die_area_um2,267087
 suir_mmu_eco,excepted_endpoints,1596
 suir_mmu_eco,exceptions,18
-suir_mmu_eco,hold_slack_ns,0.009811
+suir_mmu_eco,hold_slack_ns,0.009813
 suir_mmu_eco,latency_spread_cycles,0
 suir_mmu_eco,max_delays_ns,1
 suir_mmu_eco,outline_aspect,1.2981
 suir_mmu_eco,period_ns,1
-suir_mmu_eco,power_mw,376.665
-suir_mmu_eco,setup_slack_ns,0.009557
+suir_mmu_eco,power_mw,376.935
+suir_mmu_eco,setup_slack_ns,0.009567
 suir_mmu_eco,synth_cells,12827
 suir_mmu_eco,timed_endpoints,25544
-suir_mmu_eco,wire_length_um,1.74267e+06
+suir_mmu_eco,wire_length_um,1.74338e+06
