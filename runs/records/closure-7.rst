@@ -92,7 +92,9 @@ again: the routed repair's database and parasitics are byte for byte those
 of release-6's build. At SS the session read the shift as -28.2 ps and
 ``out0_ready``'s worst hold as -6.6 ps before the repair (``out1_ready``
 +26.0 ps); the repair added 748 hold buffers (713 BUFx2, 35 BUFx4), 574 of
-them at register inputs of the ``out0_ready`` cone, and resized 171 cells.
+them at register data inputs, and resized 171 cells. Every other endpoint had
+kept at least 12.4 ps of hold in the routed repair's two-corner session, so
+only paths from ``out0_ready`` were under the margin.
 Detailed routing left no violation. After it the session read +11.4 ps on
 ``out0_ready`` and +29.5 ps on ``out1_ready`` against the chip's reference,
 and setup at +27.8 ps (flow). At FF the shift is +6.5 ps, and the stage left
